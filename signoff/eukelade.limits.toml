@@ -1,0 +1,84 @@
+kind = "block"
+kit = "asap7"
+
+# planned size is about 50,000 cells: the ceiling is twice that
+cells = 100000
+
+[timing]
+max_fanout = 24
+
+# core clock at SS, 0.63 V, 100 C
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+# AHB-Lite clock, asynchronous to the core clock
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.035]
+
+# scan shift at 100 MHz on every clock port
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# sample inputs, west edge
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+# reconstructed samples, east edge
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+# compressed stream, east edge
+[[timing.port]]
+name = "cmp_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# AHB-Lite, south edge
+[[timing.port]]
+name = "h*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# tester budget in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# drivers and loads at every port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[limits]
+ir_drop_pct = 3
+
+[power]
+macro_mw.fakeram7_256x32 = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# one CTU per lane every 6,144 cycles in the sustained workload
+[[goal]]
+figure = "bench_cycles_per_ctu"
+max = 6144
