@@ -1,0 +1,1837 @@
+`timescale 1ns/1ps
+
+module eukelade_tb;
+
+  localparam int MAX_LANES = 5;
+  localparam int MAX_CTUS = 8;
+  localparam int CTU_SAMPLES = 6144;
+  localparam int CB_BASE = 4096;
+  localparam int CR_BASE = 5120;
+  localparam int MAX_SAMPLES = MAX_CTUS * CTU_SAMPLES;
+  localparam int CTU_BEATS = 1300;
+  localparam int MAX_BEATS = MAX_CTUS * CTU_BEATS;
+  localparam int MAX_CONFIGS = 64;
+  localparam int JOB_SLOTS = 4;
+  localparam int UNIT_BITS = 20864;
+  localparam int LATENCY = 10;
+  localparam int RESET_GRACE = 4;
+  localparam int RELEASE_LIMIT = 12;
+  localparam int RING = 64;
+  localparam int MAX_ERRORS = 20;
+  localparam logic [31:0] ID_BASE = 32'h4552_4600;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_APPLY = 12'h008;
+  localparam logic [11:0] ADDR_WEIGHT = 12'h010;
+  localparam logic [11:0] ADDR_BOUND = 12'h040;
+
+  typedef struct packed {
+    logic [8:0][13:0] weight;
+    logic [2:0][3:0] bound;
+  } config_t;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic [10*MAX_LANES-1:0] smp_data = '0;
+  logic [3*MAX_LANES-1:0] smp_unit = '0;
+  logic [2*MAX_LANES-1:0] smp_comp = '0;
+  logic [MAX_LANES-1:0] smp_valid = '0;
+  wire [MAX_LANES-1:0] smp_ready;
+  wire [10*MAX_LANES-1:0] rec_data;
+  wire [MAX_LANES-1:0] rec_valid;
+  wire [127:0] cmp_data;
+  wire [2:0] cmp_lane;
+  wire [2:0] cmp_unit;
+  wire cmp_last;
+  wire cmp_valid;
+  logic cmp_ready = 1'b0;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = '0;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic hready = 1'b1;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  // the lane count is not known here, so the lane buses are five lanes wide and the
+  // count is taken from the smp_ready bits that rise after reset
+  eukelade dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_data(smp_data),
+    .smp_unit(smp_unit),
+    .smp_comp(smp_comp),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .rec_data(rec_data),
+    .rec_valid(rec_valid),
+    .cmp_data(cmp_data),
+    .cmp_lane(cmp_lane),
+    .cmp_unit(cmp_unit),
+    .cmp_last(cmp_last),
+    .cmp_valid(cmp_valid),
+    .cmp_ready(cmp_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+
+  string test_name;
+  string case_name;
+  string case_root;
+  string case_dir;
+  int seed;
+  real clk_period;
+  real hclk_period;
+  int bubble_percent;
+  int ready_mode;
+  int ctu_runs;
+  bit early_apply;
+  int sync_from;
+  int start_gap;
+  bit check_idle_rec;
+  bit check_idle_cmp;
+  bit inject_tags;
+
+  // the lanes are identical, so lane i can code the case data of lane i + rotation
+  int rotation;
+
+  int errors = 0;
+  bit bench_ready = 1'b0;
+  bit finished = 1'b0;
+
+  // case data
+
+  logic [15:0] in_mem [MAX_LANES][MAX_SAMPLES];
+  logic [15:0] rec_mem [MAX_LANES][MAX_SAMPLES];
+  logic [15:0] index_mem [MAX_LANES][MAX_SAMPLES];
+  logic [131:0] beat_mem [MAX_LANES][MAX_BEATS];
+  int beat_total [MAX_LANES];
+  int ctu_beat_start [MAX_LANES][MAX_CTUS+1];
+  config_t cfg_table [MAX_CONFIGS];
+  int cfg_count;
+  int ctu_cfg [MAX_LANES][MAX_CTUS];
+  int ctu_count;
+
+  logic [15:0] load_words [MAX_SAMPLES];
+  logic [131:0] load_beats [MAX_BEATS+1];
+
+  // expected CTUs in flight, with two candidates where the configuration is uncertain
+
+  int next_job [MAX_LANES];
+  int rec_job [MAX_LANES];
+  int beat_job [MAX_LANES];
+  int job_ctu [MAX_LANES][JOB_SLOTS];
+  int job_group [MAX_LANES][JOB_SLOTS];
+  int job_cands [MAX_LANES][JOB_SLOTS];
+  config_t job_cfg [MAX_LANES][JOB_SLOTS][2];
+  bit job_match [MAX_LANES][JOB_SLOTS][2];
+  bit job_reported [MAX_LANES][JOB_SLOTS];
+  logic [9:0] job_rec [MAX_LANES][JOB_SLOTS][2][CTU_SAMPLES];
+  logic [10:0] job_index [MAX_LANES][JOB_SLOTS][2][CTU_SAMPLES];
+  logic [131:0] job_beat [MAX_LANES][JOB_SLOTS][2][CTU_BEATS];
+  int job_beats [MAX_LANES][JOB_SLOTS][2];
+  int job_rec_ptr [MAX_LANES][JOB_SLOTS];
+  int job_beat_ptr [MAX_LANES][JOB_SLOTS];
+
+  int group_outcome [16][MAX_LANES];
+  config_t group_cfg [16][2];
+  int group_count;
+
+  // decoder input, one bit stream per unit
+
+  bit unit_stream [MAX_LANES][8][UNIT_BITS];
+  int unit_fill [MAX_LANES][8];
+
+  // lane drivers
+
+  int lanes;
+  int lane_bits;
+  bit lanes_go;
+  int lane_ctu [MAX_LANES];
+  int lane_pos [MAX_LANES];
+  int lane_delay [MAX_LANES];
+  int lane_group [MAX_LANES];
+  bit lane_take_any [MAX_LANES];
+  bit lane_restart [MAX_LANES];
+  bit in_ctu [MAX_LANES];
+  real active_change [MAX_LANES];
+  int ctu_first_cycle [MAX_LANES];
+  int cycles_per_ctu;
+  int stall_cycles [MAX_LANES];
+  int stall_run [MAX_LANES];
+  int stall_longest [MAX_LANES];
+  int ctu_stalls [MAX_LANES][MAX_CTUS + 4];
+  int mid_ctu_stalls [MAX_LANES];
+  int advance_count [MAX_LANES];
+  int ring_cycle [MAX_LANES][RING];
+  int ring_advance [MAX_LANES][RING];
+  int ring_write [MAX_LANES];
+  int ring_read [MAX_LANES];
+  int latency_seen;
+  int latency_raw_max;
+  bit rec_seen [MAX_LANES];
+  logic [9:0] rec_last [MAX_LANES];
+  int accepted_total;
+  int beats_total;
+  int recs_total;
+
+  // tag errors and their transport
+
+  int tag_errors [MAX_LANES];
+  int tag_count [MAX_LANES];
+  real tag_event [MAX_LANES];
+  real tag_clear [MAX_LANES];
+
+  // configuration the core holds next, unknown while an APPLY is in flight
+
+  int core_cands;
+  config_t core_cfg [2];
+  bit apply_lock;
+  bit apply_block;
+  config_t staging;
+  bit refused_known;
+  bit refused_value;
+  real pending_free_after;
+
+  // core reset state
+
+  int core_phase;
+  int reset_cycles;
+  int release_cycles;
+  int release_seen;
+  int core_resets;
+  bit cmp_force_low;
+  int force_cycles;
+  bit cmp_hold_prev;
+  logic [134:0] cmp_prev;
+  bit cmp_idle_prev;
+  logic [134:0] cmp_idle_value;
+  int ready_phase;
+  bit ready_phase_high;
+  int cycle;
+  bit ready_before [MAX_LANES];
+  int cmp_idle_cycles;
+  int progress_cycle;
+  int cycle_limit;
+  bit traffic_done;
+
+  // random numbers, one generator a clock domain
+
+  int unsigned core_rng;
+  int unsigned ahb_rng;
+
+  function automatic int unsigned core_random();
+    core_rng ^= core_rng << 13;
+    core_rng ^= core_rng >> 17;
+    core_rng ^= core_rng << 5;
+    return core_rng;
+  endfunction
+
+  function automatic int unsigned ahb_random();
+    ahb_rng ^= ahb_rng << 13;
+    ahb_rng ^= ahb_rng >> 17;
+    ahb_rng ^= ahb_rng << 5;
+    return ahb_rng;
+  endfunction
+
+  function automatic int core_below(int n);
+    return int'(core_random() % n);
+  endfunction
+
+  // reporting
+
+  function automatic void fail(string message);
+    if (finished) return;
+    errors++;
+    $display("BENCH ERROR %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("too many errors, the run stops");
+      $display("BENCH FAIL");
+      finished = 1'b1;
+      $finish;
+    end
+  endfunction
+
+  function automatic void stop_run(string message);
+    fail(message);
+    if (finished) return;
+    $display("BENCH FAIL");
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  // positions and coding
+
+  function automatic int sample_comp(int k);
+    return k < CB_BASE ? 0 : (k < CR_BASE ? 1 : 2);
+  endfunction
+
+  function automatic int comp_base(int comp);
+    return comp == 0 ? 0 : (comp == 1 ? CB_BASE : CR_BASE);
+  endfunction
+
+  function automatic int clip10(int value);
+    if (value < 0) return 0;
+    if (value > 1023) return 1023;
+    return value;
+  endfunction
+
+  function automatic int weight_of(config_t cfg, int comp, int j);
+    logic [13:0] raw;
+    raw = cfg.weight[3*comp + j];
+    return {{18{raw[13]}}, raw};
+  endfunction
+
+  function automatic int rice_parameter(int total, int count);
+    int k;
+    k = 0;
+    for (int trial = 0; trial <= 10; trial++)
+      if ((count << trial) <= total + ((49 * count) >> 7)) k = trial;
+    return k;
+  endfunction
+
+  function automatic void rice_update(inout int total, inout int count, input int index);
+    total += index;
+    count += 1;
+    if (count == 64) begin
+      total = (total + 1) >> 1;
+      count = 32;
+    end
+  endfunction
+
+  function automatic logic [131:0] trailer_beat(int lengths [8]);
+    logic [131:0] beat;
+    beat = '0;
+    beat[131] = 1'b1;
+    for (int u = 0; u < 8; u++) beat[16*u +: 16] = lengths[u][15:0];
+    return beat;
+  endfunction
+
+  int model_rec [8][8][64];
+
+  // bench coder, same rules as the reference model
+  function automatic void model_ctu(int lane, int src, config_t cfg, int slot, int cand);
+    int total [8];
+    int count [8];
+    logic [127:0] pack [8];
+    int fill [8];
+    int length [8];
+    int beats;
+    int comp, n, u, width, x, y, west, north, north_west, north_east, reference, sum;
+    int prediction, sample, error, magnitude, bound, q, r, index, k, prefix, size, code;
+
+    beats = 0;
+    for (int number = 0; number < CTU_SAMPLES; number++) begin
+      comp = sample_comp(number);
+      n = (number - comp_base(comp)) / 8;
+      u = number % 8;
+      width = comp == 0 ? 64 : 32;
+      x = n % width;
+      y = n / width;
+      if (n == 0) begin
+        total[u] = 4;
+        count[u] = 1;
+      end
+      if (number < 8) begin
+        pack[u] = '0;
+        fill[u] = 0;
+        length[u] = 0;
+      end
+
+      // neighbours
+      if (y == 0) begin
+        west = x == 0 ? 512 : model_rec[u][0][x-1];
+        north = west;
+        north_west = west;
+        north_east = west;
+      end else begin
+        north = model_rec[u][y-1][x];
+        west = x == 0 ? north : model_rec[u][y][x-1];
+        north_west = x == 0 ? north : model_rec[u][y-1][x-1];
+        north_east = x == width - 1 ? north : model_rec[u][y-1][x+1];
+      end
+
+      // prediction and quantizer
+      reference = (north_west + 2 * north + north_east + 2) >>> 2;
+      sum = weight_of(cfg, comp, 0) * (west - reference) + weight_of(cfg, comp, 1) * (north - reference)
+          + weight_of(cfg, comp, 2) * (north_west - reference) + 4096;
+      prediction = clip10(reference + (sum >>> 13));
+      sample = int'(in_mem[lane][src * CTU_SAMPLES + number][9:0]);
+      bound = int'(cfg.bound[comp]);
+      error = sample - prediction;
+      magnitude = error < 0 ? -error : error;
+      q = (magnitude + bound) / (2 * bound + 1);
+      if (error < 0) q = -q;
+      r = clip10(prediction + q * (2 * bound + 1));
+      index = q >= 0 ? 2 * q : -2 * q - 1;
+      model_rec[u][y][x] = r;
+      job_rec[lane][slot][cand][number] = r[9:0];
+      job_index[lane][slot][cand][number] = index[10:0];
+
+      // codeword
+      k = rice_parameter(total[u], count[u]);
+      prefix = index >> k;
+      if (prefix < 16) begin
+        size = prefix + 1 + k;
+        code = (1 << k) | (index & ((1 << k) - 1));
+      end else begin
+        size = 27;
+        code = index;
+      end
+      rice_update(total[u], count[u], index);
+      length[u] += size;
+
+      // packer
+      for (int bit_number = size - 1; bit_number >= 0; bit_number--) begin
+        pack[u][127 - fill[u]] = code[bit_number];
+        fill[u]++;
+        if (fill[u] == 128) begin
+          job_beat[lane][slot][cand][beats] = {1'b0, u[2:0], pack[u]};
+          beats++;
+          pack[u] = '0;
+          fill[u] = 0;
+        end
+      end
+      if (comp == 2 && n == 127 && fill[u] > 0) begin
+        job_beat[lane][slot][cand][beats] = {1'b0, u[2:0], pack[u]};
+        beats++;
+        pack[u] = '0;
+        fill[u] = 0;
+      end
+    end
+    job_beat[lane][slot][cand][beats] = trailer_beat(length);
+    job_beats[lane][slot][cand] = beats + 1;
+  endfunction
+
+  function automatic void case_ctu(int lane, int src, int slot, int cand);
+    int first;
+    int last;
+    for (int number = 0; number < CTU_SAMPLES; number++) begin
+      job_rec[lane][slot][cand][number] = rec_mem[lane][src * CTU_SAMPLES + number][9:0];
+      job_index[lane][slot][cand][number] = index_mem[lane][src * CTU_SAMPLES + number][10:0];
+    end
+    first = ctu_beat_start[lane][src];
+    last = ctu_beat_start[lane][src + 1];
+    for (int b = first; b < last; b++) job_beat[lane][slot][cand][b - first] = beat_mem[lane][b];
+    job_beats[lane][slot][cand] = last - first;
+  endfunction
+
+  function automatic config_t case_config(int lane, int ctu);
+    return cfg_table[ctu_cfg[lane][ctu % ctu_count]];
+  endfunction
+
+  function automatic string config_text(config_t cfg);
+    string text;
+    text = "weights";
+    for (int j = 0; j < 9; j++) text = {text, $sformatf(" %0d", weight_of(cfg, j / 3, j % 3))};
+    return {text, $sformatf(" bounds %0d %0d %0d", cfg.bound[0], cfg.bound[1], cfg.bound[2])};
+  endfunction
+
+  function automatic string config_name(config_t cfg);
+    for (int n = 0; n < cfg_count; n++) if (cfg_table[n] == cfg) return $sformatf("configuration %0d", n);
+    return "a configuration not in the case";
+  endfunction
+
+  // case files
+
+  function automatic bit load_case();
+    string path;
+    for (int i = 0; i < MAX_SAMPLES; i++) load_words[i] = 16'hffff;
+    path = {case_dir, "/ctus.hex"};
+    $readmemh(path, load_words);
+    ctu_count = int'(load_words[0]);
+    if (ctu_count < 1 || ctu_count > MAX_CTUS) begin
+      fail($sformatf("%s is missing or gives %0d CTUs a lane, expected 1 to %0d", path, ctu_count, MAX_CTUS));
+      return 1'b0;
+    end
+    for (int i = 0; i < MAX_LANES; i++)
+      for (int j = 0; j < ctu_count; j++) ctu_cfg[i][j] = int'(load_words[1 + ((i + rotation) % MAX_LANES) * ctu_count + j]);
+
+    for (int i = 0; i < MAX_SAMPLES; i++) load_words[i] = 16'hffff;
+    path = {case_dir, "/cfg.hex"};
+    $readmemh(path, load_words);
+    cfg_count = 0;
+    while (cfg_count < MAX_CONFIGS && load_words[12 * cfg_count + 11] != 16'hffff) begin
+      for (int j = 0; j < 9; j++) cfg_table[cfg_count].weight[j] = load_words[12 * cfg_count + j][13:0];
+      for (int c = 0; c < 3; c++) cfg_table[cfg_count].bound[c] = load_words[12 * cfg_count + 9 + c][3:0];
+      cfg_count++;
+    end
+    if (cfg_count == 0) begin
+      fail({path, " is missing or holds no configuration"});
+      return 1'b0;
+    end
+    for (int i = 0; i < MAX_LANES; i++)
+      for (int j = 0; j < ctu_count; j++)
+        if (ctu_cfg[i][j] >= cfg_count) begin
+          fail($sformatf("%s: lane %0d CTU %0d names configuration %0d of %0d", case_dir, i, j, ctu_cfg[i][j], cfg_count));
+          return 1'b0;
+        end
+
+    for (int lane = 0; lane < MAX_LANES; lane++) begin
+      path = $sformatf("%s/lane%0d_in.hex", case_dir, (lane + rotation) % MAX_LANES);
+      if (!load_words_file(path, ctu_count * CTU_SAMPLES)) return 1'b0;
+      for (int i = 0; i < ctu_count * CTU_SAMPLES; i++) in_mem[lane][i] = load_words[i];
+      path = $sformatf("%s/lane%0d_rec.hex", case_dir, (lane + rotation) % MAX_LANES);
+      if (!load_words_file(path, ctu_count * CTU_SAMPLES)) return 1'b0;
+      for (int i = 0; i < ctu_count * CTU_SAMPLES; i++) rec_mem[lane][i] = load_words[i];
+      path = $sformatf("%s/lane%0d_index.hex", case_dir, (lane + rotation) % MAX_LANES);
+      if (!load_words_file(path, ctu_count * CTU_SAMPLES)) return 1'b0;
+      for (int i = 0; i < ctu_count * CTU_SAMPLES; i++) index_mem[lane][i] = load_words[i];
+
+      path = $sformatf("%s/lane%0d_beats.hex", case_dir, (lane + rotation) % MAX_LANES);
+      for (int i = 0; i <= MAX_BEATS; i++) load_beats[i] = '1;
+      $readmemh(path, load_beats);
+      beat_total[lane] = int'(load_beats[0][31:0]);
+      if (beat_total[lane] < 1 || beat_total[lane] > MAX_BEATS || load_beats[beat_total[lane]] === '1) begin
+        fail($sformatf("%s is missing or its beat count %0d is wrong", path, beat_total[lane]));
+        return 1'b0;
+      end
+      ctu_beat_start[lane][0] = 0;
+      begin
+        int ctu;
+        ctu = 0;
+        for (int b = 0; b < beat_total[lane]; b++) begin
+          beat_mem[lane][b] = load_beats[b + 1];
+          if (load_beats[b + 1][131] && ctu < ctu_count) begin
+            ctu++;
+            ctu_beat_start[lane][ctu] = b + 1;
+          end
+        end
+        if (ctu != ctu_count || ctu_beat_start[lane][ctu_count] != beat_total[lane]) begin
+          fail($sformatf("%s: %0d trailers for %0d CTUs", path, ctu, ctu_count));
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_words_file(string path, int expected);
+    for (int i = 0; i < MAX_SAMPLES; i++) load_words[i] = 16'hffff;
+    $readmemh(path, load_words);
+    if (load_words[expected - 1] == 16'hffff || (expected < MAX_SAMPLES && load_words[expected] != 16'hffff)) begin
+      fail($sformatf("%s is missing or does not hold %0d lines", path, expected));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // the bench's own coder must agree with the case files, because CTUs coded with a
+  // configuration the case did not use are checked against it
+  function automatic void check_model_against_case();
+    int slot;
+    slot = 0;
+    for (int lane = 0; lane < MAX_LANES; lane++)
+      for (int ctu = 0; ctu < ctu_count; ctu++) begin
+        int first;
+        first = ctu_beat_start[lane][ctu];
+        model_ctu(lane, ctu, case_config(lane, ctu), slot, 0);
+        for (int number = 0; number < CTU_SAMPLES; number++)
+          if (job_rec[lane][slot][0][number] != rec_mem[lane][ctu * CTU_SAMPLES + number][9:0] ||
+              job_index[lane][slot][0][number] != index_mem[lane][ctu * CTU_SAMPLES + number][10:0]) begin
+            fail($sformatf("bench coder and case %s differ: lane %0d CTU %0d sample %0d", case_name, lane, ctu, number));
+            return;
+          end
+        if (job_beats[lane][slot][0] != ctu_beat_start[lane][ctu + 1] - first) begin
+          fail($sformatf("bench coder and case %s differ: lane %0d CTU %0d has %0d beats, case %0d", case_name,
+                         lane, ctu, job_beats[lane][slot][0], ctu_beat_start[lane][ctu + 1] - first));
+          return;
+        end
+        for (int b = 0; b < job_beats[lane][slot][0]; b++)
+          if (job_beat[lane][slot][0][b] != beat_mem[lane][first + b]) begin
+            fail($sformatf("bench coder and case %s differ: lane %0d CTU %0d beat %0d", case_name, lane, ctu, b));
+            return;
+          end
+      end
+  endfunction
+
+  // expected CTUs
+
+  function automatic void open_job(int lane);
+    int slot;
+    int src;
+    config_t wanted;
+    if (next_job[lane] - rec_job[lane] >= JOB_SLOTS || next_job[lane] - beat_job[lane] >= JOB_SLOTS) begin
+      fail($sformatf("lane %0d: more than %0d CTUs in flight, outputs are missing", lane, JOB_SLOTS));
+      return;
+    end
+    slot = next_job[lane] % JOB_SLOTS;
+    src = lane_ctu[lane] % ctu_count;
+    wanted = case_config(lane, lane_ctu[lane]);
+    job_ctu[lane][slot] = lane_ctu[lane];
+    job_cands[lane][slot] = core_cands;
+    job_group[lane][slot] = lane_group[lane];
+    lane_group[lane] = -1;
+    job_reported[lane][slot] = 1'b0;
+    job_rec_ptr[lane][slot] = 0;
+    job_beat_ptr[lane][slot] = 0;
+    for (int cand = 0; cand < core_cands; cand++) begin
+      job_cfg[lane][slot][cand] = core_cfg[cand];
+      job_match[lane][slot][cand] = 1'b1;
+      if (core_cfg[cand] == wanted) case_ctu(lane, src, slot, cand);
+      else model_ctu(lane, src, core_cfg[cand], slot, cand);
+    end
+    job_match[lane][slot][1] = core_cands > 1;
+    next_job[lane]++;
+  endfunction
+
+  function automatic void job_mismatch(int lane, int slot, string what);
+    if (job_match[lane][slot][0] || job_match[lane][slot][1]) return;
+    if (job_reported[lane][slot]) return;
+    job_reported[lane][slot] = 1'b1;
+    fail($sformatf("lane %0d CTU %0d (%s): %s", lane, job_ctu[lane][slot],
+                   job_cands[lane][slot] > 1 ? "old or new configuration" : config_text(job_cfg[lane][slot][0]), what));
+  endfunction
+
+  // reconstructed samples
+
+  task automatic check_rec(int lane);
+    logic value_bit;
+    logic [9:0] data;
+    int slot;
+    int ptr;
+    int latency;
+    int raw;
+    int sample;
+    int bound;
+    string text;
+    value_bit = rec_valid[lane];
+    data = rec_data[10*lane +: 10];
+    if (value_bit === 1'b1) begin
+      recs_total++;
+      progress_cycle = cycle;
+      if (rec_job[lane] == next_job[lane]) begin
+        fail($sformatf("lane %0d: rec_valid with no sample in flight (rec_data %0d)", lane, data));
+        return;
+      end
+      slot = rec_job[lane] % JOB_SLOTS;
+      ptr = job_rec_ptr[lane][slot];
+      if (ring_read[lane] == ring_write[lane]) fail($sformatf("lane %0d: rec_valid before the sample was accepted", lane));
+      else begin
+        latency = advance_count[lane] - ring_advance[lane][ring_read[lane] % RING];
+        raw = cycle - ring_cycle[lane][ring_read[lane] % RING];
+        ring_read[lane]++;
+        if (latency != LATENCY)
+          fail($sformatf("lane %0d sample %0d of CTU %0d: latency %0d advancing cycles (%0d cycles), expected %0d",
+                         lane, ptr, job_ctu[lane][slot], latency, raw, LATENCY));
+        if (latency_seen < 0) latency_seen = latency;
+        if (raw > latency_raw_max) latency_raw_max = raw;
+      end
+      if ($isunknown(data)) fail($sformatf("lane %0d: rec_data unknown with rec_valid", lane));
+      text = "";
+      for (int cand = 0; cand < 2; cand++)
+        if (job_match[lane][slot][cand] && job_rec[lane][slot][cand][ptr] != data) begin
+          job_match[lane][slot][cand] = 1'b0;
+          if (text == "") text = $sformatf("rec_data of sample %0d is %0d, expected %0d", ptr, data, job_rec[lane][slot][cand][ptr]);
+        end
+      job_mismatch(lane, slot, text);
+      sample = int'(in_mem[lane][(job_ctu[lane][slot] % ctu_count) * CTU_SAMPLES + ptr][9:0]);
+      bound = int'(job_cfg[lane][slot][job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : 0)].bound[sample_comp(ptr)]);
+      if (int'(data) > sample + bound || int'(data) < sample - bound)
+        fail($sformatf("lane %0d CTU %0d sample %0d: rec_data %0d is more than m = %0d from the input %0d",
+                       lane, job_ctu[lane][slot], ptr, data, bound, sample));
+      job_rec_ptr[lane][slot] = ptr + 1;
+      if (ptr + 1 == CTU_SAMPLES) rec_job[lane]++;
+      rec_seen[lane] = 1'b1;
+      rec_last[lane] = data;
+    end else if (value_bit !== 1'b0) begin
+      fail($sformatf("lane %0d: rec_valid is unknown", lane));
+    end else if (check_idle_rec && rec_seen[lane] && data !== rec_last[lane]) begin
+      fail($sformatf("lane %0d: rec_data changed from %0d to %0d while rec_valid was low", lane, rec_last[lane], data));
+      rec_last[lane] = data;
+    end
+  endtask
+
+  // compressed beats
+
+  task automatic check_beat(int lane, logic [131:0] beat);
+    int slot;
+    int ptr;
+    string text;
+    int unit;
+    beats_total++;
+    progress_cycle = cycle;
+    if (beat_job[lane] == next_job[lane]) begin
+      fail($sformatf("lane %0d: beat with no CTU in flight (unit %0d last %0d)", lane, beat[130:128], beat[131]));
+      return;
+    end
+    slot = beat_job[lane] % JOB_SLOTS;
+    ptr = job_beat_ptr[lane][slot];
+    text = "";
+    for (int cand = 0; cand < 2; cand++)
+      if (job_match[lane][slot][cand]) begin
+        if (ptr >= job_beats[lane][slot][cand]) begin
+          job_match[lane][slot][cand] = 1'b0;
+          if (text == "") text = $sformatf("beat %0d is one too many (%0d expected)", ptr, job_beats[lane][slot][cand]);
+        end else if (job_beat[lane][slot][cand][ptr] != beat) begin
+          job_match[lane][slot][cand] = 1'b0;
+          if (text == "")
+            text = $sformatf("beat %0d is last %0d unit %0d data %032h, expected last %0d unit %0d data %032h", ptr,
+                             beat[131], beat[130:128], beat[127:0], job_beat[lane][slot][cand][ptr][131],
+                             job_beat[lane][slot][cand][ptr][130:128], job_beat[lane][slot][cand][ptr][127:0]);
+        end
+      end
+    job_mismatch(lane, slot, text);
+    job_beat_ptr[lane][slot] = ptr + 1;
+
+    if (!beat[131]) begin
+      unit = int'(beat[130:128]);
+      if (unit_fill[lane][unit] + 128 > UNIT_BITS) fail($sformatf("lane %0d unit %0d: stream longer than %0d bits", lane, unit, UNIT_BITS));
+      else begin
+        for (int b = 0; b < 128; b++) unit_stream[lane][unit][unit_fill[lane][unit] + b] = beat[127 - b];
+        unit_fill[lane][unit] += 128;
+      end
+    end else begin
+      finish_stream(lane, slot, beat);
+      beat_job[lane]++;
+    end
+  endtask
+
+  // decodes each unit's stream of one CTU back to mapped indices
+  task automatic finish_stream(int lane, int slot, logic [131:0] trailer);
+    int cand;
+    int length;
+    int pos;
+    int total;
+    int count;
+    int k;
+    int zeros;
+    int index;
+    int width;
+    int height;
+    int number;
+    bit bad;
+    cand = job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : 0);
+    if (job_beat_ptr[lane][slot] != job_beats[lane][slot][cand] && !job_reported[lane][slot])
+      fail($sformatf("lane %0d CTU %0d: trailer after %0d beats, expected %0d", lane, job_ctu[lane][slot],
+                     job_beat_ptr[lane][slot], job_beats[lane][slot][cand]));
+    for (int u = 0; u < 8; u++) begin
+      length = int'(trailer[16*u +: 16]);
+      bad = 1'b0;
+      if (unit_fill[lane][u] != ((length + 127) / 128) * 128) begin
+        fail($sformatf("lane %0d CTU %0d unit %0d: %0d beats for a stream of %0d bits", lane, job_ctu[lane][slot], u,
+                       unit_fill[lane][u] / 128, length));
+        bad = 1'b1;
+      end
+      for (int b = length; b < unit_fill[lane][u] && !bad; b++)
+        if (unit_stream[lane][u][b]) begin
+          fail($sformatf("lane %0d CTU %0d unit %0d: padding bit %0d is not zero", lane, job_ctu[lane][slot], u, b));
+          bad = 1'b1;
+        end
+      pos = 0;
+      for (int comp = 0; comp < 3 && !bad; comp++) begin
+        total = 4;
+        count = 1;
+        width = comp == 0 ? 64 : 32;
+        height = comp == 0 ? 8 : 4;
+        for (int n = 0; n < width * height && !bad; n++) begin
+          k = rice_parameter(total, count);
+          zeros = 0;
+          while (zeros < 16 && pos < length && !unit_stream[lane][u][pos]) begin
+            zeros++;
+            pos++;
+          end
+          if (zeros < 16) pos++;
+          index = 0;
+          for (int b = 0; b < (zeros < 16 ? k : 11); b++) begin
+            index = (index << 1) | (pos < length ? int'(unit_stream[lane][u][pos]) : 0);
+            pos++;
+          end
+          if (zeros < 16) index = index | (zeros << k);
+          if (pos > length) begin
+            fail($sformatf("lane %0d CTU %0d unit %0d: stream of %0d bits ends inside codeword %0d", lane,
+                           job_ctu[lane][slot], u, length, n));
+            bad = 1'b1;
+          end else begin
+            number = comp_base(comp) + n * 8 + u;
+            if (index != int'(job_index[lane][slot][cand][number])) begin
+              fail($sformatf("lane %0d CTU %0d unit %0d: decoded index %0d of sample %0d, expected %0d", lane,
+                             job_ctu[lane][slot], u, index, number, job_index[lane][slot][cand][number]));
+              bad = 1'b1;
+            end
+          end
+          rice_update(total, count, index);
+        end
+      end
+      if (!bad && pos != length)
+        fail($sformatf("lane %0d CTU %0d unit %0d: %0d bits left after the last codeword", lane, job_ctu[lane][slot], u, length - pos));
+      unit_fill[lane][u] = 0;
+    end
+    if (job_group[lane][slot] >= 0)
+      group_outcome[job_group[lane][slot]][lane] =
+        job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : -1);
+  endtask
+
+  // core reset: everything in flight is dropped and each lane restarts its CTU
+
+  function automatic void core_flush();
+    for (int i = 0; i < MAX_LANES; i++) begin
+      rec_job[i] = next_job[i];
+      beat_job[i] = next_job[i];
+      ring_read[i] = ring_write[i];
+      for (int u = 0; u < 8; u++) unit_fill[i][u] = 0;
+      lane_restart[i] = lanes_go && lane_ctu[i] < ctu_runs;
+      lane_take_any[i] = lane_restart[i];
+      lane_group[i] = -1;
+      lane_pos[i] = 0;
+      if (lanes_go) lane_delay[i] = 0;
+      if (in_ctu[i]) active_change[i] = $realtime + 5.0 * clk_period;
+      in_ctu[i] = 1'b0;
+      rec_seen[i] = 1'b0;
+      if (tag_count[i] % 8 != 0) tag_event[i] = $realtime + 5.0 * clk_period;
+      tag_count[i] = 0;
+      stall_run[i] = 0;
+    end
+    cmp_hold_prev = 1'b0;
+    cmp_idle_prev = 1'b0;
+    core_cands = 1;
+    core_cfg[0] = '0;
+    core_resets++;
+  endfunction
+
+  // every lane has finished the CTU before this one
+  function automatic bit all_reached(int ctu);
+    for (int i = 0; i < lanes; i++)
+      if (lane_ctu[i] < ctu) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit may_start(int lane);
+    if (!lanes_go || lane_ctu[lane] >= ctu_runs || lane_delay[lane] > 0 || apply_lock) return 1'b0;
+    if (core_cands == 0) return 1'b0;
+    if (lane_ctu[lane] >= sync_from && !all_reached(lane_ctu[lane])) return 1'b0;
+    if (lane_take_any[lane]) return 1'b1;
+    return core_cands == 1 && core_cfg[0] == case_config(lane, lane_ctu[lane]);
+  endfunction
+
+  // The registers run adds wrong unit tags on lane 0, more than eight in a CTU, so that the
+  // Gray count of tag errors wraps. Tags do not change the coding.
+  function automatic logic [15:0] driven_word(int lane);
+    logic [15:0] word;
+    word = in_mem[lane][(lane_ctu[lane] % ctu_count) * CTU_SAMPLES + lane_pos[lane]];
+    if (inject_tags && lane == 0 && lane_pos[lane] % 256 == 128) word[12:10] = word[12:10] ^ 3'b101;
+    return word;
+  endfunction
+
+  // one sample accepted at the coming rising edge
+  function automatic void accept(int lane);
+    logic [15:0] word;
+    int number;
+    int comp;
+    word = driven_word(lane);
+    number = lane_pos[lane];
+    if (number == 0) begin
+      open_job(lane);
+      lane_take_any[lane] = 1'b0;
+      lane_restart[lane] = 1'b0;
+      in_ctu[lane] = 1'b1;
+      active_change[lane] = $realtime;
+      ctu_first_cycle[lane] = cycle;
+    end
+    comp = sample_comp(number);
+    if (int'(word[14:13]) != comp || int'(word[12:10]) != number % 8) begin
+      tag_errors[lane]++;
+      tag_count[lane]++;
+      tag_event[lane] = $realtime + clk_period;
+    end
+    ring_cycle[lane][ring_write[lane] % RING] = cycle;
+    ring_advance[lane][ring_write[lane] % RING] = advance_count[lane];
+    ring_write[lane]++;
+    if (ring_write[lane] - ring_read[lane] > RING) fail($sformatf("lane %0d: more than %0d samples without rec_valid", lane, RING));
+    accepted_total++;
+    progress_cycle = cycle;
+    lane_pos[lane]++;
+    if (lane_pos[lane] == CTU_SAMPLES) begin
+      if (cycle - ctu_first_cycle[lane] + 1 > cycles_per_ctu) cycles_per_ctu = cycle - ctu_first_cycle[lane] + 1;
+      lane_pos[lane] = 0;
+      lane_ctu[lane]++;
+      in_ctu[lane] = 1'b0;
+      active_change[lane] = $realtime;
+      lane_delay[lane] = start_gap > 0 ? core_below(start_gap + 1) : 0;
+      if (ready_mode == 2) begin
+        cmp_force_low = 1'b1;
+        force_cycles = 30 + core_below(170);
+      end
+    end
+  endfunction
+
+  function automatic bit next_ready();
+    if (cmp_force_low) begin
+      if (force_cycles > 0) force_cycles--;
+      else cmp_force_low = 1'b0;
+      return 1'b0;
+    end
+    case (ready_mode)
+      0: return 1'b1;
+      1: return core_below(100) < 80;
+      2: begin
+        if (ready_phase <= 0) begin
+          ready_phase_high = core_below(100) < 60;
+          if (ready_phase_high) ready_phase = 1 + core_below(40);
+          else if (core_below(10) == 0) ready_phase = 100 + core_below(500);
+          else ready_phase = 1 + core_below(20);
+        end
+        ready_phase--;
+        return ready_phase_high ? core_below(100) < 90 : 1'b0;
+      end
+      default: return core_below(100) < 92;
+    endcase
+  endfunction
+
+  // clk side: drivers and checks, once a cycle at the falling edge
+
+  always @(negedge clk) begin
+    logic ready_now;
+    logic [134:0] cmp_now;
+    bit offer;
+    logic [15:0] word;
+    if (bench_ready && !finished) begin
+      cycle++;
+      if (cycle > cycle_limit) begin
+        report_state();
+        stop_run($sformatf("watchdog: %0d cycles without finishing", cycle_limit));
+      end
+
+      // reset phases
+      if (!rst_n) begin
+        if (core_phase != 1 && core_phase != 2) begin
+          core_phase = 1;
+          reset_cycles = 0;
+          core_flush();
+        end
+        reset_cycles++;
+        if (reset_cycles > RESET_GRACE) core_phase = 2;
+      end else if (core_phase == 1 || core_phase == 2) begin
+        core_phase = 3;
+        release_cycles = 0;
+      end
+      if (core_phase == 3) release_cycles++;
+
+      if (core_phase == 2 || core_phase == 3) begin
+        for (int i = 0; i < MAX_LANES; i++) begin
+          if (smp_ready[i] === 1'b1 && core_phase == 2) fail($sformatf("lane %0d: smp_ready high during core reset", i));
+          if (rec_valid[i] === 1'b1) fail($sformatf("lane %0d: rec_valid high during core reset", i));
+          if (lanes > 0 && i < lanes && core_phase == 2 && smp_ready[i] !== 1'b0) fail($sformatf("lane %0d: smp_ready not low in reset", i));
+        end
+        if (cmp_valid === 1'b1) fail("cmp_valid high during core reset");
+        if (lanes > 0 && cmp_valid !== 1'b0) fail("cmp_valid not low in reset");
+      end
+      if (core_phase == 3) begin
+        if (smp_ready[0] === 1'b1) begin
+          if (lanes == 0) begin
+            while (lanes < MAX_LANES && smp_ready[lanes] === 1'b1) lanes++;
+            lane_bits = lanes > 4 ? 3 : 2;
+            $display("%0d lanes seen at smp_ready, released %0d cycles after rst_n", lanes, release_cycles);
+            if (lanes < 3) stop_run("fewer than three lanes");
+          end
+          for (int i = 0; i < lanes; i++)
+            if (smp_ready[i] !== 1'b1) fail($sformatf("lane %0d: smp_ready rose later than lane 0 after reset", i));
+          if (release_seen < 0) release_seen = release_cycles;
+          else if (release_seen != release_cycles)
+            fail($sformatf("smp_ready rose %0d cycles after rst_n, earlier %0d", release_cycles, release_seen));
+          core_phase = 4;
+        end else if (release_cycles > RELEASE_LIMIT) begin
+          fail($sformatf("smp_ready still low %0d cycles after rst_n rose", release_cycles));
+          core_phase = 4;
+        end
+      end
+
+      // outputs
+      if (core_phase == 4 && lanes > 0) begin
+        for (int i = 0; i < lanes; i++) begin
+          if (smp_ready[i] !== 1'b0 && smp_ready[i] !== 1'b1) fail($sformatf("lane %0d: smp_ready unknown", i));
+          if (rec_valid[i] === 1'b1 && !ready_before[i]) fail($sformatf("lane %0d: rec_valid after a stalled cycle", i));
+          if (smp_ready[i] === 1'b0 && cmp_idle_cycles > 6)
+            fail($sformatf("lane %0d: smp_ready low with cmp_valid low for %0d cycles", i, cmp_idle_cycles));
+          check_rec(i);
+        end
+      end
+      for (int i = 0; i < MAX_LANES; i++) ready_before[i] = smp_ready[i] === 1'b1;
+      if (cmp_valid === 1'b0 && core_phase == 4) cmp_idle_cycles++;
+      else cmp_idle_cycles = 0;
+
+      ready_now = next_ready();
+      if (core_phase == 4 && lanes > 0) begin
+        cmp_now = {cmp_lane & (lane_bits == 3 ? 3'b111 : 3'b011), cmp_last, cmp_unit, cmp_data};
+        if (cmp_hold_prev) begin
+          if (cmp_valid !== 1'b1) fail("cmp_valid dropped while cmp_ready was low");
+          else if (cmp_now !== cmp_prev) fail("cmp_* changed while cmp_valid was high and cmp_ready low");
+        end
+        if (cmp_valid === 1'b1) begin
+          if ($isunknown(cmp_now)) fail("cmp_* unknown with cmp_valid");
+          else if (ready_now) begin
+            if (int'(cmp_now[134:132]) >= lanes) fail($sformatf("cmp_lane %0d is not a lane", cmp_now[134:132]));
+            else check_beat(int'(cmp_now[134:132]), cmp_now[131:0]);
+          end
+          cmp_idle_prev = 1'b0;
+        end else if (cmp_valid !== 1'b0) begin
+          fail("cmp_valid is unknown");
+        end else begin
+          if (check_idle_cmp && cmp_idle_prev && cmp_now !== cmp_idle_value) fail("cmp_* changed while cmp_valid was low");
+          cmp_idle_prev = 1'b1;
+          cmp_idle_value = cmp_now;
+        end
+        cmp_hold_prev = cmp_valid === 1'b1 && !ready_now;
+        cmp_prev = cmp_now;
+      end
+      cmp_ready <= ready_now;
+
+      // samples
+      for (int i = 0; i < MAX_LANES; i++) begin
+        offer = 1'b0;
+        if (i < lanes && lanes_go && lane_ctu[i] < ctu_runs) begin
+          if (core_phase == 2 || core_phase == 3) offer = lane_pos[i] == 0 && lane_restart[i];
+          else if (core_phase == 4) begin
+            if (lane_pos[i] == 0 && lane_delay[i] > 0) lane_delay[i]--;
+            if (lane_pos[i] != 0 || may_start(i)) offer = lane_restart[i] || bubble_percent == 0 || core_below(100) >= bubble_percent;
+          end
+        end
+        if (offer) begin
+          word = driven_word(i);
+          smp_valid[i] <= 1'b1;
+          smp_data[10*i +: 10] <= word[9:0];
+          smp_unit[3*i +: 3] <= word[12:10];
+          smp_comp[2*i +: 2] <= word[14:13];
+          if (core_phase == 4 && smp_ready[i] === 1'b1) accept(i);
+        end else begin
+          smp_valid[i] <= 1'b0;
+          smp_data[10*i +: 10] <= 10'(core_random());
+          smp_unit[3*i +: 3] <= 3'(core_random());
+          smp_comp[2*i +: 2] <= 2'(core_random());
+        end
+      end
+
+      // advancing cycles and stalls
+      if (core_phase == 4)
+        for (int i = 0; i < lanes; i++) begin
+          if (smp_ready[i] === 1'b1) begin
+            advance_count[i]++;
+            stall_run[i] = 0;
+          end else if (lanes_go) begin
+            stall_cycles[i]++;
+            if (lane_pos[i] < 200 && lane_ctu[i] > 0 && lane_ctu[i] <= MAX_CTUS + 4) ctu_stalls[i][lane_ctu[i] - 1]++;
+            else mid_ctu_stalls[i]++;
+            stall_run[i]++;
+            if (stall_run[i] > stall_longest[i]) stall_longest[i] = stall_run[i];
+          end
+        end
+
+      // watchdog on progress
+      if (lanes_go && core_phase == 4 && cycle - progress_cycle > 5000) begin
+        report_state();
+        stop_run("no sample, reconstruction or beat for 5000 cycles: a deadlock");
+      end
+    end
+  end
+
+  function automatic void report_state();
+    for (int i = 0; i < lanes; i++)
+      $display("  lane %0d: CTU %0d sample %0d, smp_ready %b, CTUs open %0d rec %0d beats %0d, stall cycles %0d",
+               i, lane_ctu[i], lane_pos[i], smp_ready[i], next_job[i], rec_job[i], beat_job[i], stall_cycles[i]);
+    $display("  cmp_valid %b cmp_ready %b, core configuration candidates %0d, apply lock %b", cmp_valid, cmp_ready,
+             core_cands, apply_lock);
+  endfunction
+
+  function automatic bit traffic_finished();
+    if (!lanes_go || lanes == 0) return 1'b0;
+    for (int i = 0; i < lanes; i++)
+      if (lane_ctu[i] < ctu_runs || rec_job[i] != next_job[i] || beat_job[i] != next_job[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // AHB-Lite master: one pipelined sequence of transfers at a time
+
+  int op_count;
+  bit op_write [32];
+  logic [11:0] op_addr [32];
+  logic [31:0] op_wdata [32];
+  bit op_sel [32];
+  bit op_ready [32];
+  logic [1:0] op_trans [32];
+  bit op_reset [32];
+  logic [31:0] op_rdata [32];
+  real op_time [32];
+
+  function automatic void op_clear();
+    op_count = 0;
+  endfunction
+
+  function automatic void op_add(bit write, logic [11:0] addr, logic [31:0] data);
+    op_write[op_count] = write;
+    op_addr[op_count] = addr;
+    op_wdata[op_count] = data;
+    op_sel[op_count] = 1'b1;
+    op_ready[op_count] = 1'b1;
+    op_trans[op_count] = 2'b10;
+    op_reset[op_count] = 1'b1;
+    op_count++;
+  endfunction
+
+  function automatic void op_idle();
+    op_add(1'b0, 12'(ahb_random()), 32'(ahb_random()));
+    op_sel[op_count - 1] = ahb_random() % 2 == 0;
+    op_trans[op_count - 1] = 2'b00;
+  endfunction
+
+  task automatic ahb_run();
+    for (int k = 0; k <= op_count; k++) begin
+      @(negedge hclk);
+      if (k > 0) begin
+        op_rdata[k-1] = hrdata;
+        op_time[k-1] = $realtime - hclk_period / 2.0;
+        hwdata <= op_write[k-1] ? op_wdata[k-1] : ahb_random();
+      end else begin
+        hwdata <= ahb_random();
+      end
+      if (k < op_count) begin
+        hresetn <= op_reset[k];
+        hsel <= op_sel[k];
+        haddr <= op_addr[k];
+        htrans <= op_trans[k];
+        hwrite <= op_write[k];
+        hsize <= 3'(ahb_random() % 3);
+        hready <= op_ready[k];
+      end else begin
+        hsel <= ahb_random() % 2 == 0;
+        haddr <= 12'(ahb_random());
+        htrans <= 2'b00;
+        hwrite <= ahb_random() % 2 == 0;
+        hsize <= 3'd2;
+        hready <= 1'b1;
+      end
+    end
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    op_clear();
+    op_add(1'b1, addr, data);
+    ahb_run();
+    note_write(addr, data, op_time[0]);
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    op_clear();
+    op_add(1'b0, addr, 32'(ahb_random()));
+    ahb_run();
+    data = op_rdata[0];
+    if (addr[11:2] == ADDR_STATUS[11:2]) check_status(data, op_time[0]);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data !== expected) fail($sformatf("%s: read %08h at %03h, expected %08h", what, data, addr, expected));
+  endtask
+
+  // bench copy of the staging registers, REFUSED and TAGERR clears
+  function automatic void note_write(logic [11:0] addr, logic [31:0] data, real when);
+    int offset;
+    offset = int'({addr[11:2], 2'b00});
+    if (offset >= 'h10 && offset <= 'h30) staging.weight[(offset - 'h10) / 4] = data[13:0];
+    if (offset == 'h40) staging.bound = data[11:0];
+    if (offset == 'h04) begin
+      if (data[1]) begin
+        refused_known = 1'b1;
+        refused_value = 1'b0;
+      end
+      for (int i = 0; i < MAX_LANES; i++)
+        if (data[16 + i]) tag_clear[i] = when + hclk_period;
+    end
+  endfunction
+
+  function automatic real sync_margin();
+    return 4.0 * clk_period + 4.0 * hclk_period + 2.0;
+  endfunction
+
+  // A STATUS bit whose source changed within the synchronizer delay is not judged.
+  function automatic void check_status(logic [31:0] data, real when);
+    real margin;
+    margin = sync_margin();
+    if ($isunknown(data)) begin
+      fail($sformatf("STATUS read %08h has unknown bits", data));
+      return;
+    end
+    if (when > pending_free_after && data[0]) fail("STATUS PENDING set with no APPLY in flight");
+    if (refused_known && data[1] != refused_value) fail($sformatf("STATUS REFUSED is %0d, expected %0d", data[1], refused_value));
+    if (data[7:2] != 0) fail($sformatf("STATUS reserved bits 7:2 read %02h", data[7:2]));
+    for (int i = 0; i < 8; i++) begin
+      if (i >= lanes) begin
+        if (data[8 + i]) fail($sformatf("STATUS ACTIVE bit of missing lane %0d set", i));
+        if (data[16 + i]) fail($sformatf("STATUS TAGERR bit of missing lane %0d set", i));
+      end else begin
+        if (active_change[i] < when - margin && data[8 + i] != in_ctu[i])
+          fail($sformatf("STATUS ACTIVE lane %0d is %0d, lane is %s a CTU", i, data[8 + i], in_ctu[i] ? "inside" : "outside"));
+        if (tag_event[i] > tag_clear[i] + margin && tag_event[i] < when - margin && !data[16 + i])
+          fail($sformatf("STATUS TAGERR lane %0d is 0 after a tag error at %0.1f ns", i, tag_event[i]));
+        if (tag_event[i] < tag_clear[i] - margin && data[16 + i])
+          fail($sformatf("STATUS TAGERR lane %0d is 1 with no tag error since %0.1f ns", i, tag_clear[i]));
+      end
+    end
+    if (data[31:24] != 0) fail($sformatf("STATUS reserved bits 31:24 read %02h", data[31:24]));
+  endfunction
+
+  task automatic wait_not_pending(string what);
+    logic [31:0] data;
+    int polls;
+    pending_free_after = 1.0e12;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, data);
+      polls++;
+    end while (data[0] && polls < 200);
+    if (data[0]) fail({"PENDING stays set ", what});
+    pending_free_after = $realtime;
+  endtask
+
+  task automatic write_staging(config_t cfg);
+    op_clear();
+    for (int j = 0; j < 9; j++) op_add(1'b1, ADDR_WEIGHT + 12'(4 * j), {18'(ahb_random()), cfg.weight[j]});
+    op_add(1'b1, ADDR_BOUND, {20'(ahb_random()), cfg.bound});
+    ahb_run();
+    staging = cfg;
+  endtask
+
+  // lanes stop at CTU starts while the core's next configuration is changing
+  task automatic lock_starts();
+    apply_lock = 1'b1;
+    repeat (3) @(negedge clk);
+  endtask
+
+  // APPLY and a STATUS read in the next cycle, optionally followed by a staging write
+  // and a second APPLY while the first is pending
+  task automatic apply_now(bit refuse, logic [13:0] changed);
+    pending_free_after = 1.0e12;
+    core_cands = 0;
+    op_clear();
+    op_add(1'b1, ADDR_APPLY, 32'h1 | (ahb_random() & 32'hffff_fffe));
+    op_add(1'b0, ADDR_STATUS, 32'h0);
+    if (refuse) begin
+      op_add(1'b1, ADDR_WEIGHT, {18'd0, changed});
+      op_add(1'b1, ADDR_APPLY, 32'h1);
+      op_add(1'b0, ADDR_STATUS, 32'h0);
+    end
+    ahb_run();
+    check_status(op_rdata[1], op_time[1]);
+    if (!op_rdata[1][0]) fail("PENDING not set in the cycle after APPLY");
+    if (refuse) begin
+      staging.weight[0] = changed;
+      refused_known = 1'b1;
+      refused_value = 1'b1;
+      check_status(op_rdata[4], op_time[4]);
+      if (!op_rdata[4][1]) fail("APPLY while PENDING did not set REFUSED");
+    end
+  endtask
+
+  // variant 1 applies a decoy first, variant 2 adds a refused APPLY
+  task automatic apply_config(config_t cfg, int variant);
+    config_t decoy;
+    lock_starts();
+    if (variant == 1) begin
+      decoy.weight = ~cfg.weight;
+      decoy.bound = ~cfg.bound;
+      write_staging(decoy);
+      apply_now(1'b0, '0);
+      wait_not_pending("after the first of two APPLYs");
+    end
+    write_staging(cfg);
+    if (variant == 1) $display("%0.1f ns: APPLY of %s after a decoy", $realtime, config_name(cfg));
+    else if (variant == 2) $display("%0.1f ns: APPLY of %s, then a refused APPLY", $realtime, config_name(cfg));
+    else $display("%0.1f ns: APPLY of %s", $realtime, config_name(cfg));
+    apply_now(variant == 2, ~cfg.weight[0]);
+    wait_not_pending("after APPLY");
+    if (variant == 2) begin
+      // only a one in bit 1 clears REFUSED
+      ahb_write(ADDR_STATUS, 32'hfffd_fffd);
+      status_poll();
+      ahb_write(ADDR_STATUS, 32'h0000_0002);
+      status_poll();
+      ahb_write(ADDR_WEIGHT, {18'd0, cfg.weight[0]});
+    end
+    core_cfg[0] = cfg;
+    core_cands = 1;
+    apply_lock = 1'b0;
+  endtask
+
+  // A lane waiting at a CTU start gets its configuration applied. With early_apply, the next
+  // CTU's configuration is applied on every other CTU while every lane is inside a CTU.
+  int apply_variant_next;
+
+  task automatic schedule_configuration();
+    int want;
+    bit waiting_current;
+    bit all_inside;
+    config_t needed;
+    if (apply_block || core_cands != 1 || !lanes_go) return;
+    want = -1;
+    waiting_current = 1'b0;
+    all_inside = 1'b1;
+    for (int i = 0; i < lanes; i++) begin
+      if (lane_ctu[i] >= ctu_runs) continue;
+      if (lane_pos[i] == 0) begin
+        all_inside = 1'b0;
+        if (lane_take_any[i] || case_config(i, lane_ctu[i]) == core_cfg[0]) waiting_current = 1'b1;
+        else if (want < 0) want = i;
+      end
+    end
+    if (want >= 0 && !waiting_current) begin
+      needed = case_config(want, lane_ctu[want]);
+      apply_config(needed, early_apply ? apply_variant_next : 0);
+      apply_variant_next = (apply_variant_next + 1) % 3;
+    end else if (early_apply && all_inside && lane_ctu[0] % 2 == 0 && lane_ctu[0] + 1 < ctu_runs) begin
+      needed = case_config(0, lane_ctu[0] + 1);
+      if (needed != core_cfg[0]) begin
+        apply_config(needed, apply_variant_next);
+        apply_variant_next = (apply_variant_next + 1) % 3;
+      end
+    end
+  endtask
+
+  // register file at reset and after writes
+
+  task automatic check_register_file(bit full);
+    logic [31:0] data;
+    logic [31:0] pattern [10];
+    ahb_expect(ADDR_ID, ID_BASE + 32'(lanes), "ID");
+    ahb_expect(ADDR_ID + 12'h3, ID_BASE + 32'(lanes), "ID with haddr[1:0] = 3");
+    for (int j = 0; j < 9; j++) ahb_expect(ADDR_WEIGHT + 12'(4 * j), 32'h0, $sformatf("WEIGHT %0d at reset", j));
+    ahb_expect(ADDR_BOUND, 32'h0, "BOUND at reset");
+    ahb_expect(ADDR_APPLY, 32'h0, "APPLY reads 0");
+    ahb_read(ADDR_STATUS, data);
+    if (data[1:0] != 0 || data[31:16] != 0) fail($sformatf("STATUS %08h at reset", data));
+    if (!full) return;
+
+    // every staging bit, high and low
+    for (int round = 0; round < 3; round++) begin
+      op_clear();
+      for (int j = 0; j < 10; j++) begin
+        pattern[j] = round == 0 ? 32'hffff_ffff : (round == 1 ? 32'h0000_0000 : ahb_random());
+        op_add(1'b1, j < 9 ? ADDR_WEIGHT + 12'(4 * j) : ADDR_BOUND, pattern[j]);
+      end
+      for (int j = 0; j < 10; j++) op_add(1'b0, j < 9 ? ADDR_WEIGHT + 12'(4 * j) : ADDR_BOUND, 32'h0);
+      ahb_run();
+      for (int j = 0; j < 10; j++) begin
+        logic [31:0] expected;
+        expected = j < 9 ? {18'd0, pattern[j][13:0]} : {20'd0, pattern[j][11:0]};
+        if (op_rdata[10 + j] !== expected)
+          fail($sformatf("register %03h read %08h after writing %08h", op_addr[10 + j], op_rdata[10 + j], pattern[j]));
+      end
+    end
+    for (int j = 0; j < 9; j++) staging.weight[j] = pattern[j][13:0];
+    staging.bound = pattern[9][11:0];
+
+    // accesses that are not taken
+    op_clear();
+    op_add(1'b1, ADDR_WEIGHT, 32'h0000_1234);
+    op_sel[0] = 1'b0;
+    op_add(1'b1, ADDR_WEIGHT + 12'h4, 32'h0000_1235);
+    op_ready[1] = 1'b0;
+    op_add(1'b1, ADDR_WEIGHT + 12'h8, 32'h0000_1236);
+    op_trans[2] = 2'b00;
+    op_add(1'b1, ADDR_WEIGHT + 12'hc, 32'h0000_1237);
+    op_trans[3] = 2'b01;
+    op_add(1'b1, ADDR_ID, 32'h1234_5678);
+    op_add(1'b1, 12'h00c, 32'hffff_ffff);
+    op_add(1'b1, 12'h034, 32'hffff_ffff);
+    op_add(1'b1, 12'h044, 32'hffff_ffff);
+    op_add(1'b1, 12'hffc, 32'hffff_ffff);
+    op_add(1'b1, ADDR_APPLY, 32'hffff_fffe);
+    ahb_run();
+    for (int j = 0; j < 4; j++)
+      ahb_expect(ADDR_WEIGHT + 12'(4 * j), {18'd0, staging.weight[j]}, $sformatf("WEIGHT %0d after an access that is not taken", j));
+    ahb_expect(ADDR_ID, ID_BASE + 32'(lanes), "ID after a write");
+    ahb_expect(12'h00c, 32'h0, "unmapped 00c");
+    ahb_expect(12'h034, 32'h0, "unmapped 034");
+    ahb_expect(12'h03c, 32'h0, "unmapped 03c");
+    ahb_expect(12'h044, 32'h0, "unmapped 044");
+    ahb_expect(12'h800, 32'h0, "unmapped 800");
+    ahb_expect(12'hffc, 32'h0, "unmapped ffc");
+    ahb_read(ADDR_STATUS, data);
+    if (data[0]) fail("APPLY with bit 0 clear set PENDING");
+
+    // haddr[1:0] ignored, and a read in the cycle after a write sees the new value
+    op_clear();
+    op_add(1'b1, ADDR_BOUND + 12'h3, 32'h0000_0a5c);
+    op_add(1'b0, ADDR_BOUND + 12'h1, 32'h0);
+    op_add(1'b1, ADDR_WEIGHT + 12'h20, 32'h0000_2aaa);
+    op_add(1'b0, ADDR_WEIGHT + 12'h20, 32'h0);
+    op_add(1'b1, ADDR_WEIGHT + 12'h20, 32'h0000_1555);
+    op_add(1'b0, ADDR_WEIGHT + 12'h20, 32'h0);
+    ahb_run();
+    if (op_rdata[1] !== 32'h0000_0a5c) fail($sformatf("BOUND read %08h in the cycle after writing 00000a5c", op_rdata[1]));
+    if (op_rdata[3] !== 32'h0000_2aaa) fail($sformatf("WEIGHT 8 read %08h in the cycle after writing 00002aaa", op_rdata[3]));
+    if (op_rdata[5] !== 32'h0000_1555) fail($sformatf("WEIGHT 8 read %08h in the cycle after writing 00001555", op_rdata[5]));
+    staging.bound = 12'ha5c;
+    staging.weight[8] = 14'h1555;
+
+    // W1C with nothing set, and RO bits
+    ahb_write(ADDR_STATUS, 32'hffff_ffff);
+    ahb_read(ADDR_STATUS, data);
+    if (data[1:0] != 0 || data[31:16] != 0) fail($sformatf("STATUS %08h after writing ones", data));
+  endtask
+
+  task automatic check_staging(string what);
+    op_clear();
+    for (int j = 0; j < 9; j++) op_add(1'b0, ADDR_WEIGHT + 12'(4 * j), 32'h0);
+    op_add(1'b0, ADDR_BOUND, 32'h0);
+    ahb_run();
+    for (int j = 0; j < 9; j++)
+      if (op_rdata[j] !== {18'd0, staging.weight[j]}) fail($sformatf("%s: WEIGHT %0d reads %08h, expected %08h", what, j, op_rdata[j], staging.weight[j]));
+    if (op_rdata[9] !== {20'd0, staging.bound}) fail($sformatf("%s: BOUND reads %08h, expected %08h", what, op_rdata[9], staging.bound));
+  endtask
+
+  // AHB reset around an APPLY; the core ends with the old or the new configuration
+  task automatic ahb_reset_around_apply(int offset, int length, int group);
+    config_t old_cfg;
+    config_t new_cfg;
+    logic [31:0] status;
+    int first;
+    old_cfg = core_cfg[0];
+    new_cfg = old_cfg;
+    for (int n = 0; n < cfg_count && new_cfg == old_cfg; n++)
+      if (cfg_table[(group + n) % cfg_count] != old_cfg) new_cfg = cfg_table[(group + n) % cfg_count];
+    if (new_cfg == old_cfg) begin
+      new_cfg.weight = old_cfg.weight ^ {9{14'h1555}};
+      new_cfg.bound = old_cfg.bound ^ 12'h555;
+    end
+    lock_starts();
+    write_staging(new_cfg);
+
+    // offset counts hclk cycles from the end of the APPLY data phase to the first reset edge
+    pending_free_after = 1.0e12;
+    core_cands = 0;
+    op_clear();
+    op_add(1'b1, ADDR_APPLY, 32'h1);
+    for (int k = 0; k < offset; k++) op_idle();
+    for (int k = 0; k < length; k++) begin
+      op_add(1'b1, ADDR_WEIGHT + 12'(4 * (k % 9)), 32'h0000_3fff);
+      op_reset[op_count - 1] = 1'b0;
+    end
+    first = op_count;
+    op_add(1'b0, ADDR_WEIGHT, 32'h0);
+    op_add(1'b0, ADDR_BOUND, 32'h0);
+    op_add(1'b1, ADDR_BOUND, 32'h0000_0321);
+    op_add(1'b0, ADDR_BOUND, 32'h0);
+    op_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    staging = '0;
+    staging.bound = 12'h321;
+    refused_known = 1'b1;
+    refused_value = 1'b0;
+    for (int i = 0; i < MAX_LANES; i++) tag_clear[i] = op_time[first];
+    if (op_rdata[first] !== 32'h0) fail($sformatf("WEIGHT 0 reads %08h in the first cycle after AHB reset", op_rdata[first]));
+    if (op_rdata[first + 1] !== 32'h0) fail($sformatf("BOUND reads %08h after AHB reset", op_rdata[first + 1]));
+    if (op_rdata[first + 3] !== 32'h0000_0321) fail($sformatf("BOUND reads %08h after AHB reset and a write", op_rdata[first + 3]));
+    status = op_rdata[first + 4];
+    if (status[1] || status[31:16] != 0) fail($sformatf("STATUS %08h after AHB reset", status));
+    check_staging("after AHB reset");
+
+    // a request that reached the core before the reset completes its handshake first
+    repeat (24) @(negedge hclk);
+    wait_not_pending("after AHB reset");
+    group_cfg[group][0] = old_cfg;
+    group_cfg[group][1] = new_cfg;
+    core_cfg[0] = old_cfg;
+    core_cfg[1] = new_cfg;
+    core_cands = offset == 0 ? 1 : 2;
+    if (offset == 0) $display("AHB reset %0d: in the APPLY data phase, the next CTUs take the old configuration", group);
+    else $display("AHB reset %0d: %0d hclk cycles after the APPLY data phase, the next CTUs take the old or the new one", group, offset);
+  endtask
+
+  function automatic bit all_lanes_inside();
+    for (int i = 0; i < lanes; i++)
+      if (lane_ctu[i] < ctu_runs && (lane_pos[i] < 200 || lane_pos[i] > CTU_SAMPLES - 400)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic start_any(int group);
+    bit waiting;
+    for (int i = 0; i < lanes; i++)
+      if (lane_ctu[i] < ctu_runs) begin
+        lane_take_any[i] = 1'b1;
+        lane_group[i] = group;
+      end
+    apply_lock = 1'b0;
+    do begin
+      @(negedge hclk);
+      waiting = 1'b0;
+      for (int i = 0; i < lanes; i++) if (lane_take_any[i]) waiting = 1'b1;
+    end while (waiting);
+  endtask
+
+  task automatic run_ahb_reset_test();
+    int offsets [4];
+    offsets = '{0, 1, 3, 6};
+    for (int e = 0; e < 4; e++) begin
+      while (!(core_cands == 1 && all_lanes_inside() && !apply_lock)) begin
+        schedule_configuration();
+        @(negedge hclk);
+      end
+      apply_block = 1'b1;
+      ahb_reset_around_apply(offsets[e], 3 + e, group_count);
+      start_any(group_count);
+      group_count++;
+
+      // firmware repeats the APPLY, which must land
+      apply_config(group_cfg[group_count - 1][1], 0);
+    end
+    start_any(-1);
+    apply_block = 1'b0;
+  endtask
+
+  task automatic status_poll();
+    logic [31:0] data;
+    ahb_read(ADDR_STATUS, data);
+  endtask
+
+  // hclk side: resets, register checks and the configuration schedule
+
+  initial begin : ahb_side
+    logic [31:0] data;
+    int poll;
+    int resets_checked;
+    wait (bench_ready);
+    hresetn = 1'b0;
+    repeat (12) @(negedge hclk);
+    hresetn <= 1'b1;
+    for (int i = 0; i < MAX_LANES; i++) tag_clear[i] = $realtime;
+    refused_known = 1'b1;
+    refused_value = 1'b0;
+    pending_free_after = 0.0;
+    while (lanes == 0) @(negedge hclk);
+    repeat (4) @(negedge hclk);
+    check_register_file(1'b1);
+    if (test_name == "registers") begin
+      apply_config(cfg_table[0], 2);
+      apply_config(cfg_table[cfg_count > 1 ? 1 : 0], 1);
+      check_staging("after APPLY");
+    end
+    resets_checked = core_resets;
+    lanes_go = 1'b1;
+
+    if (test_name == "ahb_reset") run_ahb_reset_test();
+    poll = 0;
+    while (!traffic_done) begin
+      schedule_configuration();
+      @(negedge hclk);
+      poll++;
+      if (core_resets != resets_checked && core_phase == 4) begin
+        resets_checked = core_resets;
+        check_staging("after core reset");
+        $display("register file unchanged by the core reset");
+        status_poll();
+      end
+      if (poll % 40 == 0) begin
+        ahb_read(ADDR_STATUS, data);
+        if (inject_tags && data[31:16] != 0) ahb_write(ADDR_STATUS, data & 32'hffff_0000);
+      end
+      if (poll % 400 == 0 && !apply_lock) check_staging("while coding");
+    end
+
+    // TAGERR is sticky until a one is written to its bit
+    repeat (20) @(negedge hclk);
+    check_staging("at the end");
+    ahb_read(ADDR_STATUS, data);
+    $display("STATUS %08h at the end", data);
+    if (test_name == "tagerr")
+      for (int i = 0; i < lanes; i++)
+        if (tag_errors[i] > 0 && !data[16 + i]) fail($sformatf("TAGERR lane %0d not set after %0d tag errors", i, tag_errors[i]));
+    for (int i = 0; i < lanes; i++) begin
+      ahb_write(ADDR_STATUS, 32'h1 << (16 + i));
+      status_poll();
+    end
+    finish_run();
+  end
+
+  // core resets in mid-traffic
+
+  task automatic core_reset_pulse(int length);
+    @(negedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    #(clk_period * 0.25);
+    rst_n = 1'b1;
+    while (core_phase != 4) @(negedge clk);
+  endtask
+
+  function automatic bit stalled_lane();
+    for (int i = 0; i < lanes; i++) if (smp_ready[i] === 1'b0 && lane_pos[i] != 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_restart();
+    bit waiting;
+    do begin
+      @(negedge clk);
+      waiting = 1'b0;
+      for (int i = 0; i < lanes; i++) if (lane_restart[i]) waiting = 1'b1;
+    end while (waiting);
+  endtask
+
+  task automatic block_applies();
+    apply_block = 1'b1;
+    while (apply_lock) @(negedge clk);
+  endtask
+
+  initial begin : core_side
+    wait (bench_ready);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    #(clk_period * 0.25);
+    rst_n = 1'b1;
+    if (test_name == "core_reset") begin
+      while (!(lanes_go && lane_ctu[0] == 0 && lane_pos[0] > 2500)) @(negedge clk);
+      block_applies();
+      core_reset_pulse(12);
+      $display("core reset in mid-CTU released at %0.1f ns", $realtime);
+      wait_restart();
+      apply_block = 1'b0;
+
+      // the second reset comes while a lane is stalled
+      while (!(lane_ctu[0] >= 1 && lane_pos[0] > 1200)) @(negedge clk);
+      block_applies();
+      cmp_force_low = 1'b1;
+      force_cycles = 1000000;
+      while (!stalled_lane()) @(negedge clk);
+      repeat (6) @(negedge clk);
+      core_reset_pulse(9);
+      cmp_force_low = 1'b0;
+      $display("core reset during a stall released at %0.1f ns", $realtime);
+      wait_restart();
+      apply_block = 1'b0;
+    end
+  end
+
+  // end of run
+
+  always @(negedge clk) begin
+    if (bench_ready && !traffic_done && traffic_finished()) begin
+      repeat (200) @(negedge clk);
+      traffic_done = 1'b1;
+    end
+  end
+
+  task automatic finish_run();
+    int stalls;
+    for (int g = 0; g < group_count; g++) begin
+      for (int i = 0; i < lanes; i++)
+        if (group_outcome[g][i] != group_outcome[g][0] || group_outcome[g][i] < 0)
+          fail($sformatf("after AHB reset %0d lane %0d took configuration %0d, lane 0 took %0d", g, i,
+                         group_outcome[g][i], group_outcome[g][0]));
+      if (group_outcome[g][0] == 0) $display("AHB reset %0d: the lanes coded with the old configuration", g);
+      else $display("AHB reset %0d: the lanes coded with the new configuration", g);
+    end
+    stalls = 0;
+    for (int i = 0; i < lanes; i++) begin
+      $display("lane %0d: %0d CTUs, %0d stall cycles, longest stall %0d cycles, %0d tag errors sent", i, lane_ctu[i],
+               stall_cycles[i], stall_longest[i], tag_errors[i]);
+      stalls += stall_cycles[i];
+    end
+    if (test_name == "endburst")
+      for (int j = 0; j < ctu_runs; j++)
+        for (int i = 0; i < lanes; i++)
+          if (j < sync_from) $display("end of CTU %0d, lane %0d ending alone: %0d stall cycles", j, i, ctu_stalls[i][j]);
+          else $display("end of CTU %0d, lane %0d ending with all lanes: %0d stall cycles", j, i, ctu_stalls[i][j]);
+    $display("%0d samples accepted, %0d reconstructed, %0d beats, latency %0d advancing cycles (longest %0d cycles)",
+             accepted_total, recs_total, beats_total, latency_seen, latency_raw_max);
+    if (test_name == "workload") begin
+      $display("FIGURE cycles_per_ctu %0d", cycles_per_ctu);
+      $display("FIGURE latency_cycles %0d", latency_seen);
+      if (stalls > 0 || cycles_per_ctu != CTU_SAMPLES)
+        fail($sformatf("the sustained workload stalled: %0d stall cycles, %0d cycles a CTU", stalls, cycles_per_ctu));
+    end else begin
+      $display("longest CTU %0d cycles", cycles_per_ctu);
+    end
+    if ((test_name == "stall" || test_name == "stalls") && stalls == 0) fail("the stall run saw no stall");
+    finished = 1'b1;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // setup
+
+  initial begin : setup
+    real value;
+    errors = 0;
+    cycle = 0;
+    cmp_idle_cycles = 0;
+    progress_cycle = 0;
+    lanes = 0;
+    lane_bits = 2;
+    lanes_go = 1'b0;
+    traffic_done = 1'b0;
+    finished = 1'b0;
+    bench_ready = 1'b0;
+    core_phase = 0;
+    reset_cycles = 0;
+    release_cycles = 0;
+    release_seen = -1;
+    core_resets = 0;
+    cmp_force_low = 1'b0;
+    force_cycles = 0;
+    cmp_hold_prev = 1'b0;
+    cmp_idle_prev = 1'b0;
+    cmp_prev = '0;
+    cmp_idle_value = '0;
+    ready_phase = 0;
+    ready_phase_high = 1'b1;
+    cycles_per_ctu = 0;
+    latency_seen = -1;
+    latency_raw_max = 0;
+    accepted_total = 0;
+    beats_total = 0;
+    recs_total = 0;
+    core_cands = 1;
+    core_cfg[0] = '0;
+    core_cfg[1] = '0;
+    apply_lock = 1'b0;
+    apply_block = 1'b0;
+    apply_variant_next = 0;
+    staging = '0;
+    refused_known = 1'b0;
+    refused_value = 1'b0;
+    pending_free_after = 1.0e12;
+    group_count = 0;
+    for (int g = 0; g < 16; g++) for (int i = 0; i < MAX_LANES; i++) group_outcome[g][i] = -1;
+    for (int i = 0; i < MAX_LANES; i++) begin
+      next_job[i] = 0;
+      rec_job[i] = 0;
+      beat_job[i] = 0;
+      lane_ctu[i] = 0;
+      lane_pos[i] = 0;
+      lane_delay[i] = 0;
+      lane_group[i] = -1;
+      lane_take_any[i] = 1'b0;
+      lane_restart[i] = 1'b0;
+      in_ctu[i] = 1'b0;
+      active_change[i] = 0.0;
+      ctu_first_cycle[i] = 0;
+      stall_cycles[i] = 0;
+      stall_run[i] = 0;
+      stall_longest[i] = 0;
+      advance_count[i] = 0;
+      ring_write[i] = 0;
+      ring_read[i] = 0;
+      rec_seen[i] = 1'b0;
+      rec_last[i] = '0;
+      ready_before[i] = 1'b0;
+      mid_ctu_stalls[i] = 0;
+      for (int j = 0; j < MAX_CTUS + 4; j++) ctu_stalls[i][j] = 0;
+      tag_errors[i] = 0;
+      tag_count[i] = 0;
+      tag_event[i] = -1.0e12;
+      tag_clear[i] = 0.0;
+      for (int u = 0; u < 8; u++) unit_fill[i][u] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    clk_period = 1.176;
+    if ($value$plusargs("period_ns=%f", value)) clk_period = value;
+    hclk_period = 2.5;
+    core_rng = 32'h9e37_79b9 ^ (32'(seed) * 32'h85eb_ca6b);
+    if (core_rng == 0) core_rng = 1;
+    ahb_rng = 32'h7f4a_7c15 ^ (32'(seed) * 32'hc2b2_ae35);
+    if (ahb_rng == 0) ahb_rng = 1;
+
+    // test settings
+    bubble_percent = 5;
+    ready_mode = 3;
+    early_apply = 1'b1;
+    sync_from = 1000;
+    start_gap = 0;
+    check_idle_rec = 1'b1;
+    check_idle_cmp = 1'b1;
+    inject_tags = 1'b0;
+    rotation = 0;
+    ctu_runs = 0;
+    case (test_name)
+      "workload": begin case_name = "workload"; bubble_percent = 0; ready_mode = 0; sync_from = 0; end
+      "stall", "stalls": begin case_name = "random"; bubble_percent = 20; ready_mode = 2; ctu_runs = 3; end
+      "endburst": begin case_name = "endburst"; bubble_percent = 0; ready_mode = 0; sync_from = 1; ctu_runs = 2; end
+      "apply": begin case_name = "apply"; start_gap = 300; end
+      "core_reset": begin case_name = "random"; ctu_runs = 3; end
+      "ahb_reset": begin case_name = "apply"; ctu_runs = 6; early_apply = 1'b0; end
+      "bounds": begin case_name = "bounds"; rotation = 1; end
+      "longest": case_name = "longest";
+      "tagerr": case_name = "tagerr";
+      "random": begin case_name = "random"; bubble_percent = 10; ready_mode = 1; start_gap = 50; rotation = 2; end
+      "registers": begin case_name = "apply"; ctu_runs = 1; inject_tags = 1'b1; end
+      default: stop_run({"unknown test ", test_name});
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    case_dir = {case_root, "/", case_name};
+    $display("test %s, case %s, lane i coded with case lane i + %0d, seed %0d, clk period %0.3f ns", test_name, case_dir,
+             rotation, seed, clk_period);
+
+    if (!load_case()) stop_run("case files not loaded");
+    if (ctu_runs == 0 || (ctu_runs > ctu_count && test_name != "ahb_reset")) ctu_runs = ctu_count;
+    check_model_against_case();
+    if (errors > 0) stop_run("the case files and the bench coder differ");
+    cycle_limit = 8000 * (ctu_runs + 4) + 20000;
+    if (test_name == "registers")
+      for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = 700 * i;
+    if (test_name == "core_reset" || test_name == "random" || test_name == "apply")
+      for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = core_below(600);
+    if (test_name == "endburst")
+      for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = 900 * i;
+    bench_ready = 1'b1;
+  end
+
+  // clocks
+
+  initial begin
+    wait (bench_ready);
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    #0.37;
+    forever begin
+      #(hclk_period / 2.0) hclk = ~hclk;
+    end
+  end
+
+  // AHB outputs are constant
+
+  always @(negedge hclk) begin
+    if (bench_ready && hresetn && lanes > 0) begin
+      if (hreadyout !== 1'b1) fail("hreadyout is not 1");
+      if (hresp !== 1'b0) fail("hresp is not OKAY");
+    end
+  end
+
+endmodule
