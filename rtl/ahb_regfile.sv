@@ -67,7 +67,20 @@ module ahb_regfile #(
     assign write_weight[n] = data_phase & data_write & (data_word == WORD_WEIGHT + 10'(n));
   end
 
-  assign pending = request | acknowledge_sync;
+  // A request raised just before an AHB reset can still reach the core, and its
+  // acknowledge can come back after the reset. APPLY stays refused for seven hclk
+  // cycles after the reset so that the holding registers never change under a copy.
+  logic [2:0] reset_guard;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_guard <= 3'd7;
+    end else if (reset_guard != 3'd0) begin
+      reset_guard <= reset_guard - 3'd1;
+    end
+  end
+
+  assign pending = request | acknowledge_sync | (reset_guard != 3'd0);
   assign apply = write_apply & ~pending;
   assign refuse = write_apply & pending;
 
