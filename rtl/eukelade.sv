@@ -1,5 +1,5 @@
 module eukelade #(
-  parameter int LANES = 4,
+  parameter int LANES = 3,
   parameter int LANE_BITS = (LANES > 4) ? 3 : 2
 ) (
   input  logic                 clk,
