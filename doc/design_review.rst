@@ -1,0 +1,69 @@
+Eukelade-RFC design review
+==========================
+
+Before design work started, the plan was checked against the requirements by
+working concrete cases through it step by step: sample sequences through the
+pipeline, the SRAM schedule and the stream, area and pins against the
+floorplan, timing budgets, resets and the clock crossing. The findings below
+are faults shown by such a case. Each was fixed in the plan, and so in the
+specification, except DR8, which was kept as it stands for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - Unit 0, luma, m = 0, s(0,0) = 700. The sample at (1,0) needs R = 700 from r(0,0), which exists only on the edge at which (1,0) enters the loop, so a look-ahead working from the row above cannot form its K, and about 1,000 samples of a CTU would differ from the model.
+     - serious
+     - Row-0 positions take wW = 8191 and K = 4096 at the loop entry, which gives p = W exactly for every W up to 1,023 and p = 512 at the first sample.
+     - Model comparison of every reconstruction and beat in every bench run, and the step at (0, 0) in the ``bounds`` run.
+   * - DR2
+     - With every unit's buffer above 101 bits at a CTU end, 17 beats can still arrive against a 12-entry FIFO. A stall rule based on the beats that frozen samples could still produce never clears, and the lane hangs.
+     - serious
+     - Frozen stages push nothing, and the lane stalls only when the FIFO would have fewer than two free entries in the next cycle. The depth of 16 entries is derived from the 17-beat burst with four aligned lanes.
+     - ``endburst`` run (17-beat bursts at every CTU end) and ``stall`` run (``cmp_ready`` low at random and after every CTU end).
+   * - DR3
+     - ``cmp_ready`` low fills lane 2's FIFO while the output register holds a sample with ``rec_valid`` = 1. Frozen with the lane, it shows the sample in every stall cycle, and the valid-only receiver takes it each time.
+     - serious
+     - The ``rec_valid`` register is never frozen. It loads the valid of the last loop stage together with the lane's advance every cycle.
+     - Scoreboard of the ``stall`` and ``random`` runs, which expects each reconstruction exactly once under random ``cmp_ready``.
+   * - DR4
+     - The look-ahead, running ahead into the next CTU, picks up the active configuration before firmware has applied the next one, or for only part of the CTU.
+     - serious
+     - The look-ahead stops at a CTU boundary until the input accepts the CTU's first sample. The active copy is loaded on that edge and serves the whole CTU.
+     - ``apply`` run, with APPLY in mid-CTU, between CTUs with the lane idle and twice in a row, compared with the model CTU by CTU.
+   * - DR5
+     - At a luma row change the last two words of all eight units (16 writes in 16 cycles) and the first reads for the next row meet on one SRAM. With writes first, unit 0's read is 14 cycles late, about 84 loop bubbles a CTU (6,228 cycles instead of 6,144).
+     - serious
+     - Reads go first, and the write side queues the writes that wait. The queue has 9 entries, derived from the first read burst of a row change, and it is empty within 26 cycles of the change.
+     - ``workload`` run, whose cycles per CTU must be 6,144, and an assertion in the lane that the loop never waits for the look-ahead.
+   * - DR6
+     - Scan flops replace the plain ones after the floorplan. At 19,000 flops, DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) adds 1,385 um2, about 6 points on a 23,300 um2 core, and placement starts near 59% instead of 53%.
+     - serious
+     - The outline is sized from the first synthesis with every flop counted as its scan flop, plus an allowance for hold buffers.
+     - Floorplan check of utilization at the start of global placement.
+   * - DR7
+     - APPLY raises the request, the core's synchronizer captures it, and an AHB reset then clears it. The core still copies the holding registers, and a stale acknowledge could complete the first APPLY after the reset.
+     - minor
+     - Either outcome is allowed (old or new configuration, never a mix). After an AHB reset, APPLY is refused while the synchronized acknowledge is 1, and firmware repeats it.
+     - ``ahb_reset`` run, with AHB resets at several offsets around an APPLY and the configuration of each CTU checked against the model.
+   * - DR8
+     - The sign-off limit on cells is read as the planned size and allows 1.5 times it, so a limit of 100,000 admits 150,000 cells.
+     - minor
+     - None. The cell count of the requirements is an estimate, the lane count is the sizing control, and synthesis settings alone move a count by half. The limit is a ceiling at twice the estimate.
+     - Cell count of the first synthesis, reported against 50,000 in the targets table, from which ``LANES`` is set.
+   * - DR9
+     - The reset synchronizer's output reaches several hundred registers, against the limit of 24 sinks per register.
+     - minor
+     - A registered reset tree of two levels follows the synchronizer, each register driving at most 24 loads.
+     - Register fanout check, counted through buffers and inverters.
+   * - DR10
+     - With SDFHx1's clock to QN near 110 ps, the loop's overhead is about 230 ps a stage, not 170 ps. About 7.6 ns remains for about 3 ns of logic, so the loop still closes.
+     - minor
+     - The loop budget uses the scan flop's figures, and the loop is cut so that the stages stay within 150 ps of each other.
+     - Loop stage slack table at SS.

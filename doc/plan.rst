@@ -1,0 +1,777 @@
+Eukelade-RFC specification
+==========================
+
+Eukelade-RFC compresses the reconstructed reference frames of an 8K transcoder.
+It codes every reconstructed sample near-losslessly with a fixed-weight
+predictor, a bounded quantizer and a sample-adaptive Golomb-Rice coder. It
+returns the reconstruction that a decoder of the stream will make, and the
+encoder's motion search reads exactly the samples that the decoder reads. The
+compressed stream leaves the block as 128-bit beats.
+
+The block is one flat macro in the ASAP7 PDK, closed at 850 MHz at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV. The top module is ``eukelade``. Its one
+parameter ``LANES`` (3, 4 or 5, default 4) sets the number of identical lanes.
+Every lane codes one CTU of 64x64 luma and two 32x32 chroma blocks (4:2:0) at
+one 10-bit sample a cycle and takes 6,144 cycles for a CTU. A shared
+merge collects the lanes' beats into one stream, and an AHB-Lite register file
+in its own clock domain holds the coding parameters.
+
+At four lanes the block codes 3.4 Gsamples/s. An 8K60 4:2:0 sequence needs
+7680 x 4320 x 1.5 x 60 = 2.99 Gsamples/s, which leaves a margin of 14%. Three
+lanes carry 8K50 (2.49 Gsamples/s against 2.55).
+
+The predictor follows the arrangement in which the weight update is bypassed
+and the weights are chosen outside the coder (*Removing Data Dependencies in
+the CCSDS 123.0-B-2 Predictor Weight Updating*, section II). Here the weights
+are loaded by firmware per CTU. The samples of eight independent units are
+interleaved, which leaves eight cycles for the recursion from one
+reconstructed sample to the next sample of the same unit.
+
+
+Sample order
+------------
+
+A CTU is cut into eight units. Unit u holds the luma rows 8u to 8u+7 (64x8
+samples) and the chroma rows 4u to 4u+3 of Cb and of Cr (32x4 samples each). A
+unit plane is one unit in one component. Every unit plane is coded on its own,
+and nothing is carried from one unit plane, component or CTU to the next.
+
+A lane receives the luma of all eight units first, then Cb, then Cr. Within a
+component the units are interleaved sample by sample, and each unit's samples
+come in raster order::
+
+    for y in rows of the component:
+        for x in columns of the component:
+            for u in 0..7:
+                sample (u, x, y)
+
+Consecutive samples of one unit are therefore exactly eight positions apart. A
+CTU has 8 x 512 luma positions and 2 x 8 x 128 chroma positions, 6,144 in all.
+
+Each lane keeps its expected position (component, y, x, u). An accepted sample
+is always coded at the expected position, and the position then advances.
+After the 6,144th sample the expected position returns to the start of a CTU.
+Every sample carries a unit tag and a component tag. When either differs from
+the expected position, the lane reports a tag error and still codes the sample,
+with its data, at the expected position. Tags therefore never reorder or drop
+samples.
+
+
+Coding
+------
+
+The coding is bit-exact. The reference model and the RTL give the same
+reconstruction and the same stream for every input.
+
+Neighbours and boundary rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours of sample (x, y) are reconstructed samples r of the same unit
+plane: W at (x-1, y), N at (x, y-1), NW at (x-1, y-1) and NE at (x+1, y-1). At
+the boundaries the following rules apply, in this order of precedence:
+
+=================================  ==================================
+position                           neighbours
+=================================  ==================================
+first sample (0, 0)                W = N = NW = NE = 512
+row 0, x > 0                       N = NW = NE = W
+column 0, y > 0                    W = NW = N
+last column, y > 0                 NE = N
+=================================  ==================================
+
+Prediction
+~~~~~~~~~~
+
+The local reference and the three differences are::
+
+    R   = (NW + 2*N + NE + 2) >> 2
+    dW  = W  - R
+    dN  = N  - R
+    dNW = NW - R
+
+The differences are 11-bit signed values. Each component c has three 14-bit
+signed weights wW, wN and wNW, read as fractions of 2^13. The prediction is::
+
+    p = clip(R + ((wW*dW + wN*dN + wNW*dNW + 4096) >>> 13), 0, 1023)
+
+with an arithmetic shift. The prediction therefore rounds half up at bit 13.
+
+The hardware splits the sum into a part that depends only on the row above and
+a part that depends on W::
+
+    K = (R << 13) + wN*dN + wNW*dNW - wW*R + 4096
+    p = clip((wW*W + K) >>> 13, 0, 1023)
+
+This is exact, because R << 13 is a multiple of 2^13 and wW*dW = wW*W - wW*R.
+Each product is at most 8,192 x 1,023 in magnitude, so K fits in 26 bits and
+wW*W + K in 27 bits, both signed.
+
+K is formed ahead of time by the look-ahead for the positions of rows 1 and up.
+In row 0 every difference is zero and p equals W. Row-0 positions therefore
+enter the loop with wW = 8191 and K = 4096, which gives p = W for every W from
+0 to 1,023, and need nothing from the look-ahead. The first sample of a plane
+enters with wW = 0 and K = 512 x 2^13 + 4096, which gives p = 512.
+
+Quantizer
+~~~~~~~~~
+
+Each component has an error bound m from 0 to 15. The residual e = s - p is
+quantized as::
+
+    q = sign(e) * floor((|e| + m) / (2m + 1))
+
+The division is a multiply by a reciprocal from a 16-entry table::
+
+    qa = ((|e| + m) * RECIP[m]) >> 16
+    RECIP[m] = ceil(65536 / (2m + 1))
+
+The table entries are 17 bits wide because RECIP[0] is 65,536. The operand
+``n = |e| + m`` is at most 1,023 + 15 = 1,038 (11 bits), and the product fits in
+27 bits.
+
+The multiply is exact for every operand that can occur. Write d = 2m + 1 and
+d * RECIP[m] = 65536 + E with 0 <= E < d. Then
+n * RECIP[m] / 65536 = n/d + n*E/(65536*d). With n = a*d + b and 0 <= b <= d-1,
+the floor of this is a as long as b + n*E/65536 < d, which holds whenever
+n*E < 65536. The largest E in the table is 29 (m = 15), and the result is
+exact for every n up to 2,259, more than twice the largest operand.
+
+====  ====  ==========  ====  ===============
+m     d     RECIP[m]    E     exact up to n
+====  ====  ==========  ====  ===============
+0     1     0x10000     0     every n
+1     3     0x05556     2     32,767
+2     5     0x03334     4     16,383
+3     7     0x02493     5     13,107
+4     9     0x01C72     2     32,767
+5     11    0x01746     2     32,767
+6     13    0x013B2     10    6,553
+7     15    0x01112     14    4,681
+8     17    0x00F10     16    4,095
+9     19    0x00D7A     14    4,681
+10    21    0x00C31     5     13,107
+11    23    0x00B22     14    4,681
+12    25    0x00A3E     14    4,681
+13    27    0x0097C     20    3,276
+14    29    0x008D4     4     16,383
+15    31    0x00843     29    2,259
+====  ====  ==========  ====  ===============
+
+The reference model also checks the table against the division for every m and
+every n from 0 to 1,038.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The reconstruction is::
+
+    r = clip(p + q*(2m + 1), 0, 1023)
+
+``|q*(2m+1)|`` is at most ``|e| + m``, so the unclipped sum lies between -1,038 and
+2,061 (13 bits signed). r is never more than m from s, because the unclipped
+value is within m of s and the clip moves it towards the range that holds s.
+r leaves the block on ``rec_data`` and becomes a neighbour of later samples.
+
+Mapping
+~~~~~~~
+
+The mapped index is 2q for q >= 0 and -2q - 1 for q < 0. ``|q|`` is at most 1,023,
+so the index lies in 0 to 2,046 (11 bits).
+
+Golomb-Rice coder
+~~~~~~~~~~~~~~~~~
+
+Every unit plane has its own counter C and accumulator A, set to C = 1 and
+A = 4 before its first sample. For each sample the coder picks k as the largest
+value from 0 to 10 with::
+
+    C * 2^k <= A + ((49*C) >> 7)
+
+and k = 0 when no value qualifies. With u = index >> k, the codeword is u zeros,
+a one and the k low bits of the index when u < 16 (u + 1 + k bits). Otherwise
+it is 16 zeros followed by the index in 11 bits (27 bits). Codewords are 1 to
+27 bits long.
+
+After the sample, A gains the index and C gains 1. When C reaches 64, A becomes
+(A + 1) >> 1 and C becomes 32. C stays within 1 to 63 (6 bits). A plane has at
+most 512 samples. With the largest index on every sample A peaks at 130,944,
+which needs 17 bits.
+
+
+Compressed stream
+-----------------
+
+Each unit has one bit stream per CTU: its luma codewords, then its Cb and Cr
+codewords. The stream is packed most significant bit first into 128-bit beats,
+so the first bit of a unit's stream is bit 127 of its first beat. A full beat
+is sent as soon as the unit's buffer holds 128 bits. After the unit's last
+sample of the CTU (its last Cr position) the remaining 1 to 127 bits are sent
+as one partial beat, padded with zeros in the low bits. A unit whose stream
+length is a multiple of 128 sends no partial beat.
+
+After unit 7's last beat of the CTU the lane sends one trailer beat with
+``cmp_last`` = 1 and ``cmp_unit`` = 0. Bits 16u+15 to 16u of the trailer hold
+unit u's stream length in bits for the CTU. A unit has 768 samples in a CTU, so
+its stream is at most 768 x 27 = 20,736 bits, or 162 beats. Every beat carries
+``cmp_lane`` (its lane) and ``cmp_unit`` (its unit, 0 for the trailer).
+
+Within a lane the beats come in the order of the samples that produce them. A
+sample produces at most one full beat and, if it is its unit's last sample of
+the CTU, its partial beat after it. The trailer follows the beats of the CTU's
+last sample. The merge keeps the order of each lane's beats and interleaves the
+lanes freely.
+
+
+Lane pipeline
+-------------
+
+============  ====================================================================
+stage         contents
+============  ====================================================================
+input         ``smp_*`` register, expected position, tag check, active configuration
+look-ahead    SRAM reads, N, NW and NE, R, K, look-ahead FIFO
+loop 1 to 8   W select, prediction, quantizer, reconstruction (eight stages)
+output        ``rec_data`` and ``rec_valid`` registers, SRAM write packer
+coder         per-unit A and C, k, codeword (five stages)
+packer        per-unit fill, stream length and beat assembly, trailer (three stages)
+beat FIFO     16 entries, stall register
+merge         shared, round-robin, two-entry output buffer driving ``cmp_*``
+============  ====================================================================
+
+Cycle numbers
+~~~~~~~~~~~~~
+
+A sample is accepted at the rising edge E0 (``smp_valid`` and ``smp_ready``
+both 1 in the cycle before E0). Cycle n is the cycle that follows edge En, and
+every count below is in cycles in which the lane advances. A stall of n cycles
+moves every later edge by n.
+
+=====  ===========================  ==========================================================
+cycle  register holding the sample  logic in the cycle, loaded at the next edge
+=====  ===========================  ==========================================================
+0      input                        W select, wW and K select, ten partial-product rows of wW*W, one 3:2 level
+1      loop stage 1                 four 3:2 levels, eight rows to two
+2      loop stage 2                 27-bit adder, shift by 13, clip to p
+3      loop stage 3                 sign of e, ``|e| + m`` for both signs, RECIP[m]
+4      loop stage 4                 eleven rows of ``(|e| + m) * RECIP[m]``, three 3:2 levels
+5      loop stage 5                 two 3:2 levels, adder, ``|q|`` from bits 26:16
+6      loop stage 6                 ``|q| * (2m+1)`` rows with p, three 3:2 levels, index
+7      loop stage 7                 12-bit adder, sign restore, clip to r
+8      loop stage 8, W register     r and the index to the output
+9      output                       ``rec_valid`` = 1, ``code_*`` to the coder, write packer
+=====  ===========================  ==========================================================
+
+The multiplies are written out as carry-save trees, and their rows are
+registered between stages. For a negative e, stage 6 forms p - x as the
+complement of (complement of p) + x, and one tree serves both signs.
+
+The input register also holds the expected position, the unit, m, and the
+flags for row 0, column 0, the plane's first sample, the unit's last sample of
+the CTU and the CTU's last sample. The component selects the weights and m from
+the lane's active configuration, and they travel down the pipeline with the
+sample. The coder receives the index, the unit and the last three flags.
+
+The loop closes from r to the W of the same unit's next sample. r is loaded
+into loop stage 8 and into that unit's W register at E8. When the same unit's
+next sample is accepted eight cycles after the first (at E8), its W select in
+cycle 8 reads the W register. The loop is therefore exactly eight register
+stages long and cannot be made deeper.
+
+W always comes from the unit's W register. Where the neighbour rules make W
+something else, the term is moved into K and the loop gets wW = 0. This covers
+the first sample of a plane and column 0 of rows 1 and up, where W = N and the
+look-ahead folds wW*(N - R) into K.
+
+A sample is offered in cycle -1 and appears on ``rec_data`` with ``rec_valid``
+= 1 in cycle 9, ten cycles later. The latency never varies and is within the
+specification's limit of 12 cycles.
+
+The coder and the packer continue from the output register as follows. The
+lane back takes a codeword request at an edge at which ``code_valid`` is 1 and
+the lane does not stall.
+
+=====  ===========================================  ==================================================
+edge   registers                                    contents
+=====  ===========================================  ==================================================
+E10    coder stage 1                                index, unit and flags
+E11    coder stage 2                                the unit's A and C (4 and 1 at the plane's first sample), (49*C) >> 7
+E12    coder stage 3                                A + index, threshold A + ((49*C) >> 7)
+E13    coder stage 4, the unit's A and C            k, updated A and C written back
+E14    coder stage 5                                codeword as an 11-bit value and a length of 1 to 27
+E15    packer stage 0                               codeword, the unit's fill (0 to 127) and stream length
+E16    packer stage 1, the unit's fill and length   codeword placed to within 8 bits, full-beat flag
+E17    the unit's 128-bit buffer, FIFO entries      full beat and partial beat, trailer lengths
+E18    FIFO entry, merge output                     trailer beat, earliest full beat on ``cmp_*``
+E19    merge output                                 earliest trailer on ``cmp_*``
+=====  ===========================================  ==================================================
+
+The per-unit A and C are read in cycle 10 and written at E13, and the same
+unit's next sample reads them at least eight cycles later, so no bypass is
+needed. The u leading zeros of a codeword are implied by its length, and an
+escape codeword is the index with a length of 27. The codeword is placed on a
+155-bit window whose top 128 bits are the unit's buffer. A beat is full when
+the fill and the length reach 128, and the bits beyond it become the new
+buffer. The trailer is written one cycle after the CTU's last sample. In that
+cycle the packer holds unit 0's first sample of the next CTU, which can never
+produce a beat, so the trailer never meets a third write in one cycle.
+
+Look-ahead
+~~~~~~~~~~
+
+For rows 1 and up the look-ahead reads the row above from the SRAMs, forms N,
+NW and NE by the boundary rules, and computes R and K. It hands K and wW to the
+loop through an 8-entry look-ahead FIFO, which the loop reads in cycle 0.
+Row-0 positions take their constants at the loop entry and use no entry.
+
+The look-ahead works in sample order on at most one position a cycle, and its
+position counter skips row 0 of every component. The entry of linear position
+P is issued only when P <= P_in + 6, where P_in is the position of the input's
+next expected sample. The look-ahead also stops at a CTU boundary until the
+input accepts the CTU's first sample, because the weights of the new CTU are
+known only then. The input and the look-ahead each keep a CTU phase bit for
+this. The input's bit toggles when it accepts a CTU's first sample, the
+look-ahead's when it issues the CTU's last entry, and an entry is issued only
+while the two bits are equal. The look-ahead regains its lead during the
+luma row 0 of the new CTU, which takes 512 cycles.
+
+============  ==========  ====================================================
+step          edge        contents
+============  ==========  ====================================================
+issue         T           position, SRAM read of the word that holds NE
+window        T + 1       read data or captured word, per-unit window, N, NW, NE
+differences   T + 2       R, dN, dNW, and -R (dN at column 0) for the W term
+products      T + 3       three 14x11 products with the active weights
+FIFO          T + 4       K and wW (0 at column 0)
+============  ==========  ====================================================
+
+An entry reaches the FIFO four edges after its issue, and the lead of six
+positions brings it there two cycles before the loop needs it. A lead of four
+is the least that works. The FIFO holds every entry from the sample in the
+input register to the last one issued, at most eight.
+
+The lead also has an upper bound. A word of the row above must be in its SRAM
+before the look-ahead reads it. The tightest case is chroma, with 256 cycles a
+row, where the lead must stay below about 210 cycles. A lead of six positions
+is far inside both bounds, and at row 1 of a component the look-ahead never
+reads a word of row 0 that has not yet been written.
+
+
+SRAMs
+-----
+
+Every lane has two 256x32 single-port SRAMs (``fakeram7_256x32`` behind the
+``sram_256x32`` wrapper). They hold the reconstructed previous row of all eight
+units' current component as a ping-pong pair. Row y of a unit plane is written
+into SRAM y mod 2, and row y+1 reads it from there. The last row of each
+component is never read and is not written.
+
+============  ===============================================================
+field         contents
+============  ===============================================================
+word w        samples x = 3w, 3w+1 and 3w+2 in bits 9:0, 19:10 and 29:20
+bits 31:30    zero
+address       {unit[2:0], w[4:0]}
+words         22 a unit in luma (w = 0 to 21), 11 in chroma (w = 0 to 10)
+============  ===============================================================
+
+The last luma word of a unit holds only x = 63, and the last chroma word holds
+x = 30 and 31. Read data appears after the clock edge of the read. It is
+captured at the edge after every read, whether the lane stalls or not, and the
+SRAM contents are kept through a core reset, because every word is written in
+the same CTU before it is read.
+
+The write packer collects three samples of a unit. With the third sample (or
+the last column's sample) it pushes the word into the write queue at E9, and
+the word can reach the SRAM at E10. The look-ahead reads a word at the first
+position that needs it, which is column 0 for word 0 and column 3w-1 for word
+w. Writes and reads both come in bursts of eight (one per unit), and on
+average each SRAM sees one access every three cycles.
+
+Each SRAM takes one access a cycle. Reads go first, and a write waits in the
+queue while its SRAM is being read. A write to the other SRAM goes ahead unless
+an older entry waits before it. During row y the look-ahead reads row y-1 from
+SRAM (y-1) mod 2 while the writes of row y go to the other SRAM, so the writes
+go through at once. At the change to row y+1 both sides meet on SRAM y mod 2.
+With P0 the position of (0, y+1, 0) and positions counted at the input, a luma
+row change of a sustained stream runs as follows.
+
+=================  ================================  ================================
+input position     SRAM y mod 2                      write queue
+=================  ================================  ================================
+P0-7 to P0                                           word 20 of units 0 to 7 pushed
+P0-6 to P0+1       reads of word 0 (column 0)        writes wait, 9 entries at P0+2
+P0+1 to P0+8       writes                            word 21 of every unit pushed, 9
+P0+10 to P0+17     reads of word 1 (column 2)        nothing pushed, 8 entries wait
+P0+18 to P0+25     writes                            empty at P0+26
+P0+25                                                first word of row y+1, other SRAM
+=================  ================================  ================================
+
+A chroma row change runs the same way with words 9 and 10.
+
+Write-queue depth
+~~~~~~~~~~~~~~~~~
+
+The queue grows only in a cycle in which the look-ahead reads the SRAM of the
+queue's head and a word arrives. At a row change the first read burst is eight
+reads long (one per unit). It finds at most one word in the queue, the one
+pushed in the cycle before, because the writes of row y met no read until
+then, and it adds at most eight. The second burst (column 2) comes at least 10
+cycles after the last word of row y arrived and before the first word of row
+y+1 arrives, so nothing is added during it. The 16 positions without a read
+between the second and third bursts empty the queue. The write queue therefore
+has 9 entries of 39 bits (SRAM select, address and data), and it never
+overflows.
+
+A word of row y is next read by row y+1 at least 200 cycles after it is
+written, and the queue is empty within 26 cycles of a row change. A read never
+needs a word that is still queued, and the queue needs no forwarding. The row
+change of a component or a CTU is no harder, because row 0 of a plane reads
+nothing and the last row of a component writes nothing.
+
+
+Stall and beat FIFO
+-------------------
+
+Every lane has a beat FIFO of 16 entries of 132 bits (data, unit and last). It
+accepts up to two beats a cycle (a full beat and then the partial beat of the
+same unit) and gives one. The lane's stall register is set when the FIFO would
+have fewer than two free entries in the next cycle, and cleared otherwise.
+
+While stall = 1, every lane stage is frozen through its clock gate. This holds
+the input, the look-ahead, the loop, the output data, the coder, the packer
+and the SRAM enables. ``smp_ready`` is 0 and ``rec_valid`` is 0. The
+``rec_valid`` register is never frozen. Every cycle it loads the valid of loop
+stage 8 together with the lane's advance, so a stall never repeats a sample on
+the valid-only output.
+
+A frozen stage pushes nothing. While the stall is 0 the FIFO has at least two
+free entries, which covers the two beats that can arrive in one cycle, so the
+FIFO never overflows. While the stall is 1 no beat arrives, the merge keeps
+taking beats, and the stall clears as soon as two entries are free. A stall
+therefore never loses or repeats a sample or a beat, and it ends whenever
+``cmp_ready`` is 1 long enough.
+
+FIFO depth
+~~~~~~~~~~
+
+At the end of a CTU the eight units' last samples come in eight consecutive
+cycles, each with its partial beat and possibly a full beat, and the trailer
+follows. The end burst is at most 17 beats in 9 cycles, and usually 9 (eight
+partial beats and the trailer). With four lanes ending in the same cycle and
+``cmp_ready`` = 1, the round-robin merge takes at least one beat from each lane
+every four cycles, two in the nine cycles of the burst.
+
+* The usual 9-beat burst peaks at 9 - 2 = 7 entries. The stall rule allows 14
+  entries without a stall, which leaves 7 entries for beats already waiting,
+  and the sustained workload does not stall. A depth of 9 would be the least that
+  holds this burst.
+* The 17-beat burst peaks at 15 entries, one more than the stall rule allows.
+  It stalls each lane for a few cycles at the CTU end (3 to 6 cycles by a
+  cycle-by-cycle count with four aligned lanes, an estimate). A depth of 17
+  would remove this stall, and the specification accepts it instead, because
+  the 17-beat burst needs every unit's buffer above 101 bits at the CTU end.
+
+Outside the end burst a lane produces at most 27/128 beats a cycle, 0.21, so
+four lanes need at most 0.84 beats a cycle from the merge, which gives one. At
+five lanes the longest stream needs 1.05 beats a cycle. Five lanes stall
+whenever their average codeword exceeds 25.6 bits, for about 5% of the cycles
+when every codeword has 27 bits. The sustained workload is far below that.
+
+
+Configuration transfer
+----------------------
+
+Firmware writes the nine weights and the three error bounds into staging
+registers in the ``hclk`` domain and then writes APPLY. The transfer to the
+core is a four-phase handshake.
+
+1. APPLY with PENDING = 0 copies the staging registers into holding registers
+   and sets the request. APPLY with PENDING = 1 is refused and sets REFUSED.
+2. The request crosses to ``clk`` through a two-flop synchronizer. When the
+   synchronized request is 1 and the acknowledge is 0, the core copies the
+   holding registers into its next configuration and sets the acknowledge.
+3. The acknowledge crosses to ``hclk`` through a two-flop synchronizer. When
+   it reads 1, the request drops.
+4. When the synchronized request reads 0, the core clears the acknowledge.
+
+PENDING is 1 while the request or the synchronized acknowledge is 1. The
+holding registers have no reset and change only on an accepted APPLY. The
+acknowledge synchronizer flops have no reset either, because an AHB reset must
+not hide an acknowledge that is still on its way.
+
+The core copies the holding registers at the third ``clk`` edge after the
+request rises, or at the fourth (4.7 ns) when the first synchronizer flop needs
+an extra edge to resolve. The holding registers change only on an accepted
+APPLY, which needs PENDING = 0, and normally that comes long after the copy.
+The shortest case follows an AHB reset. An acknowledge left over from before
+the reset can reach ``hclk`` in the cycle in which a new request rises and end
+that request one cycle later, and a further APPLY can then change the holding
+registers two ``hclk`` edges (5.0 ns) after that request rose. The request
+still lasts one ``hclk`` cycle, which spans at least two ``clk`` edges, so the
+core takes it, and the copy comes first, by at least 0.3 ns. The next
+configuration is therefore always one whole configuration.
+
+Each lane loads the next configuration into its own active copy on the edge
+at which its input accepts the first sample of a CTU, and that sample already
+uses the new copy. A CTU is always coded with one configuration. A copy into
+the next configuration on the same edge reaches the lane at its following CTU.
+After reset the next configuration and every active copy hold zero weights
+and m = 0, which codes losslessly with p = R.
+
+Status transport
+~~~~~~~~~~~~~~~~
+
+Each lane keeps a 3-bit Gray count of its tag errors in ``clk``. The count
+crosses to ``hclk`` through two flops a bit, and TAGERR[i] is set whenever the
+synchronized count differs from its value in the previous ``hclk`` cycle.
+During an AHB reset the previous value follows the synchronized one, so errors
+during an AHB reset are not reported. A lane is ACTIVE from accepting the first
+sample of a CTU until accepting its last. ACTIVE crosses through two flops and
+is read directly.
+
+
+Clocks
+------
+
+=========  =====  ==========  =====================================  ===========
+clock      port   ``func``    relation                               ``shift``
+=========  =====  ==========  =====================================  ===========
+``clk``    clk    1.176 ns    core, every lane, merge, core side     10 ns
+``hclk``   hclk   2.5 ns      register file, asynchronous to clk     10 ns
+=========  =====  ==========  =====================================  ===========
+
+The two clocks are asynchronous in both modes. Three kinds of signal cross
+between them, and each is constrained by a datapath-only maximum delay instead
+of being cut:
+
+* The request, the acknowledge, the ACTIVE bits and the Gray counts pass
+  through two-flop synchronizers (``sync_2ff``). Their limit is one period of
+  the receiving clock, so that the bits of a Gray count arrive in order.
+* The holding registers feed the next configuration without a synchronizer.
+  Their limit is two ``clk`` periods, because the copy comes at least two
+  ``clk`` edges after the request, which rises together with the holding
+  registers.
+
+Every other path stays within one clock. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps. Setup is checked at SS with 5% OCV, and hold also at FF.
+
+
+Resets
+------
+
+``rst_n`` resets the core. It is asynchronous and active low, and it must stay
+low for at least 8 ``clk`` cycles with ``clk`` running. It enters the two-flop
+``reset_sync``, whose flops are cleared asynchronously and are the only
+registers on no scan chain. The synchronizer's output is ORed with
+``test_mode`` and distributed by ``reset_tree``, two register levels in which
+no register drives more than 24 loads. The leaf reset ``rst`` is synchronous
+and active high. Only control registers take it (valids, counters, pointers,
+state and the configuration). Datapath registers have no reset, and every core
+register is a plain D flip-flop that a scan flop can replace.
+
+The leaf reset asserts after the second rising edge of ``clk`` after ``rst_n``
+falls, and the leaf registers take their reset values at the third. It
+releases after the fourth rising edge after ``rst_n`` rises (the fifth when
+``rst_n`` rises within the first flop's setup and hold window). ``smp_ready``
+is 0 in every cycle in which the leaf reset is asserted, so no sample is
+accepted at an edge that resets the input register.
+
+A core reset alone drops the samples in flight, returns every lane to the
+start of a CTU, returns the next configuration and every active copy to their
+reset values and empties the look-ahead FIFO, the write queue, the beat FIFOs,
+the merge and the output buffer. It holds ``smp_ready``, ``rec_valid`` and
+``cmp_valid`` at 0 until the leaf reset releases. The stream of a CTU in
+progress ends without its trailer. The register file is untouched. A request
+that is still pending when the core reset releases completes after it. Because
+the next configuration returns to its reset value, firmware applies the
+configuration again after a core reset.
+
+``hresetn`` resets the register file. It is released synchronously to
+``hclk`` and acts as a synchronous reset. An AHB reset alone returns the
+staging registers, REFUSED, TAGERR and the request to their reset values. The
+holding registers keep their contents, and the core keeps coding with its
+configuration. A request pending at the AHB reset may or may not reach the
+core, which then codes with the old or the new configuration, never a mix.
+After an AHB reset, APPLY is refused while the synchronized acknowledge is 1,
+and firmware repeats APPLY after checking PENDING.
+
+A core reset returns the Gray counts to zero, and the register file sees a
+change for every lane whose count was not zero. TAGERR can therefore be set by
+a core reset alone.
+
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` both clocks run at their functional
+periods. In ``shift`` both run at 10 ns (100 MHz), ``scan_en`` = 1 and
+``test_mode`` = 1, which holds the internal core reset inactive.
+
+Every register is a scan flop on one of 16 chains, except the two
+``reset_sync`` flops. Chains 0 to 14 hold ``clk`` registers and chain 15 holds
+the ``hclk`` registers. No chain crosses a clock domain. The chains are
+stitched by location after the first global placement and run from
+``scan_in[i]`` to ``scan_out[i]``. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0.
+
+A clock gate (``clock_gate``, an ICGx1 cell with its test enable on
+``scan_en``) sits on every pipeline stage, every per-unit register set and
+every FIFO entry. The gates are open throughout scan shift. A register behind a
+gate loads on every edge of its gated clock and has no enable of its own for
+the same condition.
+
+At the estimated 26,000 core registers (see Sizes and margins) a ``clk`` chain
+holds about 1,700 flops and the ``hclk`` chain about 350. One shift load
+takes about 17 us.
+
+
+Floorplan and clocking
+----------------------
+
+Data flows from west to east. The lanes lie in horizontal bands, lane 0 to the
+north. Each band has its sample inputs on the west edge and its ``rec_*`` pins
+on the east edge. From west to east a band holds the look-ahead and the SRAM
+interface, the loop kept compact, the coder and the packer, and the beat FIFO
+next to the merge. The merge sits in the middle of the east side beside the
+``cmp_*`` pins. The register file sits in the middle of the south side beside
+the AHB pins, where the clock, reset and scan ports also enter.
+
+The eight SRAMs (8.36 by 42 um) stand in two rows of four in the west third,
+flush with the north and south core edges, lanes 0 and 1 in the north row and
+lanes 2 and 3 in the south row. A strip of about 5 um along the west edge, in
+front of the SRAMs, holds the sample pins' input registers. The SRAM pins lie
+on the west edge in R0. A lane's two SRAMs are placed in MY and R0 so that
+their pin edges face one channel at least 14 um wide, which holds that lane's
+look-ahead and SRAM interface (about 150 SRAM pins). Every SRAM has a 2 um halo and is never rotated. The
+SRAMs block M1 to M4, and wires pass over them on M5 to M7.
+
+Signals route on M1 to M7. M7 runs north-south, and every third M7 track, at
+x = 0.016 + 0.192k um from the die's west edge, is kept for the encoder's
+reference-fetch bus, which crosses the macro. These tracks carry no shape of
+the block, and the abstract leaves them open. The east-west buses run on M4
+and M6, which are not reserved, and the reservation costs a third of M7's
+north-south capacity (10.4 of 15.6 tracks per um are left). The merge's
+gathering of four lanes' beats and the configuration's path to the lanes are
+the main north-south traffic.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on free
+tracks only, and M8 and M9 straps. The M9 straps are the block's supply pins.
+The SRAMs' M4 supply pins are joined by M5 straps. Static IR drop must stay
+within 3% per rail, with each SRAM counted at 2 mW.
+
+The clock enters at the south middle. The tree is built from the ``clk`` pin
+to the clock gates and from the gates to the registers, with the gates placed
+beside the stages they serve. The stall register of a lane drives the enables
+of about a hundred clock gates, and the synchronized reset reaches about 1,500
+control registers (both estimates). The stall is cloned after placement and
+the reset goes through ``reset_tree``, so that no register drives more than 24
+sinks.
+
+
+Sizes and margins
+-----------------
+
+The figures below are estimates from this derivation. The first recorded
+synthesis, with every flop counted as its scan flop, replaces them.
+
+Loop budget
+~~~~~~~~~~~
+
+===============================================  ==========
+item                                             ps
+===============================================  ==========
+clock period                                     1,176
+clock to QN of SDFHx1 at SS, loaded              -110
+setup of SDFHx1 at SS                            -30
+setup uncertainty                                -35
+5% OCV on the data and clock paths               -55
+logic per stage                                  946
+logic of eight stages                            7,568
+===============================================  ==========
+
+The loop's logic is estimated at about 2.8 ns: 800 ps for the W select and the
+10x14 multiply with K in its tree, 800 ps for the 11x17 reciprocal multiply
+with the final adder, 400 ps for the 11x5 multiply and about 150 ps for each of
+the five adders and clips. Spread over eight stages this is about 350 ps a
+stage, which leaves about 600 ps of slack at each. The loop closes with a
+wide margin.
+
+Every stage's worst slack must be positive and within 150 ps of the others.
+The cut in the cycle table gives the stages about equal logic depth. Against
+the full period, synthesis would trade the spare time for area and turn the
+carry-propagate adders of stages 3, 4, 6 and 8 into ripple chains, while the
+carry-save stages cannot slow down, and the stage slacks would spread far
+beyond 150 ps. The loop's stage-to-stage paths are therefore synthesized
+against a tighter target of about 450 ps, which keeps every stage as fast as
+the others at a small cost in area.
+
+Registers and cells
+~~~~~~~~~~~~~~~~~~~
+
+======================================  =========  ======================================
+part of a lane                          registers  basis
+======================================  =========  ======================================
+input, position, tag count, ACTIVE      40         sample, tags, counters
+active configuration                    138        nine weights, three bounds
+look-ahead row windows                  320        a word and one sample for each unit
+look-ahead pipeline                     250        read capture, R, differences, K
+look-ahead FIFO                         330        8 entries of K and wW
+loop                                    580        eight stages
+W registers                             80         8 x 10
+output and write packer                 200        ``rec_data``, ``code_*``, pending samples
+write queue                             370        9 entries of 39 bits, pointers
+coder                                   400        A and C per unit, five stages
+packer                                  1,450      127-bit buffer, counts, lengths, beats
+beat FIFO                               2,130      16 x 132, pointers, stall
+lane total                              6,290
+======================================  =========  ======================================
+
+The merge, the register file, the synchronizers and the reset tree add about
+800 registers. Four lanes therefore hold about 26,000 registers, of which the
+beat FIFOs and the packers' buffers are more than half. With about 30,000
+combinational cells (multiplies, the packer's shifter, the FIFO multiplexers)
+the block has about 56,000 cells at four lanes and 42,000 at three. The first
+synthesis counts the cells, and ``LANES`` is set to the value nearest 50,000.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+=============================================  ===========
+item                                           um2
+=============================================  ===========
+26,000 SDFHx1 at 0.3645 um2                    9,480
+30,000 combinational cells at about 0.12 um2   3,600
+about 420 ICGx1 at 0.2624 um2                  110
+hold buffers, 5% allowance                     660
+standard cells                                 13,850
+eight SRAMs at 8.36 x 42 um                    2,810
+cells and SRAMs                                16,660
+core at 53% utilization                        31,430
+=============================================  ===========
+
+At 3:2 with the long side east-west the core is about 217 by 145 um.
+Utilization is taken at the start of global placement, after the scan flops
+replace the plain ones and before the clock tree and the repair.
+The two SRAM pairs of a row, with their 14 um channels and halos, take about
+70 um, and with the strip in front of them the SRAM area reaches about 75 um
+into the core, close to a third of its width.
+
+Pins and edges
+~~~~~~~~~~~~~~
+
+=====  =======================================  ======  ======  ======  ======
+edge   ports                                    L = 3   L = 4   L = 5   layers
+=====  =======================================  ======  ======  ======  ======
+west   ``smp_*`` (17 a lane)                    51      68      85      M4, M6
+east   ``rec_*`` (11 a lane), ``cmp_*``         169     180     192     M4, M6
+south  AHB (88), clk, rst_n, scan (36)          124     124     124     M5
+=====  =======================================  ======  ======  ======  ======
+
+The pitches are 0.048 um on M4 and M5 and 0.064 um on M6. Pins on the west and
+east edges alternate between M4 and M6, and each pair of pins takes 0.064 um of
+edge. At one pin a track, four lanes need 2.2 um of the west edge, 5.8 um of
+the east edge (4.4 um for the 136 ``cmp_*`` pins) and 6.0 um of the south
+edge, against edges of about 145 and 217 um. The pins are therefore spread
+over their bands and groups with several free tracks between them. The
+``smp_*`` pins of a lane stay within its band (about 36 um), the ``cmp_*`` pins
+are centred on the merge, and the AHB pins are centred on the register file.
