@@ -1,0 +1,77 @@
+# floorplan
+set top eukelade
+set target_utilization 0.53
+set aspect_ratio 1.5
+set scan_flop_area 0.3645
+set core_margin 2.16
+set macro_master fakeram7_256x32
+set macro_halo 2.0
+set macro_channel 14.0
+set tap_distance 25
+set tap_min_row 4.0
+
+# Hold buffers the outline leaves room for: five on every SRAM input, which needs
+# 50 ps of hold at every corner, and one for every four flops, mostly on the short
+# scan paths from QN to SI.
+set hold_buffer_cell BUFx2_ASAP7_75t_L
+set hold_buffers_per_macro_input 5
+set hold_buffers_per_flop 0.25
+
+# SRAM corners step on 0.432 um, common to the sites (0.054) and the M4 and M5
+# pitches (0.048), so the SRAM pins stay on track
+set macro_grid 0.432
+
+# lane and bank of an SRAM, and the loop stages of one lane, from instance names
+set lane_pattern {lane[^0-9]*([0-9]+)}
+set sram_pattern {memory[^0-9]*([0-9]+)}
+set loop_lane 0
+set loop_pattern {loop[./]stage([1-8])_}
+
+# routing layers and the reserved M7 tracks
+set signal_layers M2-M7
+set clock_layers M4-M7
+set reserved_layer M7
+set reserved_offset 0.016
+set reserved_pitch 0.192
+set reserved_width 0.032
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_spacing_tracks 4
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.032
+set m7_pitch 4.224
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set macro_m5_width 0.12
+set macro_m5_pitch 2.16
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# scan
+set scan_clock_chains {clk 15 hclk 1}
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*reset_sync*}
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# placement
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+
+# register cloning
+set max_register_sinks 24
+set clone_spread_um 60.0
+set clone_inverter INVx2_ASAP7_75t_L
+
+# cell kinds that a fanout count passes through
+set buffer_pattern {^(BUF|HB)}
+set inverter_pattern {^(INV|CKINV)}
