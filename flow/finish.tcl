@@ -9,7 +9,6 @@ foreach lib $::env(PNR_FAST_LIBS) {
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-set db [ord::get_db]
 set report $::env(PNR_DIR)/reports/final_checks.rpt
 set failures {}
 
@@ -57,17 +56,16 @@ if {$antennas} {
   lappend failures "$antennas antenna violations"
 }
 
+# A report with lines but no marker that the count below can read fails too.
 drt::check_drc -output_file $::env(PNR_DIR)/reports/final_drc.rpt
-set markers 0
 set handle [open $::env(PNR_DIR)/reports/final_drc.rpt]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*violation type:} $line]} {
-    incr markers
-  }
-}
+set text [read $handle]
 close $handle
+set markers [regexp -all -line {^\s*violation type:} $text]
 if {$markers} {
   lappend failures "$markers DRC markers"
+} elseif {[string trim $text] ne ""} {
+  lappend failures "reports/final_drc.rpt has lines but no marker that could be counted"
 }
 
 set handle [open $report w]

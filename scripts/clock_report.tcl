@@ -1,4 +1,4 @@
-# One corner per session: the libraries in CLOCK_LIBS, parasitics from CLOCK_SPEF.
+# one corner per session
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
