@@ -1,0 +1,77 @@
+# clocks, both at the tester's shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 35 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM has a typical view only, so it takes twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# test pins
+# every flop loads its scan input, and the core reset is held off
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_fanout 24 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival hclk]
+
+# core clock ports
+# scan chain 15 is the hclk chain
+set core_in [get_ports {smp_data* smp_unit* smp_comp* smp_valid* cmp_ready scan_en test_mode
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_out [get_ports {smp_ready* rec_data* rec_valid* cmp_data* cmp_lane* cmp_unit* cmp_last cmp_valid
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 2000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 2000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# AHB clock ports
+set bus_in [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[15]}]
+set bus_out [get_ports {hrdata* hreadyout hresp scan_out[15]}]
+set_input_delay {*}$bus -max 2000 $bus_in
+set_input_delay {*}$bus -min 0 $bus_in
+set_output_delay {*}$bus -max 2000 $bus_out
+set_output_delay {*}$bus -min 0 $bus_out
+
+# core reset
+# rst_n is asynchronous and reaches only the two reset synchronizer stages, so it
+# gets a bound of one core period in place of a recovery and removal check
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# clk to hclk
+# The acknowledge, ACTIVE and the Gray tag-error counts enter 2-flop synchronizers
+# in hclk. They keep the functional bound of one core period, and the hold check has
+# no meaning between the two clocks.
+set into_bus [get_cells {u_acknowledge_sync.meta* u_status_sync.u_active_sync.meta* u_status_sync.u_gray_sync.meta*}]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to $into_bus
+set_false_path -hold -from [get_clocks clk] -to $into_bus
+
+# hclk to clk
+# The request enters a 2-flop synchronizer in clk, bounded like the paths above.
+set into_core [get_cells {u_cfg_sync.u_request_sync.meta*}]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to $into_core
+set_false_path -hold -from [get_clocks hclk] -to $into_core
+
+# The holding registers are loaded before the request rises and stay still until
+# the acknowledge returns, so the core copies them two clk edges after the request
+# at the earliest. One core period bounds the path, and no hold check applies.
+set holding [get_cells {u_regfile.hold_weights* u_regfile.hold_bound*}]
+set next_configuration [get_cells {u_cfg_sync.g_slice*value*}]
+set_max_delay -ignore_clock_latency 1176 -from $holding -to $next_configuration
+set_false_path -hold -from $holding -to $next_configuration
