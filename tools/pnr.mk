@@ -3,7 +3,7 @@ OPENROAD ?= openroad
 PNR_DIR ?= build/pnr
 PNR_SOURCE ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/flow.sdc
-PNR_SDC_FILES = $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))func.sdc)
+PNR_SDC_FILES = $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))func.sdc $(dir $(PNR_SDC))loop_balance.sdc)
 
 # last netlist of the flow through placement, for the equivalence checker
 PNR_NETLIST = $(PNR_DIR)/5_clone.v
