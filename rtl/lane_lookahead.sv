@@ -297,9 +297,20 @@ module lane_lookahead (
   logic [9:0]         stage4_reference;
   logic [13:0]        stage4_weight;
 
-  assign weight_west = active_weights[42*stage3_comp +: 14];
-  assign weight_north = active_weights[42*stage3_comp+14 +: 14];
-  assign weight_north_west = active_weights[42*stage3_comp+28 +: 14];
+  // component 3 never occurs, and takes the luma weights
+  logic [41:0] component_weights;
+
+  always_comb begin
+    case (stage3_comp)
+      2'd1: component_weights = active_weights[42 +: 42];
+      2'd2: component_weights = active_weights[84 +: 42];
+      default: component_weights = active_weights[41:0];
+    endcase
+  end
+
+  assign weight_west = component_weights[13:0];
+  assign weight_north = component_weights[27:14];
+  assign weight_north_west = component_weights[41:28];
 
   clock_gate stage4_gate (
     .clk(clk),
@@ -489,8 +500,26 @@ module lane_lookahead (
     assign queue_memory[i] = memory;
   end
 
+  // head entry; a head past the last entry never occurs and reads entry 0
+  logic [29:0] head_data;
+  logic [7:0]  head_address;
+  logic        head_memory;
+
+  always_comb begin
+    head_data = queue_data[0];
+    head_address = queue_address[0];
+    head_memory = queue_memory[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_head == 4'(i)) begin
+        head_data = queue_data[i];
+        head_address = queue_address[i];
+        head_memory = queue_memory[i];
+      end
+    end
+  end
+
   // reads go first, and the head waits while its SRAM is being read
-  assign queue_write = advance & (queue_count != 5'd0) & ~(issue & issue_read & (read_memory == queue_memory[queue_head]));
+  assign queue_write = advance & (queue_count != 5'd0) & ~(issue & issue_read & (read_memory == head_memory));
 
   always_ff @(posedge control_clock) begin
     if (rst) begin
@@ -510,13 +539,13 @@ module lane_lookahead (
     logic write_here;
 
     assign read_here = issue & issue_read & (read_memory == m);
-    assign write_here = queue_write & (queue_memory[queue_head] == m);
+    assign write_here = queue_write & (head_memory == m);
     assign memory_enable[m] = read_here | write_here;
     assign memory_write[m] = write_here;
-    assign memory_address[m] = read_here ? read_address : queue_address[queue_head];
+    assign memory_address[m] = read_here ? read_address : head_address;
   end
 
-  assign memory_write_data = {2'b00, queue_data[queue_head]};
+  assign memory_write_data = {2'b00, head_data};
 
   // the loop never waits for an entry
   assert property (@(posedge clk) disable iff (rst) entry_pop |-> (fifo_count != 4'd0))

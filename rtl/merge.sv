@@ -34,9 +34,11 @@ module merge #(
       if (candidate >= LANES) begin
         candidate = candidate - LANES;
       end
-      if (!found && beat_valid[candidate]) begin
-        found = 1'b1;
-        grant = LANE_BITS'(candidate);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!found && candidate == lane && beat_valid[lane]) begin
+          found = 1'b1;
+          grant = LANE_BITS'(lane);
+        end
       end
     end
   end
@@ -53,23 +55,38 @@ module merge #(
 
   logic [WIDTH-1:0] incoming;
 
-  assign incoming = {beat_data[128*grant +: 128], grant, beat_unit[3*grant +: 3], beat_last[grant]};
+  always_comb begin
+    incoming = {beat_data[127:0], LANE_BITS'(0), beat_unit[2:0], beat_last[0]};
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (grant == LANE_BITS'(lane)) begin
+        incoming = {beat_data[128*lane +: 128], LANE_BITS'(lane), beat_unit[3*lane +: 3], beat_last[lane]};
+      end
+    end
+  end
 
   // output buffer: head drives the ports, skid catches a beat while cmp_ready is low
   logic [WIDTH-1:0] head;
   logic [WIDTH-1:0] skid;
+  logic [WIDTH-1:0] head_next;
   logic             clk_head;
   logic             clk_skid;
 
+  assign head_next = (cmp_valid & ~cmp_ready) ? head : (skid_valid ? skid : incoming);
+
   clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (skid_valid | take),
+    .enable      (skid_valid | take | rst),
     .test_enable (scan_en),
     .gated_clk   (clk_head)
   );
 
   always_ff @(posedge clk_head) begin
-    head <= (cmp_valid & ~cmp_ready) ? head : (skid_valid ? skid : incoming);
+    head[WIDTH-1:1] <= head_next[WIDTH-1:1];
+  end
+
+  // cmp_last is a control output, so it is the only head bit with a reset
+  always_ff @(posedge clk_head) begin
+    head[0] <= rst ? 1'b0 : head_next[0];
   end
 
   clock_gate u_gate_skid (
