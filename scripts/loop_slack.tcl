@@ -12,7 +12,14 @@ foreach lib $::env(PNR_LIBS) {
 read_def $::env(PNR_DEF)
 read_sdc $::env(PNR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# extracted parasitics on a routed layout, estimates on a placed one
+if {[info exists ::env(PNR_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PNR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # stage registers of one lane's loop, by name, and the worst setup slack at their inputs
 set stages {}
@@ -37,7 +44,8 @@ if {[dict size $stages] != 8} {
   exit 1
 }
 
-set table [open $::env(PNR_DIR)/reports/loop_slack.txt w]
+set table_name [expr {[info exists ::env(PNR_SLACK_TABLE)] ? $::env(PNR_SLACK_TABLE) : "loop_slack.txt"}]
+set table [open $::env(PNR_DIR)/reports/$table_name w]
 foreach channel [list stdout $table] {
   puts $channel [format "%-6s %9s %10s  %s" stage registers slack_ps "worst endpoint"]
   foreach stage [lsort -integer [dict keys $stages]] {
