@@ -109,6 +109,12 @@ pnr-clock-report: scripts/clock_report.tcl $(foreach corner,$(VIEW_CORNERS),$(PN
 	  cat $(PNR_DIR)/reports/clock_$$corner.rpt 2>/dev/null; \
 	done; exit $$status
 
+# loop stage slack table of lane 0 at SS, from the functional constraints and the extracted routed layout
+pnr-loop-slack-routed: scripts/loop_slack.tcl $(PNR_VIEWS_DIR)/$(PNR_TOP)_ss.spef
+	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_FINAL_DIR)/$(PNR_TOP).def PNR_SDC=$(VIEW_SOURCE_SDC) \
+	  PNR_SPEF=$(PNR_VIEWS_DIR)/$(PNR_TOP)_ss.spef PNR_SLACK_TABLE=loop_slack_routed.txt \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/loop_slack.tcl
+
 pnr-final: $(PNR_FINAL_DIR)/$(PNR_TOP).gds
 pnr-views: $(VIEW_FILES)
 
@@ -118,6 +124,6 @@ pnr-eco: $(PNR_DIR)/9_eco.odb
 
 # interface to the Makefile
 PNR_FINAL_TARGET = pnr-final pnr-views
-PROJECT_CHECKS += pnr-check-routed pnr-clock-report
+PROJECT_CHECKS += pnr-check-routed pnr-clock-report pnr-loop-slack-routed
 
-.PHONY: pnr-cts pnr-route pnr-eco pnr-final pnr-views pnr-check-routed pnr-clock-report
+.PHONY: pnr-cts pnr-route pnr-eco pnr-final pnr-views pnr-check-routed pnr-clock-report pnr-loop-slack-routed
