@@ -73,8 +73,13 @@ pnr-loop-slack: $(PNR_DIR)/6_2_place.odb
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/6_2_place.def \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/loop_slack.tcl
 
-doc/layout.png: $(PNR_DIR)/6_2_place.odb scripts/layout_picture.tcl
+# pictures: the placed design for the flow's own review, the routed one for the README
+$(PNR_DIR)/reports/placed.png: $(PNR_DIR)/6_2_place.odb scripts/layout_picture.tcl
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/6_2_place.def PNR_PICTURE=$@ \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
+
+doc/layout.png: $(PNR_DIR)/final/eukelade.def scripts/layout_picture.tcl
+	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/final/eukelade.def PNR_PICTURE=$@ PNR_PICTURE_ROUTED=1 \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
 
 .PHONY: pnr-floorplan pnr-place pnr-check pnr-loop-slack
