@@ -20,8 +20,18 @@ set first [expr {ceil(($core_llx - $free_track) / $reserved_pitch) * $reserved_p
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$reserved_pitch / 3 - $m7_width}] \
   -pitch $m7_pitch -offset [expr {$first - $core_llx}] -starts_with POWER -snap_to_grid
 
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
-  -pitch $m8_pitch -offset 2.0
+# The M7 straps end at the core edge and cannot enclose a V7 cut at their ends, so
+# the M8 straps are centred in the core height and stay clear of its top and bottom.
+lassign [ord::get_core_area] core_llx core_lly core_urx core_ury
+set core_height [expr {$core_ury - $core_lly}]
+set m8_half_pitch [expr {$m8_pitch / 2}]
+set m8_count [expr {int(floor(($core_height - $m8_width) / $m8_half_pitch))}]
+set m8_offset [expr {($core_height - $m8_count * $m8_half_pitch - $m8_width) / 2}]
+if {$m8_offset < 0.2} {
+  set m8_offset [expr {$m8_offset + $m8_half_pitch / 2}]
+}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_half_pitch - $m8_width}] \
+  -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset 2.0
 
