@@ -27,7 +27,7 @@ define backend_stage
 @mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 @echo "layout: $(notdir $(1)) -> $(3)"
 @$(BACKEND_ENV) PNR_DIR=$(PNR_DIR) PNR_IN=$(2) PNR_OUT=$(3) \
-  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(PNR_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
+  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(PNR_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
   || { tail -30 $(PNR_DIR)/logs/$(notdir $(basename $(3))).log; rm -f $(3); exit 1; }
 endef
 
@@ -75,7 +75,7 @@ $(PNR_VIEWS_DIR)/$(PNR_TOP)_%.lib: flow/views.tcl $(VIEW_SDC) $(PNR_FINAL_DIR)/$
 	@echo "views: $* corner"
 	@$(PNR_ENV) PNR_LIBS="$(VIEW_LIBS_$*)" PNR_SDC=$(VIEW_SDC) VIEW_CORNER=$* PNR_DIR=$(PNR_DIR) \
 	  PNR_IN=$(PNR_FINAL_DIR)/$(PNR_TOP).odb PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) PNR_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
+	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/logs/views_$*.log; rm -f $@; exit 1; }
 
 $(PNR_VIEWS_DIR)/$(PNR_TOP)_%.spef: $(PNR_VIEWS_DIR)/$(PNR_TOP)_%.lib ;
@@ -85,7 +85,7 @@ $(PNR_VIEWS_DIR)/$(PNR_TOP).lef: flow/views.tcl $(VIEW_SOURCE_SDC) $(PNR_FINAL_D
 	@echo "views: abstract, constraints and netlist"
 	@$(PNR_ENV) PNR_LIBS="$(SLOW_LIBS)" PNR_SDC=$(VIEW_SOURCE_SDC) PNR_DIR=$(PNR_DIR) \
 	  PNR_IN=$(PNR_FINAL_DIR)/$(PNR_TOP).odb PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/views.tcl > $(PNR_DIR)/logs/views.log 2>&1 \
+	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/views.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/logs/views.log; rm -f $@; exit 1; }
 
 $(PNR_VIEWS_DIR)/$(PNR_TOP).sdc $(PNR_VIEWS_DIR)/$(PNR_TOP).v: $(PNR_VIEWS_DIR)/$(PNR_TOP).lef ;
@@ -104,7 +104,7 @@ pnr-clock-report: scripts/clock_report.tcl $(foreach corner,$(VIEW_CORNERS),$(PN
 	  $(PNR_ENV) CLOCK_LIBS="$$libs" CLOCK_CORNER=$$corner CLOCK_DEF=$(PNR_FINAL_DIR)/$(PNR_TOP).def \
 	    CLOCK_SDC=$(VIEW_SOURCE_SDC) CLOCK_SPEF=$(PNR_VIEWS_DIR)/$(PNR_TOP)_$$corner.spef \
 	    CLOCK_REPORT=$(PNR_DIR)/reports/clock_$$corner.rpt \
-	    $(LAYPNR) -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(PNR_DIR)/logs/clock_$$corner.log 2>&1 \
+	    $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) scripts/clock_report.tcl > $(PNR_DIR)/logs/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/logs/clock_$$corner.log; status=1; }; \
 	  cat $(PNR_DIR)/reports/clock_$$corner.rpt 2>/dev/null; \
 	done; exit $$status

@@ -39,7 +39,7 @@ $(LEC_DIR)/netlists/stitched.v: $(LEC_STITCHED_DB)
 define write_netlist
 @mkdir -p $(dir $(2))
 @printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2:.v=.tcl)
-@$(LAYPNR) -exit -no_splash -threads $(THREADS) $(2:.v=.tcl) > $(2:.v=.log) 2>&1 \
+@$(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) $(2:.v=.tcl) > $(2:.v=.log) 2>&1 \
   || { tail -20 $(2:.v=.log); exit 1; }
 endef
 

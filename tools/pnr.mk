@@ -21,7 +21,7 @@ define pnr_stage
 @mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 @echo "layout: $(notdir $(1)) -> $(3)"
 @$(PNR_ENV) PNR_DIR=$(PNR_DIR) PNR_IN=$(2) PNR_OUT=$(3) \
-  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(PNR_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
+  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) $(1) > $(PNR_DIR)/logs/$(notdir $(basename $(3))).log 2>&1 \
   || { tail -30 $(PNR_DIR)/logs/$(notdir $(basename $(3))).log; rm -f $(3); exit 1; }
 endef
 

@@ -5,6 +5,9 @@ EQCHECK ?= eqcheck
 
 THREADS ?= 4
 
+# layout stages repeat exactly only at a fixed thread count, so they ignore THREADS
+PNR_THREADS = 8
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
