@@ -7,6 +7,7 @@ pipeline, the SRAM schedule and the stream, area and pins against the
 floorplan, timing budgets, resets and the clock crossing. The findings below
 are faults shown by such a case. Each was fixed in the plan, and so in the
 specification, except DR8, which was kept as it stands for the reason given.
+The seven-cycle guard in the fix of DR7 was added during implementation.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ specification, except DR8, which was kept as it stands for the reason given.
    * - DR2
      - With every unit's buffer above 101 bits at a CTU end, 17 beats can still arrive against a 12-entry FIFO. A stall rule based on the beats that frozen samples could still produce never clears, and the lane hangs.
      - serious
-     - Frozen stages push nothing, and the lane stalls only when the FIFO would have fewer than two free entries in the next cycle. The depth of 16 entries is derived from the 17-beat burst with four aligned lanes.
+     - Frozen stages push nothing, and the lane stalls only when the FIFO would have fewer than two free entries in the next cycle. The depth of 16 entries is derived from the 17-beat burst with four aligned lanes and is kept at three lanes.
      - ``endburst`` run (17-beat bursts at every CTU end) and ``stall`` run (``cmp_ready`` low at random and after every CTU end).
    * - DR3
      - ``cmp_ready`` low fills lane 2's FIFO while the output register holds a sample with ``rec_valid`` = 1. Frozen with the lane, it shows the sample in every stall cycle, and the valid-only receiver takes it each time.
@@ -45,25 +46,25 @@ specification, except DR8, which was kept as it stands for the reason given.
    * - DR6
      - Scan flops replace the plain ones after the floorplan. At 19,000 flops, DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) adds 1,385 um2, about 6 points on a 23,300 um2 core, and placement starts near 59% instead of 53%.
      - serious
-     - The outline is sized from the first synthesis with every flop counted as its scan flop, plus an allowance for hold buffers.
-     - Floorplan check of utilization at the start of global placement.
+     - The outline is sized from the synthesized netlist with every flop counted as its scan flop, plus an allowance for hold buffers (19,556 flops and 6,149 buffers in run L3-1).
+     - Floorplan check of utilization at the start of global placement, 50.88% in run L3-1.
    * - DR7
      - APPLY raises the request, the core's synchronizer captures it, and an AHB reset then clears it. The core still copies the holding registers, and a stale acknowledge could complete the first APPLY after the reset.
      - minor
-     - Either outcome is allowed (old or new configuration, never a mix). After an AHB reset, APPLY is refused while the synchronized acknowledge is 1, and firmware repeats it.
-     - ``ahb_reset`` run, with AHB resets at several offsets around an APPLY and the configuration of each CTU checked against the model.
+     - Either outcome is allowed (old or new configuration, never a mix). PENDING reads 1 for seven ``hclk`` cycles after ``hresetn`` rises, and then while the request or the synchronized acknowledge is 1, and APPLY is refused while PENDING is 1. Without the seven-cycle guard, a request raised just before the reset could still pass the core's synchronizer while an APPLY in the first cycles after the reset changed the holding registers under the copy. The same holds after the power-on reset, and firmware repeats APPLY.
+     - ``ahb_reset`` run, with AHB resets at several offsets around an APPLY, STATUS read or APPLY written in the first cycle after each reset, PENDING checked through the seven cycles, and the configuration of each CTU checked against the model. ``registers`` run, with an AHB reset after two APPLYs and an APPLY in the first cycle after it that must be refused.
    * - DR8
      - The sign-off limit on cells is read as the planned size and allows 1.5 times it, so a limit of 100,000 admits 150,000 cells.
      - minor
      - None. The cell count of the requirements is an estimate, the lane count is the sizing control, and synthesis settings alone move a count by half. The limit is a ceiling at twice the estimate.
-     - Cell count of the first synthesis, reported against 50,000 in the targets table, from which ``LANES`` is set.
+     - Cell count of the first synthesis, reported against 50,000 in the targets table, from which ``LANES`` is set: 51,383 cells at three lanes (run synth-l3), so ``LANES`` is 3.
    * - DR9
      - The reset synchronizer's output reaches several hundred registers, against the limit of 24 sinks per register.
      - minor
-     - A registered reset tree of two levels follows the synchronizer, each register driving at most 24 loads.
-     - Register fanout check, counted through buffers and inverters.
+     - A registered reset tree of two levels follows the synchronizer, one leaf for each group of control registers. The fan-out stage copies every register of the tree that still drives more than 24 sinks after placement (a lane front's leaf drives 215 to 217 and gets nine copies in run L3-1).
+     - Register fanout check, counted through buffers and inverters, 24 sinks at most in run L3-1.
    * - DR10
      - With SDFHx1's clock to QN near 110 ps, the loop's overhead is about 230 ps a stage, not 170 ps. About 7.6 ns remains for about 3 ns of logic, so the loop still closes.
      - minor
-     - The loop budget uses the scan flop's figures, and the loop is cut so that the stages stay within 150 ps of each other.
-     - Loop stage slack table at SS.
+     - The loop budget uses the scan flop's figures, and the loop is cut so that the stages stay within 150 ps of each other. Synthesis and the layout flow hold every path into a loop stage register to 450 ps, so that synthesis does not slow some stages' adders into ripple chains.
+     - Loop stage slack table at SS, 733.4 to 766.2 ps with a spread of 32.8 ps on the routed layout of run L3-1.

@@ -5,56 +5,64 @@ The block has ``LANES`` sample inputs, one reconstructed-sample output per
 lane, one compressed stream and an AHB-Lite slave. The sample, reconstruction
 and stream ports are synchronous to ``clk``. The AHB-Lite ports are synchronous
 to ``hclk``, which is asynchronous to ``clk``. In the tables L stands for
-``LANES`` (3, 4 or 5, default 4) and B for ``LANE_BITS``, which is 2 for three
-and four lanes and 3 for five. Lane i of a bus occupies the slice given in the
-meaning column.
+``LANES`` (3, 4 or 5, default 3) and B for ``LANE_BITS``, which is 2 for three
+and four lanes and 3 for five. The width column gives the width at the default
+of three lanes, with the rule in parentheses. Lane i of a bus occupies the
+slice given in the meaning column.
 
 
 Ports
 -----
 
-==============  ======  =====  =======  =======  ===============================================
-name            width   dir    clock    reset    meaning
-==============  ======  =====  =======  =======  ===============================================
-``clk``         1       in                       core clock, 850 MHz
-``rst_n``       1       in     async             core reset, active low
-``smp_data``    10L     in     clk               sample of lane i in [10i+9:10i]
-``smp_unit``    3L      in     clk               unit tag of lane i in [3i+2:3i]
-``smp_comp``    2L      in     clk               component tag of lane i in [2i+1:2i] (0 Y, 1 Cb, 2 Cr)
-``smp_valid``   L       in     clk               lane i offers a sample
-``smp_ready``   L       out    clk      0        lane i takes a sample at the next edge
-``rec_data``    10L     out    clk      none     reconstruction of lane i in [10i+9:10i]
-``rec_valid``   L       out    clk      0        ``rec_data`` of lane i holds a reconstruction
-``cmp_data``    128     out    clk      none     beat data
-``cmp_lane``    B       out    clk      none     lane of the beat
-``cmp_unit``    3       out    clk      none     unit of the beat, 0 for the trailer
-``cmp_last``    1       out    clk      none     1 on a trailer beat
-``cmp_valid``   1       out    clk      0        ``cmp_*`` hold a beat
-``cmp_ready``   1       in     clk               the receiver takes a beat at the next edge
-``hclk``        1       in                       AHB clock, 400 MHz
-``hresetn``     1       in     hclk              AHB reset, active low, synchronous
-``hsel``        1       in     hclk              slave select
-``haddr``       12      in     hclk              byte address, bits 1:0 ignored
-``htrans``      2       in     hclk              transfer type, an access when bit 1 is 1
-``hwrite``      1       in     hclk              1 write, 0 read
-``hsize``       3       in     hclk              ignored, every access is a word
-``hwdata``      32      in     hclk              write data, in the data phase
-``hready``      1       in     hclk              previous transfer complete
-``hrdata``      32      out    hclk     none     read data, in the data phase
-``hreadyout``   1       out    hclk     1        always 1
-``hresp``       1       out    hclk     0        always 0 (OKAY)
-``scan_en``     1       in                       1 in scan shift, opens every clock gate
-``test_mode``   1       in                       1 in scan, holds the core reset inactive
-``scan_in``     16      in     shift             chain inputs
-``scan_out``    16      out    shift    none     chain outputs, tied to 0 in the RTL
-==============  ======  =====  =======  =======  ===============================================
+==============  ==========  =====  =======  =======  ===============================================
+name            width       dir    clock    reset    meaning
+==============  ==========  =====  =======  =======  ===============================================
+``clk``         1           in                       core clock, 850 MHz
+``rst_n``       1           in     async             core reset, active low
+``smp_data``    30 (10L)    in     clk               sample of lane i in [10i+9:10i]
+``smp_unit``    9 (3L)      in     clk               unit tag of lane i in [3i+2:3i]
+``smp_comp``    6 (2L)      in     clk               component tag of lane i in [2i+1:2i] (0 Y, 1 Cb, 2 Cr)
+``smp_valid``   3 (L)       in     clk               lane i offers a sample
+``smp_ready``   3 (L)       out    clk      0        lane i takes a sample at the next edge
+``rec_data``    30 (10L)    out    clk      none     reconstruction of lane i in [10i+9:10i]
+``rec_valid``   3 (L)       out    clk      0        ``rec_data`` of lane i holds a reconstruction
+``cmp_data``    128         out    clk      none     beat data
+``cmp_lane``    2 (B)       out    clk      none     lane of the beat
+``cmp_unit``    3           out    clk      none     unit of the beat, 0 for the trailer
+``cmp_last``    1           out    clk      0        1 on a trailer beat
+``cmp_valid``   1           out    clk      0        ``cmp_*`` hold a beat
+``cmp_ready``   1           in     clk               the receiver takes a beat at the next edge
+``hclk``        1           in                       AHB clock, 400 MHz
+``hresetn``     1           in     hclk              AHB reset, active low, synchronous
+``hsel``        1           in     hclk              slave select
+``haddr``       12          in     hclk              byte address, bits 1:0 ignored
+``htrans``      2           in     hclk              transfer type, an access when bit 1 is 1
+``hwrite``      1           in     hclk              1 write, 0 read
+``hsize``       3           in     hclk              ignored, every access is a word
+``hwdata``      32          in     hclk              write data, in the data phase
+``hready``      1           in     hclk              previous transfer complete
+``hrdata``      32          out    hclk     none     read data, in the data phase
+``hreadyout``   1           out    hclk     1        always 1
+``hresp``       1           out    hclk     0        always 0 (OKAY)
+``scan_en``     1           in                       1 in scan shift, opens every clock gate
+``test_mode``   1           in                       1 in scan, holds the core reset inactive
+``scan_in``     16          in     shift             chain inputs
+``scan_out``    16          out    shift    none     chain outputs, tied to 0 in the RTL
+==============  ==========  =====  =======  =======  ===============================================
 
-The reset column gives the value while the logic behind the port is in reset
-and after it releases, until the first transfer. "none" marks a data output
-that has no reset and is meaningful only while its valid is 1. ``hrdata`` is
-meaningful only in the data phase of a read. Every output is driven from registers, and no
-input reaches an output through logic alone. ``cmp_ready`` and the AHB inputs
-drive register inputs only.
+At three lanes the block has 344 signal ports. The reset column gives the
+value while the logic behind the port is in reset and after it releases, until
+the first transfer. "none" marks a data output that has no reset and is
+meaningful only while its valid is 1. ``cmp_last`` is a control output and is
+0 from the core reset until the first beat. ``hrdata`` is meaningful only in
+the data phase of a read.
+
+Every output comes from registers. ``smp_ready`` is the NOR of two registers,
+the lane's stall register and its leaf of the core reset, and ``hrdata`` is a
+multiplexer of registers selected by the registered address. The other outputs
+are register outputs or constants. No input reaches an output through logic
+alone, and ``cmp_ready`` and the AHB inputs drive register inputs and clock
+gate enables only.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 14 shift on
 ``clk`` and chain 15 on ``hclk``.
@@ -72,9 +80,13 @@ ports                    direction               ``func``   ``shift``
 ``rec_*``                out                     590 ps     2.0 ns
 ``cmp_*``                in and out              470 ps     2.0 ns
 AHB-Lite                 in and out              1.0 ns     2.0 ns
+scan and test pins       in and out              235 ps     2.0 ns
 =======================  ======================  =========  ===========
 
 Every input is driven by a BUFx2_ASAP7_75t_L and every output drives 5 fF.
+``scan_in[15]`` and ``scan_out[15]`` are timed against ``hclk``, the other
+scan and test pins against ``clk``. ``rst_n`` is asynchronous and reaches only
+the two flops of the core reset synchronizer, within one ``clk`` period.
 
 
 Sample input
@@ -82,10 +94,10 @@ Sample input
 
 Each lane has its own valid/ready sample port. A sample is accepted at a
 rising edge of ``clk`` when ``smp_valid[i]`` and ``smp_ready[i]`` are both 1 in
-the cycle before it. ``smp_ready[i]`` is driven from registers and does not
-depend on ``smp_valid[i]`` in the same cycle. The sender may raise ``smp_valid`` at any
-time and need not wait for ``smp_ready``. A sample that is not accepted is not
-captured, so the sender may change or withdraw it.
+the cycle before it. ``smp_ready[i]`` does not depend on ``smp_valid[i]``.
+The sender may raise ``smp_valid`` at any time and need not wait for
+``smp_ready``. A sample that is not accepted is not captured, so the sender
+may change or withdraw it.
 
 The lane accepts one sample a cycle while ``smp_ready[i]`` = 1. ``smp_ready[i]``
 is 0 while the lane is stalled and while the core is in reset (see Resets).
@@ -194,8 +206,8 @@ Registers
 ======  ============  =======  ==============  ==========================================
 offset  name          access   reset           fields
 ======  ============  =======  ==============  ==========================================
-0x000   ID            RO       0x45524600 + L  [31:8] 0x455246, [7:0] ``LANES``
-0x004   STATUS        RO, W1C  0               see below
+0x000   ID            RO       0x45524603      [31:8] 0x455246, [7:0] ``LANES``
+0x004   STATUS        RO, W1C  see below       see below
 0x008   APPLY         WO                       [0] write 1 to apply the staging registers
 0x010   WEIGHT_Y_W    RW       0               [13:0] wW of Y, signed
 0x014   WEIGHT_Y_N    RW       0               [13:0] wN of Y, signed
@@ -209,26 +221,31 @@ offset  name          access   reset           fields
 0x040   BOUND         RW       0               [3:0] m of Y, [7:4] m of Cb, [11:8] m of Cr
 ======  ============  =======  ==============  ==========================================
 
+ID reads 0x45524600 + L, 0x45524603 at three lanes.
+
 The weight registers follow the rule offset = 0x010 + 4 x (3c + j), with c = 0
 for Y, 1 for Cb and 2 for Cr, and j = 0 for wW, 1 for wN and 2 for wNW. The
 weight and bound registers are staging registers. Reading them returns the
 staged values, not the values in use, which firmware can only change through
 APPLY. APPLY reads 0, and writing 0 to bit 0 does nothing.
 
-=====  =======  ======  ======================================================
-bits   name     access  meaning
-=====  =======  ======  ======================================================
-0      PENDING  RO      the request or the synchronized acknowledge is 1
-1      REFUSED  W1C     an APPLY was refused
-8+i    ACTIVE   RO      lane i is inside a CTU, synchronized to ``hclk``
-16+i   TAGERR   W1C     lane i has reported a tag error
-=====  =======  ======  ======================================================
+=====  =======  ======  ==========  ==================================================
+bits   name     access  reset       meaning
+=====  =======  ======  ==========  ==================================================
+0      PENDING  RO      1           an APPLY would be refused (see below)
+1      REFUSED  W1C     0           an APPLY was refused
+8+i    ACTIVE   RO      not reset   lane i is inside a CTU, synchronized to ``hclk``
+16+i   TAGERR   W1C     0           lane i has reported a tag error
+=====  =======  ======  ==========  ==================================================
 
-i runs from 0 to L-1, and the bits of absent lanes read 0. Writing 1 to a W1C
-bit clears it, and writing 0 leaves it. Lane i is ACTIVE from the acceptance of
-the first sample of a CTU until the acceptance of its last. ACTIVE and TAGERR
-pass through two-flop synchronizers. They follow the lane within four ``hclk``
-cycles and two ``clk`` cycles of the event.
+PENDING is 1 in the first seven ``hclk`` cycles after ``hresetn`` rises, and
+then while the request or the synchronized acknowledge is 1. i runs from 0 to
+L-1, and the bits of absent lanes read 0. Writing 1 to a W1C bit clears it,
+and writing 0 leaves it. Lane i is ACTIVE from the acceptance of the first
+sample of a CTU until the acceptance of its last, and ACTIVE follows the lanes
+through an AHB reset. ACTIVE and TAGERR pass through two-flop synchronizers.
+They follow the lane within four ``hclk`` cycles and two ``clk`` cycles of the
+event.
 
 
 Configuration transfer
@@ -240,6 +257,9 @@ Firmware writes the weights and the bounds, then writes 1 to APPLY.
   registers and raises the request, and PENDING becomes 1.
 * With PENDING = 1, APPLY is refused. REFUSED becomes 1, and nothing else
   changes.
+
+PENDING stays 1 from an accepted APPLY until the handshake is complete.
+Firmware can poll PENDING before APPLY, or write APPLY and check REFUSED.
 
 The core takes the holding registers as its next configuration. Each lane
 loads the next configuration into its active copy at the edge at which it
@@ -270,14 +290,18 @@ event                                             edge of ``clk``
 ================================================  =====================================
 ``rst_n`` falls                                   reference
 core reset asserted, ``smp_ready`` = 0            after the second edge
-``rec_valid`` = 0, ``cmp_valid`` = 0              after the third edge
+``rec_valid``, ``cmp_valid``, ``cmp_last`` = 0     after the third edge
 ``rst_n`` rises                                   reference
 core reset released, ``smp_ready`` = 1            after the fourth edge (or the fifth)
 first sample can be accepted                      fifth edge (or the sixth)
 ================================================  =====================================
 
-The figure in parentheses applies when ``rst_n`` rises within the setup and
-hold window of the first synchronizer flop.
+The figure in parentheses applies when ``rst_n`` rises within the recovery and
+removal window of the first synchronizer flop. ``smp_ready`` follows the
+reset leaf of the lane front through one gate, so it falls and rises in the
+same cycles as the leaf. The stall register is 0 when the leaf releases,
+because it is reset on the same edges. ``cmp_last`` stays 0 until the first
+beat after the reset.
 
 A core reset alone:
 
@@ -301,8 +325,9 @@ AHB reset
 
 ``hresetn`` is sampled at every rising edge of ``hclk``. An AHB reset alone:
 
-* returns STATUS and the staging registers to their reset values and drops
-  the request,
+* returns REFUSED, TAGERR and the staging registers to 0 and drops the
+  request,
+* sets PENDING for the first seven ``hclk`` cycles after ``hresetn`` rises,
 * keeps the holding registers, which have no reset,
 * ignores every access whose address phase or data phase ends at an edge at
   which ``hresetn`` is 0, so no write takes effect during the reset,
@@ -311,9 +336,14 @@ AHB reset
   beats continue normally.
 
 The first access whose address phase ends at the first edge with ``hresetn`` =
-1 is taken normally. After an AHB reset PENDING reads 1 while an acknowledge
-from before the reset is still present, and APPLY is refused until PENDING
-reads 0.
+1 is taken normally, and a read of STATUS there shows PENDING = 1. APPLY is
+refused until PENDING reads 0, which is in the eighth ``hclk`` cycle after
+``hresetn`` rises at the earliest. The first APPLY that can be accepted has
+its address phase end at the seventh edge with ``hresetn`` = 1. The guard is
+needed because a request raised just before the reset can still pass the
+core's synchronizer, and an APPLY in the first cycles after the reset would
+change the holding registers while the core copies them. The same holds after
+the power-on reset.
 
 Scan
 ~~~~
@@ -340,9 +370,9 @@ Requests that meet
    * - APPLY whose data phase ends at an edge with ``hresetn`` = 0
      - Not performed. The core keeps its configuration.
    * - APPLY taken before an AHB reset, transfer not complete
-     - The core takes the old or the new configuration, never a mix.
-   * - APPLY after an AHB reset while an old acknowledge is present
-     - Refused while PENDING = 1. Firmware repeats APPLY when PENDING reads 0.
+     - The core takes the old or the new configuration, never a mix, because no APPLY can change the holding registers until the transfer from before the reset is over.
+   * - APPLY in the first seven ``hclk`` cycles after an AHB reset or the power-on reset
+     - Refused, because PENDING is 1. REFUSED becomes 1. Firmware repeats APPLY when PENDING reads 0.
    * - APPLY before or during a core reset
      - A request still pending when the core reset releases is taken. A configuration taken before the release is lost.
    * - copy into the next configuration at the edge of a lane's CTU start

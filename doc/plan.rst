@@ -8,17 +8,33 @@ returns the reconstruction that a decoder of the stream will make, and the
 encoder's motion search reads exactly the samples that the decoder reads. The
 compressed stream leaves the block as 128-bit beats.
 
-The block is one flat macro in the ASAP7 PDK, closed at 850 MHz at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV. The top module is ``eukelade``. Its one
-parameter ``LANES`` (3, 4 or 5, default 4) sets the number of identical lanes.
-Every lane codes one CTU of 64x64 luma and two 32x32 chroma blocks (4:2:0) at
-one 10-bit sample a cycle and takes 6,144 cycles for a CTU. A shared
+The block is one flat macro in the ASAP7 PDK, timed at 850 MHz at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV. The top module is ``eukelade``. Its
+parameter ``LANES`` sets the number of identical lanes. Every module works for
+3, 4 and 5 lanes, and the default is 3. Every lane codes one CTU of 64x64 luma
+and two 32x32 chroma blocks (4:2:0) at one 10-bit sample a cycle and takes
+6,144 cycles for a CTU. Each lane has two 256x32 SRAMs, six in all. A shared
 merge collects the lanes' beats into one stream, and an AHB-Lite register file
 in its own clock domain holds the coding parameters.
 
-At four lanes the block codes 3.4 Gsamples/s. An 8K60 4:2:0 sequence needs
-7680 x 4320 x 1.5 x 60 = 2.99 Gsamples/s, which leaves a margin of 14%. Three
-lanes carry 8K50 (2.49 Gsamples/s against 2.55).
+The lane count is the block's sizing control. It was set to the value whose
+first synthesis came nearest 50,000 cells:
+
+======  =========  ========
+lanes   cells      run
+======  =========  ========
+3       51,383     synth-l3
+4       68,172     synth-1
+5       86,225     synth-l5
+======  =========  ========
+
+Three lanes at 850 MHz code 2.55 Gsamples/s. An 8K50 4:2:0 sequence needs
+7680 x 4320 x 1.5 x 50 = 2.49 Gsamples/s, which leaves a margin of 2.5%. 4320
+is not a multiple of 64, and if the last CTU row of a frame is coded as a whole
+CTU row, the need is 120 x 68 CTUs x 6,144 x 50 = 2.51 Gsamples/s and the
+margin 1.7%. The margin holds only while every lane is fed one sample a cycle.
+The workload run of the testbench measured 6,144 cycles a CTU (run S1). Four
+lanes (3.4 Gsamples/s) would carry 8K60 with a margin of 14%.
 
 The predictor follows the arrangement in which the weight update is bypassed
 and the weights are chosen outside the coder (*Removing Data Dependencies in
@@ -284,7 +300,8 @@ look-ahead folds wW*(N - R) into K.
 
 A sample is offered in cycle -1 and appears on ``rec_data`` with ``rec_valid``
 = 1 in cycle 9, ten cycles later. The latency never varies and is within the
-specification's limit of 12 cycles.
+specification's limit of 12 cycles. The testbench measured 10 cycles on every
+sample (run S1).
 
 The coder and the packer continue from the output register as follows. The
 lane back takes a codeword request at an edge at which ``code_valid`` is 1 and
@@ -457,25 +474,34 @@ FIFO depth
 At the end of a CTU the eight units' last samples come in eight consecutive
 cycles, each with its partial beat and possibly a full beat, and the trailer
 follows. The end burst is at most 17 beats in 9 cycles, and usually 9 (eight
-partial beats and the trailer). With four lanes ending in the same cycle and
-``cmp_ready`` = 1, the round-robin merge takes at least one beat from each lane
-every four cycles, two in the nine cycles of the burst.
+partial beats and the trailer). The depth was derived for the largest lane
+count whose merge can carry the longest stream, four lanes ending in the same
+cycle with ``cmp_ready`` = 1. The round-robin merge then takes at least one beat
+from each lane every four cycles, two in the nine cycles of the burst.
 
 * The usual 9-beat burst peaks at 9 - 2 = 7 entries. The stall rule allows 14
   entries without a stall, which leaves 7 entries for beats already waiting,
-  and the sustained workload does not stall. A depth of 9 would be the least that
-  holds this burst.
+  and the sustained workload does not stall. A depth of 9 would be the least
+  that holds this burst.
 * The 17-beat burst peaks at 15 entries, one more than the stall rule allows.
   It stalls each lane for a few cycles at the CTU end (3 to 6 cycles by a
-  cycle-by-cycle count with four aligned lanes, an estimate). A depth of 17
-  would remove this stall, and the specification accepts it instead, because
-  the 17-beat burst needs every unit's buffer above 101 bits at the CTU end.
+  cycle-by-cycle count, an estimate). A depth of 17 would remove this stall,
+  and the specification accepts it instead, because the 17-beat burst needs
+  every unit's buffer above 101 bits at the CTU end.
+
+At three lanes the merge takes a beat from each lane every three cycles. Of
+three aligned lanes, two get three beats taken during the burst and one gets
+two, so the 17-beat burst peaks at 14 entries in two lanes and at 15 in the
+third, which stalls for about one cycle after the trailer (a count by hand,
+an estimate). The usual burst peaks at 7 entries at most, and the workload run
+keeps 6,144 cycles a CTU (run S1).
 
 Outside the end burst a lane produces at most 27/128 beats a cycle, 0.21, so
-four lanes need at most 0.84 beats a cycle from the merge, which gives one. At
-five lanes the longest stream needs 1.05 beats a cycle. Five lanes stall
-whenever their average codeword exceeds 25.6 bits, for about 5% of the cycles
-when every codeword has 27 bits. The sustained workload is far below that.
+three lanes need at most 0.63 beats a cycle from the merge and four lanes
+0.84, against the one beat a cycle that it gives. At five lanes the longest
+stream needs 1.05 beats a cycle. Five lanes stall whenever their average
+codeword exceeds 25.6 bits, for about 5% of the cycles when every codeword has
+27 bits. The sustained workload is far below that.
 
 
 Configuration transfer
@@ -494,22 +520,44 @@ core is a four-phase handshake.
    it reads 1, the request drops.
 4. When the synchronized request reads 0, the core clears the acknowledge.
 
-PENDING is 1 while the request or the synchronized acknowledge is 1. The
-holding registers have no reset and change only on an accepted APPLY. The
-acknowledge synchronizer flops have no reset either, because an AHB reset must
-not hide an acknowledge that is still on its way.
+PENDING is 1 while the request or the synchronized acknowledge is 1, and also
+in the first seven ``hclk`` cycles after ``hresetn`` rises. The holding
+registers have no reset and change only on an accepted APPLY. The acknowledge
+synchronizer flops have no reset either, because an AHB reset must not hide an
+acknowledge that is still on its way.
 
 The core copies the holding registers at the third ``clk`` edge after the
 request rises, or at the fourth (4.7 ns) when the first synchronizer flop needs
-an extra edge to resolve. The holding registers change only on an accepted
-APPLY, which needs PENDING = 0, and normally that comes long after the copy.
-The shortest case follows an AHB reset. An acknowledge left over from before
-the reset can reach ``hclk`` in the cycle in which a new request rises and end
-that request one cycle later, and a further APPLY can then change the holding
-registers two ``hclk`` edges (5.0 ns) after that request rose. The request
+an extra edge to resolve. Without a reset the holding registers cannot change
+under a copy. An accepted APPLY needs PENDING = 0, which comes only after the
+acknowledge of the previous request has risen, reached ``hclk`` and fallen
+again, long after the copy.
+
+An AHB reset breaks this chain, because it clears the request but not the
+transfer that the request has started. The reset edge below is the first
+``hclk`` edge at which ``hresetn`` is 0. A request raised at the edge before it
 still lasts one ``hclk`` cycle, which spans at least two ``clk`` edges, so the
-core takes it, and the copy comes first, by at least 0.3 ns. The next
-configuration is therefore always one whole configuration.
+core's synchronizer can still capture it. The core then copies the holding
+registers up to 4.7 ns after the request rose, and its acknowledge can still
+be on its way to ``hclk`` or too short to be seen there. PENDING made of the
+request and the synchronized acknowledge alone could read 0 in the first
+cycles after the reset, and an APPLY there would change the holding registers
+while the core copies them, which gives a mix of two configurations. The
+register file therefore holds PENDING at 1 for seven ``hclk`` cycles (17.5 ns)
+after ``hresetn`` rises and refuses APPLY during that time.
+
+The guard outlasts every transfer from before the reset. After the reset edge
+the synchronized request falls within three ``clk`` edges, the acknowledge one
+edge later (4.7 ns after the reset edge) and the synchronized acknowledge
+within three more ``hclk`` edges, about 12 ns after the reset edge in all. The
+first APPLY that can be accepted after the shortest reset takes effect eight
+``hclk`` edges (20 ns) after the reset edge. After the seven cycles PENDING
+again follows the request and the synchronized acknowledge. The same holds
+after the power-on reset, which asserts ``hresetn``.
+
+A request that was raised before the AHB reset may or may not reach the core,
+so the core ends with the old or the new configuration, never a mix. Firmware
+checks PENDING and repeats APPLY after an AHB reset.
 
 Each lane loads the next configuration into its own active copy on the edge
 at which its input accepts the first sample of a CTU, and that sample already
@@ -540,20 +588,38 @@ clock      port   ``func``    relation                               ``shift``
 ``hclk``   hclk   2.5 ns      register file, asynchronous to clk     10 ns
 =========  =====  ==========  =====================================  ===========
 
-The two clocks are asynchronous in both modes. Three kinds of signal cross
-between them, and each is constrained by a datapath-only maximum delay instead
-of being cut:
+The two clocks are asynchronous in both modes. Two kinds of signal cross
+between them, and each is constrained by a datapath-only maximum delay of one
+``clk`` period (1,176 ps) instead of being cut. Their hold checks are cut,
+because hold has no meaning between the two clocks.
 
 * The request, the acknowledge, the ACTIVE bits and the Gray counts pass
-  through two-flop synchronizers (``sync_2ff``). Their limit is one period of
-  the receiving clock, so that the bits of a Gray count arrive in order.
+  through two-flop synchronizers (``sync_2ff``). The bound keeps the skew
+  between the bits of a Gray count well below one ``hclk`` period, so that
+  the synchronized count never moves by more than one step at a time.
 * The holding registers feed the next configuration without a synchronizer.
-  Their limit is two ``clk`` periods, because the copy comes at least two
-  ``clk`` edges after the request, which rises together with the holding
-  registers.
+  They load on the edge at which the request rises and stay still until the
+  acknowledge returns, and the copy comes at least two ``clk`` edges after the
+  request rises, so one period leaves at least one period of margin.
 
 Every other path stays within one clock. Setup uncertainty is 35 ps and hold
-uncertainty 8 ps. Setup is checked at SS with 5% OCV, and hold also at FF.
+uncertainty 8 ps. Setup is checked at SS with 5% OCV, and hold also at FF. The
+SRAM has a typical-only timing view and takes a 10% derate instead of 5%.
+Sign-off timing of the routed layout of run L3-1 (run S1) gives:
+
+==============================  ==========
+figure                          run S1
+==============================  ==========
+setup slack, ``clk``, SS        +19.1 ps
+hold slack, ``clk``, FF         +5.2 ps
+setup slack, ``hclk``, SS       +939.7 ps
+clock skew, ``clk``             24.3 ps
+skew at the port registers      12.0 ps
+==============================  ==========
+
+The worst setup path runs in the look-ahead of lane 2, from the component
+register through the weight select into the 14x11 products. Paths through the
+SRAMs rest on its typical-only view and are estimates.
 
 
 Resets
@@ -563,28 +629,45 @@ Resets
 low for at least 8 ``clk`` cycles with ``clk`` running. It enters the two-flop
 ``reset_sync``, whose flops are cleared asynchronously and are the only
 registers on no scan chain. The synchronizer's output is ORed with
-``test_mode`` and distributed by ``reset_tree``, two register levels in which
-no register drives more than 24 loads. The leaf reset ``rst`` is synchronous
-and active high. Only control registers take it (valids, counters, pointers,
+``test_mode`` and distributed by ``reset_tree``, two register levels with
+4L + 8 leaves (20 at three lanes). Each leaf serves one group: the front,
+coder, packer and beat FIFO of each lane, the merge, the six slices of the next
+configuration and the acknowledge. A lane front's leaf reaches 215 to 217
+sinks (run L3-1), and the fan-out stage copies it and every other register
+above 24 sinks after placement. The leaf reset ``rst`` is synchronous and
+active high. Only control registers take it (valids, counters, pointers,
 state and the configuration). Datapath registers have no reset, and every core
 register is a plain D flip-flop that a scan flop can replace.
 
 The leaf reset asserts after the second rising edge of ``clk`` after ``rst_n``
 falls, and the leaf registers take their reset values at the third. It
 releases after the fourth rising edge after ``rst_n`` rises (the fifth when
-``rst_n`` rises within the first flop's setup and hold window). ``smp_ready``
-is 0 in every cycle in which the leaf reset is asserted, so no sample is
-accepted at an edge that resets the input register.
+``rst_n`` rises within the first flop's recovery and removal window). ``rst_n``
+reaches only the two synchronizer flops, and it is bounded to one ``clk``
+period in place of a recovery and removal check.
+
+``smp_ready`` is not a register of its own. It is the NOR of the lane's stall
+register and the lane front's leaf reset, so it is 0 in every cycle in which
+the leaf reset is asserted, from the second edge after ``rst_n`` falls, and no
+sample is accepted at an edge that resets the input register. The stall
+register takes its reset from the lane's beat FIFO leaf, which asserts and
+releases on the same edges, and is 0 when the reset ends. ``smp_ready``
+therefore rises right after the fourth edge after ``rst_n`` rises (the fifth
+in the case above), and the first sample can be accepted at the fifth edge
+(the sixth).
 
 A core reset alone drops the samples in flight, returns every lane to the
 start of a CTU, returns the next configuration and every active copy to their
 reset values and empties the look-ahead FIFO, the write queue, the beat FIFOs,
 the merge and the output buffer. It holds ``smp_ready``, ``rec_valid`` and
-``cmp_valid`` at 0 until the leaf reset releases. The stream of a CTU in
-progress ends without its trailer. The register file is untouched. A request
-that is still pending when the core reset releases completes after it. Because
-the next configuration returns to its reset value, firmware applies the
-configuration again after a core reset.
+``cmp_valid`` at 0 until the leaf reset releases. ``cmp_last`` is a control
+output and has a reset, the only bit of the merge's output register with one.
+It is 0 from the third edge after ``rst_n`` falls until the first beat after
+the reset. The stream of a CTU in progress ends without its trailer. The
+register file is untouched. A request that is still pending when the core
+reset releases completes after it. Because the next configuration returns to
+its reset value, firmware applies the configuration again after a core
+reset.
 
 ``hresetn`` resets the register file. It is released synchronously to
 ``hclk`` and acts as a synchronous reset. An AHB reset alone returns the
@@ -592,8 +675,12 @@ staging registers, REFUSED, TAGERR and the request to their reset values. The
 holding registers keep their contents, and the core keeps coding with its
 configuration. A request pending at the AHB reset may or may not reach the
 core, which then codes with the old or the new configuration, never a mix.
-After an AHB reset, APPLY is refused while the synchronized acknowledge is 1,
-and firmware repeats APPLY after checking PENDING.
+PENDING reads 1 for seven ``hclk`` cycles after ``hresetn`` rises, and then
+while the request or the synchronized acknowledge is 1. APPLY is refused while
+PENDING is 1, so no APPLY can change the holding registers while the core
+still copies them for a request from before the reset (see Configuration
+transfer). The same holds after the power-on reset. Firmware repeats APPLY
+after checking PENDING.
 
 A core reset returns the Gray counts to zero, and the register file sees a
 change for every lane whose count was not zero. TAGERR can therefore be set by
@@ -620,9 +707,10 @@ every FIFO entry. The gates are open throughout scan shift. A register behind a
 gate loads on every edge of its gated clock and has no enable of its own for
 the same condition.
 
-At the estimated 26,000 core registers (see Sizes and margins) a ``clk`` chain
-holds about 1,700 flops and the ``hclk`` chain about 350. One shift load
-takes about 17 us.
+Run L3-1 has 19,817 scan flops on its 16 chains, the 19,554 flops that
+replaced plain ones and 263 copies made by the fan-out stage. Each ``clk``
+chain holds 1,299 or 1,300 flops and the ``hclk`` chain 331. One shift load
+takes 1,300 cycles, 13 us at 10 ns.
 
 
 Floorplan and clocking
@@ -636,46 +724,60 @@ next to the merge. The merge sits in the middle of the east side beside the
 ``cmp_*`` pins. The register file sits in the middle of the south side beside
 the AHB pins, where the clock, reset and scan ports also enter.
 
-The eight SRAMs (8.36 by 42 um) stand in two rows of four in the west third,
-flush with the north and south core edges, lanes 0 and 1 in the north row and
-lanes 2 and 3 in the south row. A strip of about 5 um along the west edge, in
-front of the SRAMs, holds the sample pins' input registers. The SRAM pins lie
-on the west edge in R0. A lane's two SRAMs are placed in MY and R0 so that
-their pin edges face one channel at least 14 um wide, which holds that lane's
-look-ahead and SRAM interface (about 150 SRAM pins). Every SRAM has a 2 um halo and is never rotated. The
-SRAMs block M1 to M4, and wires pass over them on M5 to M7.
+The six SRAMs (8.36 by 42 um) stand in the west third, flush with the west
+core edge, lanes 0 and 1 in a row along the north core edge and lane 2 along
+the south core edge. The SRAM pins lie on the west edge in R0. A lane's two
+SRAMs are placed in MY and R0 so that their pin edges face one channel at
+least 14 um wide, which holds that lane's look-ahead and SRAM interface (150
+SRAM pins). In the north row lane 1, whose band is the middle one, stands to
+the west, so that its channel opens towards its own band, and lane 0 stands
+east of it, next to its loop. Every SRAM has a 2 um halo and is
+never rotated. The SRAMs block M1 to M4, and wires pass over them on M5 to M7.
+In run L3-1 the north row spans x = 2.16 to 64.09 um and the south row x =
+2.16 to 32.98 um, and the channels are 14.10 um wide.
 
-Signals route on M1 to M7. M7 runs north-south, and every third M7 track, at
-x = 0.016 + 0.192k um from the die's west edge, is kept for the encoder's
-reference-fetch bus, which crosses the macro. These tracks carry no shape of
-the block, and the abstract leaves them open. The east-west buses run on M4
-and M6, which are not reserved, and the reservation costs a third of M7's
-north-south capacity (10.4 of 15.6 tracks per um are left). The merge's
-gathering of four lanes' beats and the configuration's path to the lanes are
-the main north-south traffic.
+The router uses M2 to M7 for signals and M4 to M7 for the clock. M7 runs
+north-south, and every third M7 track, at x = 0.016 + 0.192k um from the die's
+west edge, is kept for the encoder's reference-fetch bus, which crosses the
+macro. These tracks carry no shape of the block, and the abstract leaves them
+open. The east-west buses run on M4 and M6, which are not reserved, and the
+reservation costs a third of M7's north-south capacity (10.4 of 15.6 tracks
+per um are left). The merge's gathering of three lanes' beats and the
+configuration's path to the lanes are the main north-south traffic.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps on free
 tracks only, and M8 and M9 straps. The M9 straps are the block's supply pins.
-The SRAMs' M4 supply pins are joined by M5 straps. Static IR drop must stay
-within 3% per rail, with each SRAM counted at 2 mW.
+The SRAMs' M4 supply pins are joined by M5 straps. The M8 straps are centred
+in the core height and stay clear of its top and bottom edges, because the thin
+M7 straps end at those edges, and a via from M7 to an M8 strap over the end of
+an M7 strap has no M7 enclosure beyond it (two such errors in run S1, before
+this change). Static IR drop must stay
+within 3% per rail, with each SRAM counted at 2 mW. Run S1 gives 1.78% (12.5
+mV) at a power of 43.9 mW in the workload. Both figures are estimates, because
+the SRAM has a typical-only Liberty view and is counted at 2 mW.
 
 The clock enters at the south middle. The tree is built from the ``clk`` pin
 to the clock gates and from the gates to the registers, with the gates placed
-beside the stages they serve. The stall register of a lane drives the enables
-of about a hundred clock gates, and the synchronized reset reaches about 1,500
-control registers (both estimates). The stall is cloned after placement and
-the reset goes through ``reset_tree``, so that no register drives more than 24
-sinks.
+beside the stages they serve. The synchronized reset goes through
+``reset_tree``, and the fan-out stage copies every register that still drives
+more than 24 sinks after placement. In run L3-1 it made 263 copies of 151
+registers, among them one copy of each lane's stall register (33 to 35 sinks)
+and nine of each lane front's reset leaf (215 to 217 sinks), and the largest
+register fanout left is 24.
 
 
 Sizes and margins
 -----------------
 
-The figures below are estimates from this derivation. The first recorded
-synthesis, with every flop counted as its scan flop, replaces them.
+The sizes below were first derived from estimates. Where a run has since
+measured a figure, the measured figure is given with the run that made it, and
+what is still an estimate is marked as such.
 
 Loop budget
 ~~~~~~~~~~~
+
+The time left for logic in each loop stage was estimated from the library
+figures:
 
 ===============================================  ==========
 item                                             ps
@@ -689,24 +791,59 @@ logic per stage                                  946
 logic of eight stages                            7,568
 ===============================================  ==========
 
-The loop's logic is estimated at about 2.8 ns: 800 ps for the W select and the
-10x14 multiply with K in its tree, 800 ps for the 11x17 reciprocal multiply
+The loop's logic was estimated at about 2.8 ns: 800 ps for the W select and
+the 10x14 multiply with K in its tree, 800 ps for the 11x17 reciprocal multiply
 with the final adder, 400 ps for the 11x5 multiply and about 150 ps for each of
 the five adders and clips. Spread over eight stages this is about 350 ps a
-stage, which leaves about 600 ps of slack at each. The loop closes with a
-wide margin.
+stage, which leaves about 600 ps of slack at each (estimates). The routed
+layout of run L3-1 gives every stage between 733.4 and 766.2 ps of slack.
 
 Every stage's worst slack must be positive and within 150 ps of the others.
-The cut in the cycle table gives the stages about equal logic depth. Against
-the full period, synthesis would trade the spare time for area and turn the
-carry-propagate adders of stages 3, 4, 6 and 8 into ripple chains, while the
-carry-save stages cannot slow down, and the stage slacks would spread far
-beyond 150 ps. The loop's stage-to-stage paths are therefore synthesized
-against a tighter target of about 450 ps, which keeps every stage as fast as
-the others at a small cost in area.
+The cut in the cycle table gives the stages about equal logic depth.
+Synthesized alone against 300 ps, the eight stages arrive within 42 ps of each
+other (run record *Loop stage balance*). Timed only against the period, however, synthesis trades the spare time
+for area and builds the carry-propagate adders of some stages (3, 4, 6 and 8)
+as ripple chains, while the carry-save stages cannot slow down, and the stage
+slacks spread over 500 ps. Synthesis and the layout flow therefore hold every
+path into a loop stage register to 450 ps (``loop_balance.sdc``). The bound
+only tightens the functional constraints, and sign-off does not read it.
+Because it is the tightest constraint that the layout flow times, the flow's
+own setup slack reads about +2 ps in run L3-1, while sign-off reports +19.1 ps
+against the period (run S1). In a synthesis of the same RTL the bound cost 976
+cells (51,320 to 52,296).
+
+=================================  ==========  ===========
+loop stage slack, lane 0, SS       worst (ps)  spread (ps)
+=================================  ==========  ===========
+synthesis, no bound, ideal clock   203.6       559.6
+placed, no bound (run P7)          130.5       582.8
+synthesis, bound, ideal clock      764.5       44.4
+routed, bound (run L3-1)           733.4       32.8
+=================================  ==========  ===========
+
+The routed table of run L3-1 was timed on the extracted layout with the
+functional constraints:
+
+=====  =========  ==========
+stage  registers  slack (ps)
+=====  =========  ==========
+1      236        748.2
+2      74         734.7
+3      30         739.9
+4      49         733.4
+5      129        735.1
+6      32         738.7
+7      42         744.1
+8      27         766.2
+=====  =========  ==========
+
+Every stage is positive and the spread is 32.8 ps, within the specification's
+150 ps. Lanes 1 and 2 have the same RTL but were not tabled.
 
 Registers and cells
 ~~~~~~~~~~~~~~~~~~~
+
+The register count of a lane was estimated part by part:
 
 ======================================  =========  ======================================
 part of a lane                          registers  basis
@@ -715,7 +852,7 @@ input, position, tag count, ACTIVE      40         sample, tags, counters
 active configuration                    138        nine weights, three bounds
 look-ahead row windows                  320        a word and one sample for each unit
 look-ahead pipeline                     250        read capture, R, differences, K
-look-ahead FIFO                         330        8 entries of K and wW
+look-ahead FIFO                         330        8 entries of K and wW (41 bits)
 loop                                    580        eight stages
 W registers                             80         8 x 10
 output and write packer                 200        ``rec_data``, ``code_*``, pending samples
@@ -726,35 +863,57 @@ beat FIFO                               2,130      16 x 132, pointers, stall
 lane total                              6,290
 ======================================  =========  ======================================
 
-The merge, the register file, the synchronizers and the reset tree add about
-800 registers. Four lanes therefore hold about 26,000 registers, of which the
-beat FIFOs and the packers' buffers are more than half. With about 30,000
-combinational cells (multiplies, the packer's shifter, the FIFO multiplexers)
-the block has about 56,000 cells at four lanes and 42,000 at three. The first
-synthesis counts the cells, and ``LANES`` is set to the value nearest 50,000.
+The merge, the register file, the synchronizers and the reset tree were
+estimated at about 800 registers, and the block at about 30,000 combinational
+cells at four lanes. The first synthesis measured the following:
+
+=========================  =========  =========  =========
+figure                     3 lanes    4 lanes    5 lanes
+=========================  =========  =========  =========
+run                        synth-l3   synth-1    synth-l5
+cells                      51,383     68,172     86,225
+flip-flops                 19,553     25,832     32,115
+SRAMs                      6          8          10
+area with SRAMs (um2)      11,392.8   15,106.6   18,968.8
+=========================  =========  =========  =========
+
+Each lane adds about 6,280 flip-flops, and about 710 are shared, both close
+to the estimate. The cells came out above the estimate of 42,000 at three
+lanes and 56,000 at four. Three lanes come nearest 50,000 cells, so ``LANES``
+is 3. The synthesis of run L3-1, with the 450 ps bound on the loop, has 52,215
+cells.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-=============================================  ===========
-item                                           um2
-=============================================  ===========
-26,000 SDFHx1 at 0.3645 um2                    9,480
-30,000 combinational cells at about 0.12 um2   3,600
-about 420 ICGx1 at 0.2624 um2                  110
-hold buffers, 5% allowance                     660
-standard cells                                 13,850
-eight SRAMs at 8.36 x 42 um                    2,810
-cells and SRAMs                                16,660
-core at 53% utilization                        31,430
-=============================================  ===========
+The outline is sized from the synthesized netlist, with every flop counted as
+the scan flop that replaces it and room for the hold buffers that the repair
+adds later. The floorplan of run L3-1 gives:
 
-At 3:2 with the long side east-west the core is about 217 by 145 um.
+==================================================  ===========
+item                                                um2
+==================================================  ===========
+cells, 19,556 flops counted as SDFHx1 (0.3645 um2)  10,854.3
+hold buffers, 6,149 BUFx2                           448.3
+six SRAMs at 8.36 x 42 um                           2,106.7
+cells and SRAMs                                     13,409.3
+core at 53% utilization                             25,301
+==================================================  ===========
+
+The hold allowance is five buffers on every SRAM input, whose hold time is
+50 ps at every corner, and one for every four flops, mostly on the short scan
+paths from QN to SI. At 3:2 the core is 194.8 um wide, rounded up to the
+0.432 um grid of the SRAM corners (194.832 um), and 129.9 um high, rounded up
+to eight rows (131.760 um). The core therefore has 25,671 um2, at 52.2% as
+planned, and a margin of 2.16 um on every side gives a die of 199.152 by
+136.080 um (run L3-1), a ratio of 1.46.
+
 Utilization is taken at the start of global placement, after the scan flops
-replace the plain ones and before the clock tree and the repair.
-The two SRAM pairs of a row, with their 14 um channels and halos, take about
-70 um, and with the strip in front of them the SRAM area reaches about 75 um
-into the core, close to a third of its width.
+replace the plain ones and before the clock tree and the repair. Run L3-1
+starts global placement at 50.88%, because the hold allowance is not yet used
+then. After the clock tree, the repair and routing the layout holds 69,546
+cells at 57.1% (run S1 on the layout of run L3-1). The north row of SRAMs, with its channels and halos, ends at x = 66.1
+um, a third of the die's width.
 
 Pins and edges
 ~~~~~~~~~~~~~~
@@ -767,11 +926,16 @@ east   ``rec_*`` (11 a lane), ``cmp_*``         169     180     192     M4, M6
 south  AHB (88), clk, rst_n, scan (36)          124     124     124     M5
 =====  =======================================  ======  ======  ======  ======
 
-The pitches are 0.048 um on M4 and M5 and 0.064 um on M6. Pins on the west and
-east edges alternate between M4 and M6, and each pair of pins takes 0.064 um of
-edge. At one pin a track, four lanes need 2.2 um of the west edge, 5.8 um of
-the east edge (4.4 um for the 136 ``cmp_*`` pins) and 6.0 um of the south
-edge, against edges of about 145 and 217 um. The pins are therefore spread
-over their bands and groups with several free tracks between them. The
-``smp_*`` pins of a lane stay within its band (about 36 um), the ``cmp_*`` pins
-are centred on the merge, and the AHB pins are centred on the register file.
+At three lanes the block has 344 signal pins. The pitches are 0.048 um on M4
+and M5 and 0.064 um on M6. Pins on the west and east edges alternate between
+M4 and M6, and each pair of pins takes 0.064 um of edge. At one pin a track,
+three lanes need 1.6 um of the west edge, 5.4 um of the east edge (4.4 um for
+the 136 ``cmp_*`` pins) and 6.0 um of the south edge. The flow keeps pins at
+least four tracks apart, which takes up to four times these lengths.
+
+The pins are spread over their groups. Each lane's ``smp_*`` pins stay within
+its band, a third of the core height (43.9 um), and so do its ``rec_*`` pins.
+The ``cmp_*`` pins take the middle third of the east edge, beside the merge,
+which is also lane 1's band. The AHB, clock, reset and test pins lie in the
+middle 40% of the south edge (77.9 um), near the register file, and the scan
+pins lie on the south edge east of the SRAMs.
