@@ -14,7 +14,9 @@ module eukelade_tb;
   localparam int JOB_SLOTS = 4;
   localparam int UNIT_BITS = 20864;
   localparam int LATENCY = 10;
-  localparam int RESET_GRACE = 4;
+  localparam int READY_DROP = 2;
+  localparam int VALID_DROP = 3;
+  localparam int GUARD_CYCLES = 7;
   localparam int RELEASE_LIMIT = 12;
   localparam int RING = 64;
   localparam int MAX_ERRORS = 20;
@@ -230,6 +232,7 @@ module eukelade_tb;
   int core_resets;
   bit cmp_force_low;
   int force_cycles;
+  bit cmp_last_reset;
   bit cmp_hold_prev;
   logic [134:0] cmp_prev;
   bit cmp_idle_prev;
@@ -928,12 +931,23 @@ module eukelade_tb;
           core_flush();
         end
         reset_cycles++;
-        if (reset_cycles > RESET_GRACE) core_phase = 2;
+
+        // At power-on rst_n has no falling edge, so a netlist started from random values
+        // clears its reset synchronizer one edge later. Outputs are judged one cycle later then.
+        if (reset_cycles >= VALID_DROP + (core_resets == 1 ? 1 : 0)) core_phase = 2;
+        if (reset_cycles >= READY_DROP)
+          for (int i = 0; i < lanes; i++)
+            if (smp_ready[i] !== 1'b0) fail($sformatf("lane %0d: smp_ready is %b %0d edges after rst_n fell", i, smp_ready[i], reset_cycles));
       end else if (core_phase == 1 || core_phase == 2) begin
         core_phase = 3;
         release_cycles = 0;
       end
       if (core_phase == 3) release_cycles++;
+
+      // cmp_last has a reset and reads 0 from the reset until the first beat after it
+      if (core_phase == 2 || core_phase == 3) cmp_last_reset = 1'b1;
+      if (core_phase == 4 && cmp_valid === 1'b1) cmp_last_reset = 1'b0;
+      if (cmp_last_reset && cmp_last !== 1'b0) fail($sformatf("cmp_last is %b with cmp_valid %b and no beat since the core reset", cmp_last, cmp_valid));
 
       if (core_phase == 2 || core_phase == 3) begin
         for (int i = 0; i < MAX_LANES; i++) begin
@@ -1407,11 +1421,69 @@ module eukelade_tb;
     if (op_rdata[9] !== {20'd0, staging.bound}) fail($sformatf("%s: BOUND reads %08h, expected %08h", what, op_rdata[9], staging.bound));
   endtask
 
+  // accesses from the first cycle after an AHB reset, while the guard refuses APPLY
+
+  function automatic int add_after_reset(bit apply_first);
+    int first;
+    first = op_count;
+    if (apply_first) op_add(1'b1, ADDR_APPLY, 32'h1);
+    else op_add(1'b0, ADDR_STATUS, 32'h0);
+    op_add(1'b0, ADDR_STATUS, 32'h0);
+    op_add(1'b0, ADDR_BOUND, 32'h0);
+    op_add(1'b1, ADDR_BOUND, 32'h0000_0321);
+    if (apply_first) op_add(1'b0, ADDR_WEIGHT, 32'h0);
+    else op_add(1'b1, ADDR_APPLY, 32'h1);
+    op_add(1'b0, ADDR_STATUS, 32'h0);
+    op_add(1'b0, ADDR_STATUS, 32'h0);
+    op_add(1'b1, ADDR_STATUS, 32'h0000_0002);
+    op_add(1'b0, ADDR_STATUS, 32'h0);
+    return first;
+  endfunction
+
+  // Access n of the list has its data phase in hclk cycle n + 2 after hresetn rises. With no
+  // request or acknowledge in flight (exact), PENDING must fall right after the seventh cycle.
+  task automatic check_after_reset(int first, bit apply_first, bit exact, string what);
+    logic [31:0] data;
+    real limit;
+    if (!apply_first) begin
+      data = op_rdata[first];
+      if (data[1:0] !== 2'b01 || data[31:16] !== 16'h0)
+        fail($sformatf("%s: STATUS %08h in the first access, expected PENDING 1 and REFUSED 0", what, data));
+    end
+    data = op_rdata[first + 1];
+    if (data[0] !== 1'b1 || data[1] !== apply_first || (apply_first && data[31:16] !== 16'h0))
+      fail($sformatf("%s: STATUS %08h in hclk cycle 3, expected PENDING 1 and REFUSED %0d", what, data, apply_first));
+    if (op_rdata[first + 2] !== 32'h0) fail($sformatf("%s: BOUND reads %08h", what, op_rdata[first + 2]));
+    if (apply_first && op_rdata[first + 4] !== 32'h0) fail($sformatf("%s: WEIGHT 0 reads %08h", what, op_rdata[first + 4]));
+    data = op_rdata[first + 5];
+    if (data[1:0] !== 2'b11)
+      fail($sformatf("%s: STATUS %08h in hclk cycle %0d, expected PENDING 1 and REFUSED 1", what, data, GUARD_CYCLES));
+    data = op_rdata[first + 6];
+    if (data[1] !== 1'b1 || (exact && data[0] !== 1'b0))
+      fail($sformatf("%s: STATUS %08h in hclk cycle %0d, expected PENDING 0 and REFUSED 1", what, data, GUARD_CYCLES + 1));
+    data = op_rdata[first + 8];
+    if (data[1] !== 1'b0 || (exact && data[0] !== 1'b0))
+      fail($sformatf("%s: STATUS %08h after clearing REFUSED", what, data));
+    staging = '0;
+    staging.bound = 12'h321;
+    refused_known = 1'b1;
+    refused_value = 1'b0;
+    for (int i = 0; i < MAX_LANES; i++) tag_clear[i] = op_time[first];
+
+    // a stale acknowledge lasts at most a round trip through both synchronizers
+    limit = op_time[first] + real'(GUARD_CYCLES) * hclk_period + sync_margin();
+    pending_free_after = 1.0e12;
+    data = op_rdata[first + 8];
+    while (data[0] === 1'b1 && $realtime < limit) ahb_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b0) fail($sformatf("%s: PENDING still set %0.1f ns after the release", what, $realtime - op_time[first]));
+    pending_free_after = $realtime;
+    check_staging(what);
+  endtask
+
   // AHB reset around an APPLY; the core ends with the old or the new configuration
-  task automatic ahb_reset_around_apply(int offset, int length, int group);
+  task automatic ahb_reset_around_apply(int offset, int length, int group, bit apply_first);
     config_t old_cfg;
     config_t new_cfg;
-    logic [31:0] status;
     int first;
     old_cfg = core_cfg[0];
     new_cfg = old_cfg;
@@ -1434,28 +1506,9 @@ module eukelade_tb;
       op_add(1'b1, ADDR_WEIGHT + 12'(4 * (k % 9)), 32'h0000_3fff);
       op_reset[op_count - 1] = 1'b0;
     end
-    first = op_count;
-    op_add(1'b0, ADDR_WEIGHT, 32'h0);
-    op_add(1'b0, ADDR_BOUND, 32'h0);
-    op_add(1'b1, ADDR_BOUND, 32'h0000_0321);
-    op_add(1'b0, ADDR_BOUND, 32'h0);
-    op_add(1'b0, ADDR_STATUS, 32'h0);
+    first = add_after_reset(apply_first);
     ahb_run();
-    staging = '0;
-    staging.bound = 12'h321;
-    refused_known = 1'b1;
-    refused_value = 1'b0;
-    for (int i = 0; i < MAX_LANES; i++) tag_clear[i] = op_time[first];
-    if (op_rdata[first] !== 32'h0) fail($sformatf("WEIGHT 0 reads %08h in the first cycle after AHB reset", op_rdata[first]));
-    if (op_rdata[first + 1] !== 32'h0) fail($sformatf("BOUND reads %08h after AHB reset", op_rdata[first + 1]));
-    if (op_rdata[first + 3] !== 32'h0000_0321) fail($sformatf("BOUND reads %08h after AHB reset and a write", op_rdata[first + 3]));
-    status = op_rdata[first + 4];
-    if (status[1] || status[31:16] != 0) fail($sformatf("STATUS %08h after AHB reset", status));
-    check_staging("after AHB reset");
-
-    // a request that reached the core before the reset completes its handshake first
-    repeat (24) @(negedge hclk);
-    wait_not_pending("after AHB reset");
+    check_after_reset(first, apply_first, offset == 0, $sformatf("AHB reset %0d", group));
     group_cfg[group][0] = old_cfg;
     group_cfg[group][1] = new_cfg;
     core_cfg[0] = old_cfg;
@@ -1463,6 +1516,8 @@ module eukelade_tb;
     core_cands = offset == 0 ? 1 : 2;
     if (offset == 0) $display("AHB reset %0d: in the APPLY data phase, the next CTUs take the old configuration", group);
     else $display("AHB reset %0d: %0d hclk cycles after the APPLY data phase, the next CTUs take the old or the new one", group, offset);
+    if (apply_first) $display("AHB reset %0d: a refused APPLY in the first cycle after the reset", group);
+    else $display("AHB reset %0d: a STATUS read in the first cycle after the reset", group);
   endtask
 
   function automatic bit all_lanes_inside();
@@ -1495,7 +1550,7 @@ module eukelade_tb;
         @(negedge hclk);
       end
       apply_block = 1'b1;
-      ahb_reset_around_apply(offsets[e], 3 + e, group_count);
+      ahb_reset_around_apply(offsets[e], 3 + e, group_count, e % 2 == 0);
       start_any(group_count);
       group_count++;
 
@@ -1515,23 +1570,38 @@ module eukelade_tb;
 
   initial begin : ahb_side
     logic [31:0] data;
+    int first;
     int poll;
     int resets_checked;
     wait (bench_ready);
     hresetn = 1'b0;
     repeat (12) @(negedge hclk);
-    hresetn <= 1'b1;
-    for (int i = 0; i < MAX_LANES; i++) tag_clear[i] = $realtime;
-    refused_known = 1'b1;
-    refused_value = 1'b0;
-    pending_free_after = 0.0;
+
+    // power-on: the first access is taken in the cycle in which hresetn rises
+    op_clear();
+    first = add_after_reset(1'b0);
+    ahb_run();
+    check_after_reset(first, 1'b0, 1'b1, "after the power-on AHB reset");
+    ahb_write(ADDR_BOUND, 32'h0);
     while (lanes == 0) @(negedge hclk);
     repeat (4) @(negedge hclk);
     check_register_file(1'b1);
+
+    // The CTUs of this run need configuration 0. An APPLY in the first cycle after an
+    // AHB reset would copy the cleared staging registers, so it must be refused.
     if (test_name == "registers") begin
-      apply_config(cfg_table[0], 2);
-      apply_config(cfg_table[cfg_count > 1 ? 1 : 0], 1);
+      apply_config(cfg_table[cfg_count > 1 ? 1 : 0], 2);
+      apply_config(cfg_table[0], 1);
       check_staging("after APPLY");
+      op_clear();
+      for (int k = 0; k < 2; k++) begin
+        op_add(1'b1, ADDR_APPLY, 32'h1);
+        op_reset[op_count - 1] = 1'b0;
+      end
+      first = add_after_reset(1'b1);
+      ahb_run();
+      check_after_reset(first, 1'b1, 1'b1, "AHB reset before the CTUs");
+      $display("AHB reset with an APPLY in the first cycle, the next CTUs take %s", config_name(core_cfg[0]));
     end
     resets_checked = core_resets;
     lanes_go = 1'b1;
@@ -1627,6 +1697,22 @@ module eukelade_tb;
       $display("core reset during a stall released at %0.1f ns", $realtime);
       wait_restart();
       apply_block = 1'b0;
+
+      // the third reset drops a trailer that cmp_valid is holding, so cmp_last must clear
+      block_applies();
+      do begin
+        @(posedge clk);
+        #(clk_period * 0.1);
+      end while (!(cmp_valid === 1'b1 && cmp_last === 1'b1));
+      cmp_force_low = 1'b1;
+      force_cycles = 1000000;
+      repeat (3) @(negedge clk);
+      if (cmp_valid !== 1'b1 || cmp_last !== 1'b1) fail("the trailer held for the third core reset has gone");
+      core_reset_pulse(8);
+      cmp_force_low = 1'b0;
+      $display("core reset while holding a trailer released at %0.1f ns", $realtime);
+      wait_restart();
+      apply_block = 1'b0;
     end
   end
 
@@ -1698,6 +1784,7 @@ module eukelade_tb;
     core_resets = 0;
     cmp_force_low = 1'b0;
     force_cycles = 0;
+    cmp_last_reset = 1'b0;
     cmp_hold_prev = 1'b0;
     cmp_idle_prev = 1'b0;
     cmp_prev = '0;
