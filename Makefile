@@ -34,6 +34,9 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants -j $(THREADS)
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/coverage -j $(THREADS)
+
 # constraints and taps on the placed design, or on the netlist before there is one
 EARLY_INPUT = $(or $(PNR_PLACED_DEF),$(SYNTH_NETLIST))
 
@@ -45,7 +48,7 @@ check-floorplan: $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # steps of every landing, counted in the last line
-CI_STEPS = model-test bench mutants synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
+CI_STEPS = model-test bench mutants coverage synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -65,6 +68,6 @@ signoff: synth lec-synth $(PNR_FINAL_TARGET)
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lec build/bench build/mutants build/early build/signoff
+	rm -rf build/synth build/lec build/bench build/mutants build/coverage build/early build/signoff
 
-.PHONY: all cases model-test bench mutants early check-floorplan ci signoff clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan ci signoff clean

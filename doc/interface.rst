@@ -345,6 +345,11 @@ core's synchronizer, and an APPLY in the first cycles after the reset would
 change the holding registers while the core copies them. The same holds after
 the power-on reset.
 
+At power-on both ``rst_n`` and ``hresetn`` must be asserted. The acknowledge
+and status synchronizers in ``hclk`` have no reset, so PENDING, ACTIVE and
+TAGERR are defined only once the core reset has acted and the synchronizers
+have passed its values (two ``hclk`` cycles).
+
 Scan
 ~~~~
 
