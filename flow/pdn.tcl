@@ -20,14 +20,16 @@ set first [expr {ceil(($core_llx - $free_track) / $reserved_pitch) * $reserved_p
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$reserved_pitch / 3 - $m7_width}] \
   -pitch $m7_pitch -offset [expr {$first - $core_llx}] -starts_with POWER -snap_to_grid
 
-# The M7 straps end at the core edge and cannot enclose a V7 cut at their ends, so
-# the M8 straps are centred in the core height and stay clear of its top and bottom.
+# The M7 straps are one cut wide, and pdngen trims each to its outermost via, so a
+# V7 cut at a strap's end has no M7 beyond it. The M8 straps are therefore centred
+# in the core height with at least one M6 pitch to spare at the top and bottom, so
+# that every M7 strap ends on an M6 connection instead.
 lassign [ord::get_core_area] core_llx core_lly core_urx core_ury
 set core_height [expr {$core_ury - $core_lly}]
 set m8_half_pitch [expr {$m8_pitch / 2}]
 set m8_count [expr {int(floor(($core_height - $m8_width) / $m8_half_pitch))}]
 set m8_offset [expr {($core_height - $m8_count * $m8_half_pitch - $m8_width) / 2}]
-if {$m8_offset < 0.2} {
+if {$m8_offset < $m6_pitch} {
   set m8_offset [expr {$m8_offset + $m8_half_pitch / 2}]
 }
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_half_pitch - $m8_width}] \

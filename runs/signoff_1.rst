@@ -11,6 +11,13 @@ modes at every corner, with eight jobs. It took 44 minutes 53 seconds and ended:
   crossings, placement, macros, grid, routing, antenna, power, ir, lvs, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions; open: rtl, drc, record
 
+While S1 ran, a make call for the project's routed-layout checks found the
+placement databases newer than the final layout (an equivalence job had written
+them again) and rebuilt routing, the ECO stage and the final layout in the same
+folder, at three threads instead of eight. Checks of S1 that read the layout late
+in the run may therefore have read that rebuilt layout. S1 stands as a record of
+what failed; the figures of the design are taken from the next whole run.
+
 Every check listed as failed failed on one item only: the row of
 ``signoff/pending`` written before the first routed layout, under which nothing
 failed any more (``fail pending/*: nothing fails under the pending row``). All
