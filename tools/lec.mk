@@ -11,6 +11,9 @@ lec-synth: $(LEC_DIR)/synth/verdict.txt
 
 lec: lec-synth $(LEC_DIR)/stitched/verdict.txt $(LEC_DIR)/copies/verdict.txt
 
+# the final netlist after the clock tree, routing and the ECO, proved like the placed one
+lec-final: lec-synth $(LEC_DIR)/stitched/verdict.txt $(LEC_DIR)/final/verdict.txt
+
 $(LEC_REF): $(RTL_FILES) design.json tools/lec.mk
 	@mkdir -p $(LEC_DIR)/ref
 	$(REF_CMD) --findings $(LEC_FINDINGS) -o $@ $(RTL_FILES) > $(LEC_DIR)/ref/ref.log 2>&1 \
@@ -29,6 +32,9 @@ $(LEC_DIR)/stitched/verdict.txt: $(LEC_REF) $(SYNTH_NETLIST) $(LEC_DIR)/netlists
 # The pass shows that the two agree where each copy powers up like its source.
 $(LEC_DIR)/copies/verdict.txt: $(LEC_DIR)/netlists/placed.v $(LEC_DIR)/netlists/stitched.v
 	$(call lec_job,copies,$(LEC_DIR)/netlists/placed.v,$(LEC_DIR)/netlists/stitched.v,netlist)
+
+$(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/eukelade.v $(LEC_DIR)/netlists/stitched.v
+	$(call lec_job,final,$(PNR_DIR)/final/eukelade.v,$(LEC_DIR)/netlists/stitched.v,netlist)
 
 $(LEC_DIR)/netlists/placed.v: $(LEC_PLACED_DB)
 	$(call write_netlist,$<,$@)
@@ -87,4 +93,4 @@ empty :=
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: lec lec-synth
+.PHONY: lec lec-synth lec-final
