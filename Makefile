@@ -18,7 +18,7 @@ PNR_PLACE_TARGET ?= place
 PNR_FINAL_TARGET ?= final
 PNR_PLACED_DEF ?=
 FLOORPLAN_CHECK ?=
-PROJECT_CHECKS += checks-final
+PROJECT_CHECKS += checks-final lec-final
 
 # model and test cases
 cases:
