@@ -33,6 +33,7 @@ synthesis, no loop constraint   203.6        559.6        OpenSTA, ideal clock
 synthesis, loop constraint      764.5        44.4         OpenSTA, ideal clock
 placed, no loop constraint      130.5        582.8        placement run P7
 routed, loop constraint         733.4        32.8         layout run L3-1
+routed, loop constraint         728.1        21.4         layout run L3-3
 =============================== ============ ============ ===================
 
 The routed table, from ``make pnr-loop-slack-routed`` on the extracted layout of

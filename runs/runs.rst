@@ -9,23 +9,29 @@ standard-cell area without fill and taps; the SRAMs add 343.985 um2 each. Hold
 is the worst of the fast and slow corners. Overflow is the global router's, and
 DRC the detailed router's markers after the last pass.
 
-======== ======================== ========== ======== ========= ======== === ======= ========== ========================
-Run      Stage reached            WNS (ps)   TNS (ps) Hold (ps) Overflow DRC Cells   Area (um2) Record
-======== ======================== ========== ======== ========= ======== === ======= ========== ========================
-synth-1  synthesis, LANES 4       -66.6      -2,888.5 not timed n/a      n/a 68,172  12,354.7   synthesis_1.rst
-synth-l3 synthesis, LANES 3       -66.1      -1,798.6 not timed n/a      n/a 51,383  9,328.9    synthesis_1.rst
-synth-l5 synthesis, LANES 5       -79.5      -2,351.8 not timed n/a      n/a 86,225  15,529.9   synthesis_1.rst
-R1       views, LANES 4           +158.3 (a) 0        +3.0 (a)  0        0   88,232  15,759     backend_four_lanes.rst
-R3       views, LANES 4           +83.5 (a)  0        +5.9 (a)  1 edge   0   93,970  16,254     backend_four_lanes.rst
-R5       views, LANES 4           +77.3      0        +6.1      0        0   93,421  16,218     backend_four_lanes.rst
-P7       detailed placement, L 3  +105.1     0        -5.6 (b)  n/a      n/a 58,909  11,156.2   loop_balance.rst
-L3-1     views, LANES 3           +2.2 (c)   0        +4.3      0        0   66,676  12,068.8   loop_balance.rst
-S1       whole sign-off on L3-1   +19.1 (a)  0        +5.2 (a)  0        0   66,676  12,068.8   signoff_1.rst
-======== ======================== ========== ======== ========= ======== === ======= ========== ========================
+======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
+Run      Stage reached                  WNS (ps)   TNS (ps) Hold (ps) Overflow DRC   Cells      Area (um2) Record
+======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
+synth-1  synthesis, LANES 4             -66.6      -2,888.5 not timed n/a      n/a   68,172     12,354.7   synthesis_1.rst
+synth-l3 synthesis, LANES 3             -66.1      -1,798.6 not timed n/a      n/a   51,383     9,328.9    synthesis_1.rst
+synth-l5 synthesis, LANES 5             -79.5      -2,351.8 not timed n/a      n/a   86,225     15,529.9   synthesis_1.rst
+R1       views, LANES 4                 +158.3 (a) 0        +3.0 (a)  0        0     88,232     15,759     backend_four_lanes.rst
+R3       views, LANES 4                 +83.5 (a)  0        +5.9 (a)  1 edge   0     93,970     16,254     backend_four_lanes.rst
+R5       views, LANES 4                 +77.3      0        +6.1      0        0     93,421     16,218     backend_four_lanes.rst
+P7       detailed placement, LANES 3    +105.1     0        -5.6 (b)  n/a      n/a   58,909     11,156.2   loop_balance.rst
+L3-1     views, LANES 3                 +2.2 (c)   0        +4.3      0        0     66,676     12,068.8   loop_balance.rst
+S1       whole sign-off of L3-1         +19.1 (a)  0        +5.2 (a)  0        2 (d) 66,676     12,068.8   signoff_1.rst
+L3-2     views, M8 off the core edge    +5.2 (c)   0        +6.1      0        0     66,676     12,068.6   signoff_2.rst
+S2       whole sign-off of L3-2         +26.8 (a)  0        +5.4 (a)  0        2 (d) 66,676     12,068.6   signoff_2.rst
+L3-3     views, M8 inside the M6 straps +2.2 (c)   0        +6.1      0        0     66,716     12,075.5   signoff_3.rst
+S3       make signoff, clean, L3-3      +15.4 (a)  0        +5.4 (a)  0        0     69,580 (e) 12,457 (e) signoff_3.rst
+======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
 (b) slow corner only, before the clock tree.
-(c) the flow's own, limited by the loop's 450 ps bound; sign-off's is +19.1 ps.
+(c) the flow's own, limited by the loop's 450 ps bound; sign-off's is far higher.
+(d) sign-off's DRC markers (V7.M7.EN.1), not the router's.
+(e) sign-off's placed cells and cell area, which count port, clock and hold buffers.
 
 Runs R1 to R5 were made with four lanes, before the lane count was set from the
 first synthesis, and set the back-end scripts (port buffers, hold margins,

@@ -13,50 +13,54 @@ clock. The specification is `doc/plan.rst`, the ports and registers are in
 
 ![routed layout](doc/layout.png)
 
-The routed layout of run L3-1 (199.2 x 136.1 um). The SRAM pairs stand in the
+The routed layout of run L3-1 (199.2 x 136.1 um; the later runs L3-2 and L3-3 changed only the M8 supply straps). The SRAM pairs stand in the
 west third, lanes 0 and 1 in the north row and lane 2 in the south row, with the
 sample inputs on the west edge, the reconstructed and compressed outputs on the
 east edge, and the AHB, clock, reset and scan pins on the south edge.
 
 ## Targets and results
 
-The design is not signed off: the whole sign-off run S1 ended SIGNOFF FAIL, and
-`signoff/pending` lists every item that is still open, with its figure and cause.
+The design is not signed off. The last whole sign-off run, S3, was made by
+`make signoff` from a clean checkout of commit 040ab28 and ended
+SIGNOFF OPEN; `signoff/pending` lists what is open, with its figure and cause.
+The one open item is a fault of the sign-off command (`tool:`): its
+register-by-register comparison with the RTL does not follow the register
+copies of the fan-out stage. The equivalence checker stands in for it (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +19.1 ps setup (func, SS) | S1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.2 ps (func, FF) | S1 |
-| AHB clock | 2,500 ps | +939.7 ps setup at SS | S1 |
-| Throughput | 6,144 cycles a CTU | 6,144 (`bench_cycles_per_ctu`) | S1 bench |
-| Latency, input to reconstruction | fixed, at most 12 cycles | 10 on every sample | checks L3-1 |
-| Cells | about 50,000; sign-off ceiling 100,000 | 52,215 synthesized (LANES = 3) | L3-1 synthesis |
-| Lane count | 3 to 5, nearest 50,000 cells | 3 (51,383 cells; 4 lanes 68,172; 5 lanes 86,225) | synth-l3/l4/l5 |
-| Loop stage slack, lane 0, SS | every stage > 0, spread <= 150 ps | 733.4 to 766.2 ps, spread 32.8 ps | L3-1 routed |
-| Register fanout | at most 24 sinks | 24 | checks L3-1 |
-| SLVT share | at most 25% of cells | 6.08% | checks L3-1 |
-| Utilization at the start of global placement | 53% | 50.88% | L3-1 |
-| Outline | about 3:2, long side east-west | 199.15 x 136.08 um die (1.46) | L3-1 |
-| Reserved M7 tracks | no shape on any | 0 shapes (DEF, GDS, abstract LEF) | L3-1 |
-| Signal layers | M1 to M7 | none above M7 | L3-1 |
-| Scan | 16 chains, 15 in clk, 1 in hclk | 16 chains shift through, 1,299 to 1,300 and 331 flops | checks L3-1 |
-| Four-state reset | no control output unknown | 0 unknown bits | checks L3-1 |
-| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 1.78% (estimate: typical-only SRAM view) | S1 |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +15.4 ps setup (func, SS) | S3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.4 ps (func, FF) | S3 |
+| AHB clock | 2,500 ps | met, +939.7 ps setup at SS | S1 |
+| Throughput | 6,144 cycles a CTU | 6,144 (`bench_cycles_per_ctu`) | S3 |
+| Latency, input to reconstruction | fixed, at most 12 cycles | 10 on every sample | S3, checks L3-3 |
+| Cells | about 50,000; sign-off ceiling 100,000 | 52,215 synthesized (LANES = 3) | L3-3 |
+| Lane count | 3 to 5, nearest 50,000 cells | 3 (51,383 cells; 4 lanes 68,172; 5 lanes 86,225) | synth-l3, synth-1, synth-l5 |
+| Loop stage slack, lane 0, SS, routed | every stage > 0, spread <= 150 ps | 728.1 to 749.5 ps, spread 21.4 ps | L3-3 |
+| Register fanout | at most 24 sinks | 24 | checks L3-3 |
+| SLVT share | at most 25% of cells | 4.22% | checks L3-3 |
+| Utilization at the start of global placement | 53% | 50.88% | L3-3 |
+| Outline | about 3:2, long side east-west | die 199.152 x 136.080 um (1.46), core 194.832 x 131.760 um | L3-3 |
+| Reserved M7 tracks | no shape on any | 0 shapes in DEF, GDS and abstract LEF | L3-3 |
+| Signal layers | M1 to M7, M8 and M9 power only | none above M7 | L3-3 |
+| Scan | 16 chains, 15 in clk, 1 in hclk | all 16 shift through (1,299 to 1,300 and 331 flops) | checks L3-3 |
+| Four-state reset | no control output unknown | 0 unknown bits | checks L3-3 |
+| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 1.31% (estimate: typical-only SRAM view) | S3 |
+| Equivalence of the final netlist | proved | synthesized and stitched netlists equal to the RTL, final equal to stitched | L3-3 |
+| Mutants, coverage | sign-off's bars, 90% | 30 of 30 and 20 of 20; 100% of lines and branches | S3 |
 
-Runs are recorded in `runs/`: `runs/runs.rst` has the table of every run and
-links each record. Figures of run S1 come from `signoff run
-signoff/eukelade.toml` on the routed layout of run L3-1 at the commit that
-added this README.
+Runs are recorded in `runs/`. `runs/runs.rst` has the table of every run and
+links each record; `runs/signoff.csv` holds the recorded sign-off figures.
 
 ## Status
 
 | Item | State |
 |---|---|
-| Specification, model, RTL, testbench | complete at LANES = 3; all eleven bench runs pass |
-| Flow through placement (CI) | passes, with equivalence of the placed netlist and the early sign-off run |
-| Clock tree, routing, GDS, views | built by `make signoff`; run L3-1 routed with no overflow and no DRC marker |
-| Whole sign-off | run S1: SIGNOFF FAIL, open items in `signoff/pending` |
-| RTL freeze | not declared |
+| Specification, model, RTL, testbench | complete at LANES = 3; eleven bench runs pass |
+| RTL freeze | declared at commit 5cdfd0f; later RTL changes need a reason from a report, a review or a failing test |
+| Flow through placement (CI) | passes with equivalence, the early sign-off run and the floorplan check |
+| Clock tree, routing, GDS, hand-off views | `make signoff`, run L3-3: no overflow, no router DRC marker |
+| Whole sign-off | run S3, SIGNOFF OPEN; open: `eukelade:rtl` (tool) |
 
 ## Tools
 
@@ -74,15 +78,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the sign-off command's design, bench and mutants
-checks, synthesis, the equivalence proof of the synthesized netlist, the flow
+It runs the model's tests, the sign-off command's design, bench, mutants and
+coverage checks, synthesis, the equivalence proof of the synthesized netlist, the flow
 through detailed placement, the equivalence proof of the placed netlist, the
 early sign-off run on the placed DEF and the floorplan check, and ends with a
 line `N passed, N failed`.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds everything from a clean checkout to GDS and hand-off views, runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and hand-off views, runs the whole sign-off, the project's own checks and the final netlist's equivalence proof |
 | `make cases` | writes the test cases in `tests/cases/` from the reference model |
 | `make synth` | synthesis into `build/synth/` |
 | `make pnr-place`, `make pnr-final`, `make pnr-views` | layout through placement, to GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/pnr/views/` |
