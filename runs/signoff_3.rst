@@ -63,5 +63,16 @@ static IR drop                     1.31% (9.2 mV)
 DRC markers judged                 0
 ================================== ==============
 
+The project's checks that ``make signoff`` runs after the sign-off command all
+passed on the same build: the floorplan check (20 of 20 items), the placed and
+the routed loop stage tables (routed: 728.1 to 749.5 ps, spread 21.4 ps), the
+routed-layout check (no signal on M8 or M9, no shape on any of the 1,038
+reserved M7 tracks in the DEF, the GDS or the abstract LEF), the clock report
+at SS, TT and FF (clk skew 31.6 ps at SS, port registers within 11.0 ps of the
+mean against a 58.8 ps window), the reset simulation, the scan shift through
+all 16 chains, fanout (24), SLVT share (4.22%), latency (10) and utilization,
+and the equivalence proofs of the synthesized, stitched and final netlists.
+The whole ``make signoff`` took 60 minutes 22 seconds and exited 0.
+
 Power and IR drop rest on the SRAM's typical-only Liberty view and the 2 mW per
 SRAM of the specification, so they are estimates.
