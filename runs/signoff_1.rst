@@ -53,7 +53,7 @@ rtl
 The comparison of the final netlist with the RTL, register by register, did not
 close. The same netlist passed equiv (against the synthesized netlist) and
 gatesim (every bench run on the synthesized and final netlists from three
-random starts and all ones), and eqcheck proved the synthesized netlist equal
+random starts and all ones), and the equivalence checker proved the synthesized netlist equal
 to the RTL. The unmatched registers are being traced; the item stays in
 ``signoff/pending``.
 
