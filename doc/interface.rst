@@ -163,7 +163,8 @@ beat      ``cmp_last``  ``cmp_unit``  ``cmp_data``
 ========  ============  ============  ======================================================
 full      0             unit          128 bits of the unit's stream, the first in bit 127
 partial   0             unit          the last 1 to 127 bits from bit 127 down, zeros below
-trailer   1             0             bits 16u+15:16u hold unit u's stream length in bits
+trailer   1             0             bits 16u+14:16u hold unit u's stream length in bits,
+                                      bit 16u+15 holds bit u of the configuration number
 ========  ============  ============  ======================================================
 
 Every beat carries its lane in ``cmp_lane``. For each CTU a lane sends, for
@@ -171,7 +172,11 @@ every unit, the unit's stream as full beats, then a partial beat unless the
 length is a multiple of 128, and then one trailer beat. The beats of the units
 interleave in the order of the samples that produce them, and the trailer
 comes after every other beat of the CTU. A unit's stream is at most 20,736
-bits (162 beats) a CTU.
+bits (162 beats) a CTU, so 15 bits hold the length.
+
+The configuration number in the trailer is the number of the configuration
+that coded the CTU (see Configuration numbers). Its bit u is in bit 16u+15,
+so the eight spare bits of the length fields carry the whole number.
 
 The beats of one lane keep this order. The beats of different lanes interleave
 in any order, so the receiver separates them by ``cmp_lane``. When several
@@ -236,6 +241,7 @@ bits   name     access  reset       meaning
 1      REFUSED  W1C     0           an APPLY was refused
 8+i    ACTIVE   RO      not reset   lane i is inside a CTU, synchronized to ``hclk``
 16+i   TAGERR   W1C     0           lane i has reported a tag error
+31:24  CONFIG   RO      0           number of the last accepted APPLY
 =====  =======  ======  ==========  ==================================================
 
 PENDING is 1 in the first seven ``hclk`` cycles after ``hresetn`` rises, and
@@ -270,6 +276,24 @@ the four-phase handshake, about 11 ``hclk`` cycles after APPLY.
 The reset configuration of the core has all weights 0 and every m 0, which
 codes losslessly.
 
+Configuration numbers
+~~~~~~~~~~~~~~~~~~~~~
+
+Every configuration that the core can code with has an 8-bit number. The reset
+configuration is number 0. Each accepted APPLY gives the configuration it
+copies the next number, 1 after an AHB reset, counting up to 255 and then
+continuing at 1, so 0 never names an applied configuration. CONFIG in STATUS
+shows the number of the last accepted APPLY from the edge that ends the APPLY's
+data phase. A refused APPLY takes no number.
+
+The number travels with the configuration through the holding registers, the
+core's next configuration and each lane's active copy, and the trailer of every
+CTU carries the number of the configuration that coded it. A decoder therefore
+takes the weights and bounds of a CTU from its trailer's number, and firmware
+keeps a table from the numbers it reads in CONFIG to the values it applied.
+Firmware can match a CTU to its APPLY without knowing when the lane started
+the CTU or how long the synchronizers took.
+
 
 Resets
 ------
@@ -299,9 +323,13 @@ first sample can be accepted                      fifth edge (or the sixth)
 The figure in parentheses applies when ``rst_n`` rises within the recovery and
 removal window of the first synchronizer flop. ``smp_ready`` follows the
 reset leaf of the lane front through one gate, so it falls and rises in the
-same cycles as the leaf. The stall register is 0 when the leaf releases,
-because it is reset on the same edges. ``cmp_last`` stays 0 until the first
-beat after the reset.
+same cycles as the leaf. Every leaf of the core reset, and every copy of a
+leaf, is the same two registers from the synchronizer, so all core logic
+leaves reset at the same edge as ``smp_ready`` rises. A sample that the sender
+holds valid across the release is accepted at the first edge after it and is
+coded as the first sample of a CTU. The stall register is 0 when the leaf
+releases, because it is reset on the same edges. ``cmp_last`` stays 0 until
+the first beat after the reset.
 
 A core reset alone:
 
@@ -310,23 +338,33 @@ A core reset alone:
 * drops every beat not yet transferred, including one that ``cmp_valid`` was
   holding, so the stream of each CTU in progress ends without its trailer,
 * returns the core's next configuration and every lane's active copy to the
-  reset configuration,
+  reset configuration, number 0,
 * returns each lane's tag error count to zero, which sets TAGERR[i] for every
   lane whose count was not zero,
 * leaves the register file untouched. AHB accesses continue normally.
 
-A request that is still pending when the core reset releases is taken by the
-core after the release. A configuration that reached the core before the
-release is lost, so firmware applies the configuration again after every core
-reset.
+An APPLY in progress at a core reset can be lost or can take effect after the
+release, and firmware cannot tell which from PENDING, because the handshake
+completes in both cases. The core copies the holding registers again after the
+release while the request is still 1 there. The request is still 1 if the core
+had not copied before the reset, or had copied but its acknowledge had not
+reached the register file. If the acknowledge reached the register file before
+the reset, the request has dropped and the copy is lost. A copy after the
+release comes a few ``clk`` cycles after it, so a CTU that starts at once is
+coded with the reset configuration and the following CTUs with the applied one.
+Every trailer shows which of the two coded its CTU.
+
+Firmware must therefore repeat APPLY after every core reset and see PENDING
+return to 0 before samples are sent. CTUs that start after that are coded with
+the repeated configuration.
 
 AHB reset
 ~~~~~~~~~
 
 ``hresetn`` is sampled at every rising edge of ``hclk``. An AHB reset alone:
 
-* returns REFUSED, TAGERR and the staging registers to 0 and drops the
-  request,
+* returns REFUSED, TAGERR, CONFIG and the staging registers to 0 and drops
+  the request, so the next accepted APPLY is number 1 again,
 * sets PENDING for the first seven ``hclk`` cycles after ``hresetn`` rises,
 * keeps the holding registers, which have no reset,
 * ignores every access whose address phase or data phase ends at an edge at
@@ -379,7 +417,13 @@ Requests that meet
    * - APPLY in the first seven ``hclk`` cycles after an AHB reset or the power-on reset
      - Refused, because PENDING is 1. REFUSED becomes 1. Firmware repeats APPLY when PENDING reads 0.
    * - APPLY before or during a core reset
-     - A request still pending when the core reset releases is taken. A configuration taken before the release is lost.
+     - Lost if its acknowledge reached the register file before the reset, otherwise copied again after the release. The trailers show which configuration coded each CTU. Firmware repeats APPLY after the reset and waits for PENDING = 0 before samples are sent.
+   * - copy into the next configuration while lanes are about to start CTUs
+     - Each lane takes the configuration that is next at the edge of its own CTU start, so lanes can code CTUs of the same frame position with different configurations. Each trailer carries the number of its own CTU's configuration.
+   * - 255 accepted APPLYs since an AHB reset
+     - The 256th accepted APPLY is number 1 again, so a decoder's table holds at most 255 numbered configurations and the reset configuration.
+   * - APPLY after an AHB reset while the core codes with a configuration numbered before it
+     - The new APPLY is number 1 again, so two configurations can share a number across an AHB reset. Firmware that resets the register file applies a configuration and waits for PENDING = 0 before it relies on the numbers again.
    * - copy into the next configuration at the edge of a lane's CTU start
      - The lane loads the previous next configuration and takes the new one at its following CTU.
    * - STATUS write-1-to-clear against a new tag error in the same cycle
@@ -401,7 +445,7 @@ Requests that meet
    * - sample offered while the core is in reset
      - Not accepted, because ``smp_ready`` is 0.
    * - AHB access while the core is in reset
-     - Taken normally. A request raised by APPLY is taken by the core after the release.
+     - Taken normally. A request raised by APPLY during the reset is taken by the core after the release.
    * - samples, reconstructions and beats while the register file is in reset
      - Continue normally with the core's configuration.
 

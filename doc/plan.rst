@@ -226,9 +226,11 @@ as one partial beat, padded with zeros in the low bits. A unit whose stream
 length is a multiple of 128 sends no partial beat.
 
 After unit 7's last beat of the CTU the lane sends one trailer beat with
-``cmp_last`` = 1 and ``cmp_unit`` = 0. Bits 16u+15 to 16u of the trailer hold
+``cmp_last`` = 1 and ``cmp_unit`` = 0. Bits 16u+14 to 16u of the trailer hold
 unit u's stream length in bits for the CTU. A unit has 768 samples in a CTU, so
-its stream is at most 768 x 27 = 20,736 bits, or 162 beats. Every beat carries
+its stream is at most 768 x 27 = 20,736 bits, or 162 beats, and 15 bits hold
+the length. The spare bit 16u+15 holds bit u of the number of the configuration
+that coded the CTU (see Configuration transfer). Every beat carries
 ``cmp_lane`` (its lane) and ``cmp_unit`` (its unit, 0 for the trailer).
 
 Within a lane the beats come in the order of the samples that produce them. A
@@ -566,6 +568,32 @@ the next configuration on the same edge reaches the lane at its following CTU.
 After reset the next configuration and every active copy hold zero weights
 and m = 0, which codes losslessly with p = R.
 
+Configuration numbers
+~~~~~~~~~~~~~~~~~~~~~
+
+Firmware sees neither the lanes' CTU starts nor the synchronizer delays, so
+with APPLY in traffic two lanes can code CTUs of the same frame position with
+different configurations. A decoder must know which. Every configuration
+therefore carries an 8-bit number, which the trailer of each CTU reports.
+
+The register file keeps the number of the last accepted APPLY in CONFIG
+(STATUS[31:24]). An accepted APPLY loads the next number into CONFIG and, with
+the weights and bounds, into the holding registers. The count starts at 0 after
+an AHB reset and runs 1 to 255, then continues at 1, so that 0 stays the reset
+configuration's number. The core copies the number with the rest of the
+configuration into a ninth register group of the next configuration, which
+has the acknowledge's reset leaf. A lane loads it into its active copy with the
+weights and bounds.
+
+The next CTU of a lane can start one cycle after the last sample of the
+previous one, while that CTU's trailer is built only at the seventeenth edge
+after its last sample (see Pipeline). The lane input therefore copies the active number into a register of
+its own when it accepts the last sample of a CTU, and the packer builds the
+trailer from that register. The register changes again only at the last
+sample of the next CTU, 6,144 accepted samples later, long after the trailer.
+The number takes 24 registers in the register file and the next
+configuration, and 16 in each lane.
+
 Status transport
 ~~~~~~~~~~~~~~~~
 
@@ -660,19 +688,32 @@ A core reset alone drops the samples in flight, returns every lane to the
 start of a CTU, returns the next configuration and every active copy to their
 reset values and empties the look-ahead FIFO, the write queue, the beat FIFOs,
 the merge and the output buffer. It holds ``smp_ready``, ``rec_valid`` and
-``cmp_valid`` at 0 until the leaf reset releases. ``cmp_last`` is a control
+``cmp_valid`` at 0 until the leaf reset releases. Every leaf and every copy of
+a leaf is two registers from the synchronizer, so the position counters, the
+valid bits and the stall register leave reset at the same edge as
+``smp_ready`` rises. A sample that the sender holds valid across the release
+is coded as the first sample of a CTU. ``cmp_last`` is a control
 output and has a reset, the only bit of the merge's output register with one.
 It is 0 from the third edge after ``rst_n`` falls until the first beat after
 the reset. The stream of a CTU in progress ends without its trailer. The
-register file is untouched. A request that is still pending when the core
-reset releases completes after it. Because the next configuration returns to
-its reset value, firmware applies the configuration again after a core
-reset.
+register file is untouched.
+
+An APPLY in progress at a core reset has two outcomes. If the core's
+acknowledge reached the register file before the reset, the request has
+dropped, and the copy the core made is lost with the rest of its
+configuration. Otherwise the request is still 1 at the release, and the core
+copies the holding registers again a few ``clk`` cycles after it. A CTU that
+starts at once is then coded with the reset configuration and later CTUs with
+the applied one. PENDING returns to 0 in both cases, so firmware cannot tell
+them apart, while the trailers show which configuration coded each CTU.
+Firmware repeats APPLY after every core reset and waits for PENDING = 0 before
+samples are sent.
 
 ``hresetn`` resets the register file. It is released synchronously to
 ``hclk`` and acts as a synchronous reset. An AHB reset alone returns the
-staging registers, REFUSED, TAGERR and the request to their reset values. The
-holding registers keep their contents, and the core keeps coding with its
+staging registers, REFUSED, TAGERR, CONFIG and the request to their reset
+values, so the next APPLY is number 1 again. The holding registers keep their
+contents, and the core keeps coding with its
 configuration. A request pending at the AHB reset may or may not reach the
 core, which then codes with the old or the new configuration, never a mix.
 PENDING reads 1 for seven ``hclk`` cycles after ``hresetn`` rises, and then

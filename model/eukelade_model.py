@@ -30,6 +30,9 @@ MAX_INDEX = 2046
 
 BEAT_BITS = 128
 LENGTH_BITS = 16
+LENGTH_MASK = 0x7FFF
+NUMBER_BIT = 15
+RESET_NUMBER = 0
 MAX_STREAM = 768 * MAX_CODEWORD
 
 
@@ -253,17 +256,31 @@ class BeatPacker:
         return beat
 
 
-def trailer_data(lengths):
+# bit u of the configuration number rides in the spare top bit of unit u's length
+def trailer_data(lengths, number=RESET_NUMBER):
+    if not 0 <= number <= 255:
+        raise ValueError(f"configuration number {number} is not an 8-bit value")
     data = 0
     for unit, length in enumerate(lengths):
-        data |= length << (LENGTH_BITS * unit)
+        if not 0 <= length <= LENGTH_MASK:
+            raise ValueError(f"unit {unit} length {length} does not fit 15 bits")
+        data |= (length | (((number >> unit) & 1) << NUMBER_BIT)) << (LENGTH_BITS * unit)
     return data
 
 
+def trailer_number(trailer):
+    return sum(((trailer >> (LENGTH_BITS * unit + NUMBER_BIT)) & 1) << unit for unit in range(UNITS))
+
+
+def next_number(number):
+    return 1 if number == 255 else number + 1
+
+
 class CtuResult:
-    def __init__(self, samples, config):
+    def __init__(self, samples, config, number):
         self.samples = list(samples)
         self.config = config
+        self.number = number
         self.rec = []
         self.index = []
         self.codewords = []
@@ -271,12 +288,12 @@ class CtuResult:
         self.lengths = []
 
 
-def code_ctu(samples, config):
+def code_ctu(samples, config, config_number=RESET_NUMBER):
     if len(samples) != SAMPLES_PER_CTU:
         raise ValueError("a CTU has 6144 samples")
     planes = [[PlaneCoder(comp, config) for _ in range(UNITS)] for comp in range(3)]
     packers = [BeatPacker() for _ in range(UNITS)]
-    result = CtuResult(samples, config)
+    result = CtuResult(samples, config, config_number)
 
     for number, (comp, y, x, unit) in enumerate(POSITIONS):
         sample = samples[number]
@@ -296,12 +313,15 @@ def code_ctu(samples, config):
                 result.beats.append((0, unit, partial))
 
     result.lengths = [packer.length for packer in packers]
-    result.beats.append((1, 0, trailer_data(result.lengths)))
+    result.beats.append((1, 0, trailer_data(result.lengths, config_number)))
     return result
 
 
-def code_lane(ctus, configs):
-    return [code_ctu(samples, config) for samples, config in zip(ctus, configs, strict=True)]
+def code_lane(ctus, configs, numbers=None):
+    if numbers is None:
+        numbers = [RESET_NUMBER] * len(ctus)
+    return [code_ctu(samples, config, number)
+            for samples, config, number in zip(ctus, configs, numbers, strict=True)]
 
 
 def lane_beats(results):
@@ -354,7 +374,7 @@ def decode_ctu_indices(beats):
     last, _, trailer = beats[-1]
     if not last:
         raise ValueError("a CTU ends with its trailer beat")
-    lengths = [(trailer >> (LENGTH_BITS * unit)) & 0xFFFF for unit in range(UNITS)]
+    lengths = [(trailer >> (LENGTH_BITS * unit)) & LENGTH_MASK for unit in range(UNITS)]
     streams = [0] * UNITS
     counts = [0] * UNITS
     for last, unit, data in beats[:-1]:
@@ -467,8 +487,8 @@ def check_ctu(result):
     for unit in range(UNITS):
         if beats_per_unit[unit] != -(-result.lengths[unit] // BEAT_BITS):
             problems.append(f"unit {unit}: {beats_per_unit[unit]} beats for {result.lengths[unit]} bits")
-    if result.beats[-1] != (1, 0, trailer_data(result.lengths)):
-        problems.append("trailer beat does not carry the lengths")
+    if result.beats[-1] != (1, 0, trailer_data(result.lengths, result.number)):
+        problems.append("trailer beat does not carry the lengths and the number")
     return problems
 
 

@@ -252,6 +252,33 @@ def test_beats_against_lengths(coded):
             assert unit_beats[-1] & ((1 << spare) - 1) == 0
 
 
+def test_trailer_carries_the_number(coded):
+    good = coded[0]
+    for number in (0, 1, 0x5A, 255):
+        result = model.code_ctu(good.samples, good.config, number)
+        trailer = result.beats[-1][2]
+        assert model.trailer_number(trailer) == number
+        assert result.beats[:-1] == good.beats[:-1]
+        assert model.decode_ctu_indices(result.beats) == good.index
+        for unit in range(model.UNITS):
+            assert (trailer >> (16 * unit)) & model.LENGTH_MASK == result.lengths[unit]
+            assert (trailer >> (16 * unit + 15)) & 1 == (number >> unit) & 1
+        assert model.check_ctu(result) == []
+
+    # seen to fail: a trailer with another number
+    result = model.code_ctu(good.samples, good.config, 3)
+    result.number = 2
+    assert any("number" in problem for problem in model.check_ctu(result))
+
+
+def test_numbers_skip_zero():
+    assert model.next_number(0) == 1
+    assert model.next_number(254) == 255
+    assert model.next_number(255) == 1
+    with pytest.raises(ValueError):
+        model.trailer_data([0] * 8, 256)
+
+
 def test_lanes_are_independent(coded):
     samples = random_samples(9)
     config = random_config(9)
