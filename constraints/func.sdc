@@ -93,7 +93,7 @@ set_false_path -hold -from [get_clocks hclk] -to $into_core
 # The holding registers are loaded before the request rises and stay still until
 # the acknowledge returns, so the core copies them two clk edges after the request
 # at the earliest. One core period bounds the path, and no hold check applies.
-set holding [get_cells {u_regfile.hold_weights* u_regfile.hold_bound*}]
-set next_configuration [get_cells {u_cfg_sync.g_slice*value*}]
+set holding [get_cells {u_regfile.hold_weights* u_regfile.hold_bound* u_regfile.hold_number*}]
+set next_configuration [get_cells {u_cfg_sync.g_slice*value* u_cfg_sync.cfg_number*}]
 set_max_delay -ignore_clock_latency 1176 -from $holding -to $next_configuration
 set_false_path -hold -from $holding -to $next_configuration

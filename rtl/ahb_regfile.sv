@@ -18,6 +18,7 @@ module ahb_regfile #(
   input  logic             acknowledge_sync,
   output logic [125:0]     hold_weights,
   output logic [11:0]      hold_bound,
+  output logic [7:0]       hold_number,
   input  logic [LANES-1:0] active_sync,
   input  logic [LANES-1:0] tag_event
 );
@@ -106,6 +107,20 @@ module ahb_regfile #(
     end
   end
 
+  // configuration number, 0 is kept for the core's reset configuration
+  logic [7:0] number;
+  logic [7:0] number_next;
+
+  assign number_next = (number == 8'd255) ? 8'd1 : number + 8'd1;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      number <= '0;
+    end else if (apply) begin
+      number <= number_next;
+    end
+  end
+
   // holding registers, no reset
   logic [125:0] stage_weights;
   logic         hclk_hold;
@@ -124,6 +139,7 @@ module ahb_regfile #(
   always_ff @(posedge hclk_hold) begin
     hold_weights <= stage_weights;
     hold_bound <= stage_bound;
+    hold_number <= number_next;
   end
 
   // request, refused and tag error flags; a new event wins over a clear
@@ -151,6 +167,7 @@ module ahb_regfile #(
     status[1] = refused;
     status[8 +: LANES] = active_sync;
     status[16 +: LANES] = tag_error;
+    status[31:24] = number;
   end
 
   always_comb begin

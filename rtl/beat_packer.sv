@@ -9,6 +9,7 @@ module beat_packer (
   input  logic [2:0]   in_unit,
   input  logic         in_last,
   input  logic         in_ctu_end,
+  input  logic [7:0]   ctu_number,
   output logic         first_valid,
   output logic [127:0] first_data,
   output logic [2:0]   first_unit,
@@ -145,14 +146,14 @@ module beat_packer (
     assign buffer_unit[u] = buffer;
   end
 
-  // trailer with the eight stream lengths
+  // trailer with the eight stream lengths and the configuration number
   logic         trailer_valid;
   logic [127:0] trailer_data;
   logic [127:0] trailer_next;
   logic         clk_trailer;
 
   for (genvar u = 0; u < 8; u++) begin : g_trailer_field
-    assign trailer_next[16*u +: 16] = {1'b0, length_unit[u]};
+    assign trailer_next[16*u +: 16] = {ctu_number[u], length_unit[u]};
   end
 
   clock_gate u_gate_trailer (

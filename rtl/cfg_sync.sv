@@ -5,9 +5,11 @@ module cfg_sync (
   input  logic         request,
   input  logic [125:0] hold_weights,
   input  logic [11:0]  hold_bound,
+  input  logic [7:0]   hold_number,
   output logic         acknowledge,
   output logic [125:0] cfg_weights,
-  output logic [11:0]  cfg_bound
+  output logic [11:0]  cfg_bound,
+  output logic [7:0]   cfg_number
 );
 
   localparam int SLICE = 23;
@@ -56,5 +58,19 @@ module cfg_sync (
   end
 
   assign {cfg_bound, cfg_weights} = next;
+
+  // configuration number, on the acknowledge's leaf
+  logic clk_number;
+
+  clock_gate u_gate_number (
+    .clk         (clk),
+    .enable      (rst[6] | load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_number)
+  );
+
+  always_ff @(posedge clk_number) begin
+    cfg_number <= rst[6] ? '0 : hold_number;
+  end
 
 endmodule

@@ -67,8 +67,10 @@ module eukelade #(
   logic         acknowledge_sync;
   logic [125:0] hold_weights;
   logic [11:0]  hold_bound;
+  logic [7:0]   hold_number;
   logic [125:0] cfg_weights;
   logic [11:0]  cfg_bound;
+  logic [7:0]   cfg_number;
 
   cfg_sync u_cfg_sync (
     .clk          (clk),
@@ -77,9 +79,11 @@ module eukelade #(
     .request      (request),
     .hold_weights (hold_weights),
     .hold_bound   (hold_bound),
+    .hold_number  (hold_number),
     .acknowledge  (acknowledge),
     .cfg_weights  (cfg_weights),
-    .cfg_bound    (cfg_bound)
+    .cfg_bound    (cfg_bound),
+    .cfg_number   (cfg_number)
   );
 
   sync_2ff #(
@@ -109,6 +113,7 @@ module eukelade #(
       .scan_en     (scan_en),
       .cfg_weights (cfg_weights),
       .cfg_bound   (cfg_bound),
+      .cfg_number  (cfg_number),
       .smp_data    (smp_data[10*i +: 10]),
       .smp_unit    (smp_unit[3*i +: 3]),
       .smp_comp    (smp_comp[2*i +: 2]),
@@ -181,6 +186,7 @@ module eukelade #(
     .acknowledge_sync (acknowledge_sync),
     .hold_weights     (hold_weights),
     .hold_bound       (hold_bound),
+    .hold_number      (hold_number),
     .active_sync      (active_sync),
     .tag_event        (tag_event)
   );

@@ -7,6 +7,7 @@ module lane (
   input  logic         scan_en,
   input  logic [125:0] cfg_weights,
   input  logic [11:0]  cfg_bound,
+  input  logic [7:0]   cfg_number,
   input  logic [9:0]   smp_data,
   input  logic [2:0]   smp_unit,
   input  logic [1:0]   smp_comp,
@@ -31,6 +32,7 @@ module lane (
   logic        code_first;
   logic        code_last;
   logic        code_ctu_end;
+  logic [7:0]  code_number;
 
   lane_front u_front (
     .clk          (clk),
@@ -38,6 +40,7 @@ module lane (
     .scan_en      (scan_en),
     .cfg_weights  (cfg_weights),
     .cfg_bound    (cfg_bound),
+    .cfg_number   (cfg_number),
     .smp_data     (smp_data),
     .smp_unit     (smp_unit),
     .smp_comp     (smp_comp),
@@ -53,6 +56,7 @@ module lane (
     .code_first   (code_first),
     .code_last    (code_last),
     .code_ctu_end (code_ctu_end),
+    .code_number  (code_number),
     .stall        (stall)
   );
 
@@ -68,6 +72,7 @@ module lane (
     .code_first   (code_first),
     .code_last    (code_last),
     .code_ctu_end (code_ctu_end),
+    .code_number  (code_number),
     .tag_error    (tag_error),
     .stall        (stall),
     .tag_gray     (tag_gray),

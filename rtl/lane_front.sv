@@ -4,6 +4,7 @@ module lane_front (
   input  logic         scan_en,
   input  logic [125:0] cfg_weights,
   input  logic [11:0]  cfg_bound,
+  input  logic [7:0]   cfg_number,
   input  logic [9:0]   smp_data,
   input  logic [2:0]   smp_unit,
   input  logic [1:0]   smp_comp,
@@ -19,6 +20,7 @@ module lane_front (
   output logic         code_first,
   output logic         code_last,
   output logic         code_ctu_end,
+  output logic [7:0]   code_number,
   input  logic         stall
 );
 
@@ -60,6 +62,7 @@ module lane_front (
     .stall(stall),
     .cfg_weights(cfg_weights),
     .cfg_bound(cfg_bound),
+    .cfg_number(cfg_number),
     .smp_data(smp_data),
     .smp_unit(smp_unit),
     .smp_comp(smp_comp),
@@ -68,6 +71,7 @@ module lane_front (
     .tag_error(tag_error),
     .active(active),
     .active_weights(active_weights),
+    .ended_number(code_number),
     .position(position),
     .phase(phase),
     .in_valid(in_valid),

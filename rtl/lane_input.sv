@@ -5,6 +5,7 @@ module lane_input (
   input  logic         stall,
   input  logic [125:0] cfg_weights,
   input  logic [11:0]  cfg_bound,
+  input  logic [7:0]   cfg_number,
   input  logic [9:0]   smp_data,
   input  logic [2:0]   smp_unit,
   input  logic [1:0]   smp_comp,
@@ -13,6 +14,7 @@ module lane_input (
   output logic         tag_error,
   output logic         active,
   output logic [125:0] active_weights,
+  output logic [7:0]   ended_number,
   output logic [12:0]  position,
   output logic         phase,
   output logic         in_valid,
@@ -31,6 +33,7 @@ module lane_input (
   logic [5:0]  column;
   logic [2:0]  unit;
   logic [11:0] active_bound;
+  logic [7:0]  active_number;
   logic        accept;
   logic        ctu_start;
   logic        last_column;
@@ -115,10 +118,27 @@ module lane_input (
     if (rst) begin
       active_weights <= '0;
       active_bound <= '0;
+      active_number <= '0;
     end else begin
       active_weights <= cfg_weights;
       active_bound <= cfg_bound;
+      active_number <= cfg_number;
     end
+  end
+
+  // The next CTU can start before this one's trailer is built, so the number of
+  // the CTU that ended is kept apart for the packer.
+  logic ended_clock;
+
+  clock_gate ended_gate (
+    .clk(clk),
+    .enable(accept & last_position),
+    .test_enable(scan_en),
+    .gated_clk(ended_clock)
+  );
+
+  always_ff @(posedge ended_clock) begin
+    ended_number <= active_number;
   end
 
   // input register

@@ -53,7 +53,7 @@ reason = "four-phase acknowledge from the core, through a 2-flop synchronizer wi
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.hold_weights", "u_regfile.hold_bound"]
+from = ["u_regfile.hold_weights", "u_regfile.hold_bound", "u_regfile.hold_number"]
 reason = "the holding registers stay still from APPLY until the acknowledge returns, and the core copies them only when the synchronized request is 1 and the acknowledge is 0"
 
 # status
@@ -69,7 +69,7 @@ reason = "3-bit Gray count of tag errors, one bit changing at a time, through 2-
 
 [[allow]]
 what = "constant_output"
-names = ["hreadyout", "hresp", "hrdata[15]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+names = ["hreadyout", "hresp", "hrdata[15]", "hrdata[19]", "hrdata[21]", "hrdata[23]"]
 reason = "the slave is zero-wait and always answers OKAY, and no register has a field at these read data bits (ID is 0x45524600 plus LANES)"
 
 [[allow]]
