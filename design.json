@@ -45,7 +45,8 @@
       "+test=tagerr",
       "+test=core_reset",
       "+test=ahb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=numbers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -20,6 +20,12 @@ module eukelade_tb;
   localparam int RELEASE_LIMIT = 12;
   localparam int RING = 64;
   localparam int MAX_ERRORS = 20;
+  localparam int MAX_GROUPS = 24;
+  localparam int SWEEP_POINTS = 7;
+  localparam int SWEEP_FIRST = 0;
+  localparam int RESET_OFFSETS = 5;
+  localparam real NEVER = 1.0e12;
+  localparam logic [131:0] NUMBER_BITS = {4'h0, {8{16'h8000}}};
   localparam logic [31:0] ID_BASE = 32'h4552_4600;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -121,6 +127,7 @@ module eukelade_tb;
   bit check_idle_rec;
   bit check_idle_cmp;
   bit inject_tags;
+  bit hold_starts;
 
   // the lanes are identical, so lane i can code the case data of lane i + rotation
   int rotation;
@@ -154,6 +161,8 @@ module eukelade_tb;
   int job_group [MAX_LANES][JOB_SLOTS];
   int job_cands [MAX_LANES][JOB_SLOTS];
   config_t job_cfg [MAX_LANES][JOB_SLOTS][2];
+  int job_num [MAX_LANES][JOB_SLOTS][2];
+  bit job_held [MAX_LANES][JOB_SLOTS];
   bit job_match [MAX_LANES][JOB_SLOTS][2];
   bit job_reported [MAX_LANES][JOB_SLOTS];
   logic [9:0] job_rec [MAX_LANES][JOB_SLOTS][2][CTU_SAMPLES];
@@ -163,8 +172,16 @@ module eukelade_tb;
   int job_rec_ptr [MAX_LANES][JOB_SLOTS];
   int job_beat_ptr [MAX_LANES][JOB_SLOTS];
 
-  int group_outcome [16][MAX_LANES];
-  config_t group_cfg [16][2];
+  // In a group of kind 0 every lane must take the same candidate. Kinds 1 (sweep points) and
+  // 2 (core resets) let the lanes split between the candidates.
+  int group_outcome [MAX_GROUPS][MAX_LANES];
+  int group_number [MAX_GROUPS][MAX_LANES];
+  real group_edge [MAX_GROUPS][MAX_LANES];
+  int group_ctu [MAX_GROUPS][MAX_LANES];
+  config_t group_cfg [MAX_GROUPS][2];
+  int group_kind [MAX_GROUPS];
+  real group_time [MAX_GROUPS];
+  string group_label [MAX_GROUPS];
   int group_count;
 
   // decoder input, one bit stream per unit
@@ -183,6 +200,7 @@ module eukelade_tb;
   int lane_group [MAX_LANES];
   bit lane_take_any [MAX_LANES];
   bit lane_restart [MAX_LANES];
+  real lane_start_time [MAX_LANES];
   bit in_ctu [MAX_LANES];
   real active_change [MAX_LANES];
   int ctu_first_cycle [MAX_LANES];
@@ -216,6 +234,9 @@ module eukelade_tb;
 
   int core_cands;
   config_t core_cfg [2];
+  int core_num [2];
+  int config_number;
+  real last_apply_end;
   bit apply_lock;
   bit apply_block;
   config_t staging;
@@ -230,6 +251,9 @@ module eukelade_tb;
   int release_cycles;
   int release_seen;
   int core_resets;
+  int held_expected;
+  int held_accepted;
+  bit release_edge;
   bit cmp_force_low;
   int force_cycles;
   bit cmp_last_reset;
@@ -334,8 +358,27 @@ module eukelade_tb;
     logic [131:0] beat;
     beat = '0;
     beat[131] = 1'b1;
-    for (int u = 0; u < 8; u++) beat[16*u +: 16] = lengths[u][15:0];
+    for (int u = 0; u < 8; u++) beat[16*u +: 15] = lengths[u][14:0];
     return beat;
+  endfunction
+
+  // bit u of the configuration number sits above the length of unit u
+  function automatic int trailer_number(logic [131:0] beat);
+    int number;
+    number = 0;
+    for (int u = 0; u < 8; u++) number |= int'(beat[16*u + 15]) << u;
+    return number;
+  endfunction
+
+  // the case files hold number 0 in every trailer, so trailers are compared without it
+  function automatic bit same_beat(logic [131:0] expected, logic [131:0] beat);
+    logic [131:0] mask;
+    mask = expected[131] ? ~NUMBER_BITS : '1;
+    return (expected & mask) == (beat & mask);
+  endfunction
+
+  function automatic int next_number(int number);
+    return number >= 255 ? 1 : number + 1;
   endfunction
 
   int model_rec [8][8][64];
@@ -569,7 +612,7 @@ module eukelade_tb;
           return;
         end
         for (int b = 0; b < job_beats[lane][slot][0]; b++)
-          if (job_beat[lane][slot][0][b] != beat_mem[lane][first + b]) begin
+          if (!same_beat(beat_mem[lane][first + b], job_beat[lane][slot][0][b])) begin
             fail($sformatf("bench coder and case %s differ: lane %0d CTU %0d beat %0d", case_name, lane, ctu, b));
             return;
           end
@@ -596,8 +639,14 @@ module eukelade_tb;
     job_reported[lane][slot] = 1'b0;
     job_rec_ptr[lane][slot] = 0;
     job_beat_ptr[lane][slot] = 0;
+    job_held[lane][slot] = 1'b0;
+    if (job_group[lane][slot] >= 0) begin
+      group_edge[job_group[lane][slot]][lane] = $realtime + clk_period / 2.0;
+      group_ctu[job_group[lane][slot]][lane] = lane_ctu[lane];
+    end
     for (int cand = 0; cand < core_cands; cand++) begin
       job_cfg[lane][slot][cand] = core_cfg[cand];
+      job_num[lane][slot][cand] = core_num[cand];
       job_match[lane][slot][cand] = 1'b1;
       if (core_cfg[cand] == wanted) case_ctu(lane, src, slot, cand);
       else model_ctu(lane, src, core_cfg[cand], slot, cand);
@@ -610,8 +659,10 @@ module eukelade_tb;
     if (job_match[lane][slot][0] || job_match[lane][slot][1]) return;
     if (job_reported[lane][slot]) return;
     job_reported[lane][slot] = 1'b1;
-    fail($sformatf("lane %0d CTU %0d (%s): %s", lane, job_ctu[lane][slot],
-                   job_cands[lane][slot] > 1 ? "old or new configuration" : config_text(job_cfg[lane][slot][0]), what));
+    fail($sformatf("lane %0d CTU %0d (%s%s): %s", lane, job_ctu[lane][slot],
+                   job_cands[lane][slot] > 1 ? $sformatf("configuration number %0d or %0d", job_num[lane][slot][0], job_num[lane][slot][1])
+                                             : $sformatf("configuration number %0d, %s", job_num[lane][slot][0], config_text(job_cfg[lane][slot][0])),
+                   job_held[lane][slot] ? ", first sample held across the core reset release" : "", what));
   endfunction
 
   // reconstructed samples
@@ -694,7 +745,7 @@ module eukelade_tb;
         if (ptr >= job_beats[lane][slot][cand]) begin
           job_match[lane][slot][cand] = 1'b0;
           if (text == "") text = $sformatf("beat %0d is one too many (%0d expected)", ptr, job_beats[lane][slot][cand]);
-        end else if (job_beat[lane][slot][cand][ptr] != beat) begin
+        end else if (!same_beat(job_beat[lane][slot][cand][ptr], beat)) begin
           job_match[lane][slot][cand] = 1'b0;
           if (text == "")
             text = $sformatf("beat %0d is last %0d unit %0d data %032h, expected last %0d unit %0d data %032h", ptr,
@@ -732,12 +783,26 @@ module eukelade_tb;
     int height;
     int number;
     bit bad;
-    cand = job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : 0);
+    int carried;
+    bit matched;
+
+    // the data picks the candidate and the trailer must carry that candidate's number
+    carried = trailer_number(trailer);
+    matched = job_match[lane][slot][0] || job_match[lane][slot][1];
+    cand = -1;
+    for (int c = 0; c < 2; c++)
+      if (cand < 0 && job_match[lane][slot][c] && job_num[lane][slot][c] == carried) cand = c;
+    if (cand < 0) begin
+      cand = job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : 0);
+      if (matched)
+        fail($sformatf("lane %0d CTU %0d: trailer carries configuration number %0d, the data matched configuration number %0d",
+                       lane, job_ctu[lane][slot], carried, job_num[lane][slot][cand]));
+    end
     if (job_beat_ptr[lane][slot] != job_beats[lane][slot][cand] && !job_reported[lane][slot])
       fail($sformatf("lane %0d CTU %0d: trailer after %0d beats, expected %0d", lane, job_ctu[lane][slot],
                      job_beat_ptr[lane][slot], job_beats[lane][slot][cand]));
     for (int u = 0; u < 8; u++) begin
-      length = int'(trailer[16*u +: 16]);
+      length = int'(trailer[16*u +: 15]);
       bad = 1'b0;
       if (unit_fill[lane][u] != ((length + 127) / 128) * 128) begin
         fail($sformatf("lane %0d CTU %0d unit %0d: %0d beats for a stream of %0d bits", lane, job_ctu[lane][slot], u,
@@ -788,9 +853,12 @@ module eukelade_tb;
         fail($sformatf("lane %0d CTU %0d unit %0d: %0d bits left after the last codeword", lane, job_ctu[lane][slot], u, length - pos));
       unit_fill[lane][u] = 0;
     end
-    if (job_group[lane][slot] >= 0)
-      group_outcome[job_group[lane][slot]][lane] =
-        job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : -1);
+    if (job_held[lane][slot] && lane == 0)
+      $display("lane 0 CTU %0d, started at a core reset release: trailer number %0d", job_ctu[lane][slot], carried);
+    if (job_group[lane][slot] >= 0) begin
+      group_outcome[job_group[lane][slot]][lane] = matched ? cand : -1;
+      group_number[job_group[lane][slot]][lane] = carried;
+    end
   endtask
 
   // core reset: everything in flight is dropped and each lane restarts its CTU
@@ -817,6 +885,7 @@ module eukelade_tb;
     cmp_idle_prev = 1'b0;
     core_cands = 1;
     core_cfg[0] = '0;
+    core_num[0] = 0;
     core_resets++;
   endfunction
 
@@ -829,9 +898,9 @@ module eukelade_tb;
 
   function automatic bit may_start(int lane);
     if (!lanes_go || lane_ctu[lane] >= ctu_runs || lane_delay[lane] > 0 || apply_lock) return 1'b0;
-    if (core_cands == 0) return 1'b0;
+    if (core_cands == 0 || $realtime < lane_start_time[lane]) return 1'b0;
     if (lane_ctu[lane] >= sync_from && !all_reached(lane_ctu[lane])) return 1'b0;
-    if (lane_take_any[lane]) return 1'b1;
+    if (lane_take_any[lane] || hold_starts) return 1'b1;
     return core_cands == 1 && core_cfg[0] == case_config(lane, lane_ctu[lane]);
   endfunction
 
@@ -855,6 +924,7 @@ module eukelade_tb;
       open_job(lane);
       lane_take_any[lane] = 1'b0;
       lane_restart[lane] = 1'b0;
+      if (hold_starts) lane_start_time[lane] = NEVER;
       in_ctu[lane] = 1'b1;
       active_change[lane] = $realtime;
       ctu_first_cycle[lane] = cycle;
@@ -958,8 +1028,10 @@ module eukelade_tb;
         if (cmp_valid === 1'b1) fail("cmp_valid high during core reset");
         if (lanes > 0 && cmp_valid !== 1'b0) fail("cmp_valid not low in reset");
       end
+      release_edge = 1'b0;
       if (core_phase == 3) begin
         if (smp_ready[0] === 1'b1) begin
+          release_edge = 1'b1;
           if (lanes == 0) begin
             while (lanes < MAX_LANES && smp_ready[lanes] === 1'b1) lanes++;
             lane_bits = lanes > 4 ? 3 : 2;
@@ -1022,7 +1094,7 @@ module eukelade_tb;
       for (int i = 0; i < MAX_LANES; i++) begin
         offer = 1'b0;
         if (i < lanes && lanes_go && lane_ctu[i] < ctu_runs) begin
-          if (core_phase == 2 || core_phase == 3) offer = lane_pos[i] == 0 && lane_restart[i];
+          if (core_phase == 2 || core_phase == 3) offer = lane_pos[i] == 0 && lane_restart[i] && $realtime >= lane_start_time[i];
           else if (core_phase == 4) begin
             if (lane_pos[i] == 0 && lane_delay[i] > 0) lane_delay[i]--;
             if (lane_pos[i] != 0 || may_start(i)) offer = lane_restart[i] || bubble_percent == 0 || core_below(100) >= bubble_percent;
@@ -1034,7 +1106,11 @@ module eukelade_tb;
           smp_data[10*i +: 10] <= word[9:0];
           smp_unit[3*i +: 3] <= word[12:10];
           smp_comp[2*i +: 2] <= word[14:13];
-          if (core_phase == 4 && smp_ready[i] === 1'b1) accept(i);
+          if (core_phase == 4 && smp_ready[i] === 1'b1) begin
+            if (release_edge && lane_restart[i] && lane_pos[i] == 0) held_release(i);
+            accept(i);
+            if (release_edge && lane_pos[i] == 1) job_held[i][(next_job[i] - 1) % JOB_SLOTS] = 1'b1;
+          end
         end else begin
           smp_valid[i] <= 1'b0;
           smp_data[10*i +: 10] <= 10'(core_random());
@@ -1065,6 +1141,20 @@ module eukelade_tb;
       end
     end
   end
+
+  // A lane that restarts offers the first sample of a CTU (unit 0, Y) through the reset, and
+  // the DUT must take it at the first edge with smp_ready high.
+  function automatic void held_release(int lane);
+    held_expected++;
+    if (smp_valid[lane] !== 1'b1 || smp_unit[3*lane +: 3] !== 3'd0 || smp_comp[2*lane +: 2] !== 2'd0) begin
+      fail($sformatf("lane %0d: the first sample of the CTU was not held valid across the core reset release", lane));
+      return;
+    end
+    held_accepted++;
+    if (lane == 0)
+      $display("%0.3f ns: first sample held across the core reset release, accepted at the first edge with smp_ready high",
+               $realtime + clk_period / 2.0);
+  endfunction
 
   function automatic void report_state();
     for (int i = 0; i < lanes; i++)
@@ -1209,7 +1299,8 @@ module eukelade_tb;
           fail($sformatf("STATUS TAGERR lane %0d is 1 with no tag error since %0.1f ns", i, tag_clear[i]));
       end
     end
-    if (data[31:24] != 0) fail($sformatf("STATUS reserved bits 31:24 read %02h", data[31:24]));
+    if (int'(data[31:24]) != config_number)
+      fail($sformatf("STATUS CONFIG reads %0d, expected %0d from the last accepted APPLY", data[31:24], config_number));
   endfunction
 
   task automatic wait_not_pending(string what);
@@ -1243,7 +1334,6 @@ module eukelade_tb;
   // and a second APPLY while the first is pending
   task automatic apply_now(bit refuse, logic [13:0] changed);
     pending_free_after = 1.0e12;
-    core_cands = 0;
     op_clear();
     op_add(1'b1, ADDR_APPLY, 32'h1 | (ahb_random() & 32'hffff_fffe));
     op_add(1'b0, ADDR_STATUS, 32'h0);
@@ -1253,6 +1343,8 @@ module eukelade_tb;
       op_add(1'b0, ADDR_STATUS, 32'h0);
     end
     ahb_run();
+    last_apply_end = op_time[0] + hclk_period;
+    config_number = next_number(config_number);
     check_status(op_rdata[1], op_time[1]);
     if (!op_rdata[1][0]) fail("PENDING not set in the cycle after APPLY");
     if (refuse) begin
@@ -1268,6 +1360,7 @@ module eukelade_tb;
   task automatic apply_config(config_t cfg, int variant);
     config_t decoy;
     lock_starts();
+    core_cands = 0;
     if (variant == 1) begin
       decoy.weight = ~cfg.weight;
       decoy.bound = ~cfg.bound;
@@ -1290,8 +1383,36 @@ module eukelade_tb;
       ahb_write(ADDR_WEIGHT, {18'd0, cfg.weight[0]});
     end
     core_cfg[0] = cfg;
+    core_num[0] = config_number;
     core_cands = 1;
     apply_lock = 1'b0;
+  endtask
+
+  // a run of accepted APPLYs of the staging registers, every fifth with a refused one after it
+  task automatic apply_many(int count);
+    int wrap_at;
+    lock_starts();
+    core_cands = 0;
+    wrap_at = -1;
+    for (int k = 0; k < count; k++) begin
+      apply_now(k % 5 == 2, staging.weight[0]);
+      if (config_number >= 254 || (config_number == 1 && k > 0))
+        $display("%0.1f ns: APPLY %0d of the run, CONFIG reads %0d", $realtime, k + 1, config_number);
+      if (config_number == 1 && k > 0) wrap_at = k;
+      wait_not_pending("in a run of APPLYs");
+      if (k % 5 == 2) ahb_write(ADDR_STATUS, 32'h0000_0002);
+
+      // CONFIG is read-only
+      if (k % 37 == 11) begin
+        ahb_write(ADDR_STATUS, 32'hff00_0000);
+        status_poll();
+      end
+    end
+    core_cfg[0] = staging;
+    core_num[0] = config_number;
+    core_cands = 1;
+    apply_lock = 1'b0;
+    if (count >= 255 && wrap_at < 0) fail($sformatf("%0d accepted APPLYs and CONFIG never went from 255 to 1", count));
   endtask
 
   // A lane waiting at a CTU start gets its configuration applied. With early_apply, the next
@@ -1445,6 +1566,12 @@ module eukelade_tb;
   task automatic check_after_reset(int first, bit apply_first, bit exact, string what);
     logic [31:0] data;
     real limit;
+
+    // the AHB reset returns CONFIG to 0
+    config_number = 0;
+    for (int k = first; k <= first + 8; k++)
+      if (!op_write[k] && op_addr[k] == ADDR_STATUS && op_rdata[k][31:24] !== 8'h0)
+        fail($sformatf("%s: STATUS %08h in hclk cycle %0d, expected CONFIG 0", what, op_rdata[k], k - first + 2));
     if (!apply_first) begin
       data = op_rdata[first];
       if (data[1:0] !== 2'b01 || data[31:16] !== 16'h0)
@@ -1485,7 +1612,11 @@ module eukelade_tb;
     config_t old_cfg;
     config_t new_cfg;
     int first;
+    int old_number;
+    int new_number;
     old_cfg = core_cfg[0];
+    old_number = core_num[0];
+    new_number = next_number(config_number);
     new_cfg = old_cfg;
     for (int n = 0; n < cfg_count && new_cfg == old_cfg; n++)
       if (cfg_table[(group + n) % cfg_count] != old_cfg) new_cfg = cfg_table[(group + n) % cfg_count];
@@ -1513,6 +1644,8 @@ module eukelade_tb;
     group_cfg[group][1] = new_cfg;
     core_cfg[0] = old_cfg;
     core_cfg[1] = new_cfg;
+    core_num[0] = old_number;
+    core_num[1] = new_number;
     core_cands = offset == 0 ? 1 : 2;
     if (offset == 0) $display("AHB reset %0d: in the APPLY data phase, the next CTUs take the old configuration", group);
     else $display("AHB reset %0d: %0d hclk cycles after the APPLY data phase, the next CTUs take the old or the new one", group, offset);
@@ -1561,6 +1694,147 @@ module eukelade_tb;
     apply_block = 1'b0;
   endtask
 
+  // configuration numbers: lanes start CTUs around the core's copy, then APPLYs around core resets
+
+  function automatic config_t sweep_config(bit high_bound);
+    config_t cfg;
+    cfg = cfg_table[ctu_cfg[0][0]];
+    cfg.bound[0] = high_bound ? 4'd3 : 4'd0;
+    return cfg;
+  endfunction
+
+  function automatic int new_group(int kind, string label);
+    int group;
+    group = group_count;
+    if (group >= MAX_GROUPS) begin
+      stop_run("too many groups of CTUs");
+      return 0;
+    end
+    group_count++;
+    group_kind[group] = kind;
+    group_label[group] = label;
+    group_time[group] = NEVER;
+    for (int i = 0; i < MAX_LANES; i++) group_outcome[group][i] = -1;
+    return group;
+  endfunction
+
+  function automatic bit lanes_waiting(int ctu);
+    for (int i = 0; i < lanes; i++) if (lane_ctu[i] != ctu || lane_pos[i] != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit lanes_started(int ctu, int samples);
+    for (int i = 0; i < lanes; i++) if (lane_ctu[i] < ctu || (lane_ctu[i] == ctu && lane_pos[i] <= samples)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit outputs_done();
+    for (int i = 0; i < lanes; i++) if (rec_job[i] != next_job[i] || beat_job[i] != next_job[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Lane i takes its first sample at the clk edge nearest shift + i cycles after the edge that
+  // ends the APPLY data phase, so one of the sweep points puts the core's copy between lanes.
+  task automatic sweep_point(int point, int shift);
+    real apply_end;
+    int group;
+    apply_config(sweep_config(0), 0);
+    while (!lanes_waiting(point)) @(negedge hclk);
+    write_staging(sweep_config(1));
+    group = new_group(1, $sformatf("sweep point %0d, lane 0 starts %0d clk cycles after the APPLY", point, shift));
+    group_cfg[group][0] = core_cfg[0];
+    group_cfg[group][1] = staging;
+    core_cfg[1] = staging;
+    core_num[1] = next_number(config_number);
+    core_cands = 2;
+
+    @(negedge hclk);
+    apply_end = $realtime + 2.5 * hclk_period;
+    group_time[group] = apply_end;
+    for (int i = 0; i < lanes; i++) begin
+      lane_group[i] = group;
+      lane_start_time[i] = apply_end + real'(shift + i - 1) * clk_period;
+    end
+    apply_now(1'b0, '0);
+    if (last_apply_end > apply_end + 0.01 || last_apply_end < apply_end - 0.01) fail("the sweep APPLY did not end where the lanes were placed around it");
+    while (!lanes_started(point, 0)) @(negedge hclk);
+    wait_not_pending("after the sweep APPLY");
+    core_cfg[0] = staging;
+    core_num[0] = config_number;
+    core_cands = 1;
+  endtask
+
+  // APPLY at an offset to a core reset. Lane 0 holds its first sample across the release and
+  // the other lanes start later, after the copy that the core makes once it leaves reset.
+  task automatic reset_offset(int offset, int ctu, config_t cfg);
+    int group;
+    int number;
+    int fall_cycle;
+    real fall_time;
+    string label;
+    for (int i = 0; i < lanes; i++) lane_start_time[i] = 0.0;
+    while (!lanes_started(ctu, 300)) @(negedge hclk);
+    lane_start_time[0] = 0.0;
+    for (int i = 1; i < lanes; i++) lane_start_time[i] = NEVER;
+    write_staging(cfg);
+    number = next_number(config_number);
+    core_cands = 0;
+
+    if (offset < 3) begin
+      apply_now(1'b0, '0);
+      repeat (offset == 0 ? 8 : (offset == 1 ? 1 : 0)) @(negedge hclk);
+    end
+    @(negedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    fall_cycle = cycle;
+    repeat (2) @(negedge clk);
+    if (offset >= 3) begin
+      repeat (offset == 3 ? 1 : 8) @(negedge clk);
+      apply_now(1'b0, '0);
+    end
+    // the core's next configuration is the reset one or the applied one, for every CTU
+    // that starts before the repeated APPLY is complete
+    group = new_group(2, "");
+    group_cfg[group][0] = '0;
+    group_cfg[group][1] = cfg;
+    core_cfg[0] = '0;
+    core_num[0] = 0;
+    core_cfg[1] = cfg;
+    core_num[1] = number;
+    core_cands = 2;
+    for (int i = 0; i < lanes; i++) lane_group[i] = group;
+
+    while (cycle - fall_cycle < (offset == 3 ? 30 : 12)) @(negedge clk);
+    @(negedge clk);
+    #(clk_period * 0.25);
+    rst_n = 1'b1;
+    group_time[group] = $realtime;
+    if (offset < 3) label = $sformatf("APPLY %0.1f hclk cycles before rst_n falls", (fall_time - last_apply_end) / hclk_period);
+    else if (offset == 3) label = $sformatf("APPLY %0.1f hclk cycles after rst_n falls, %0.1f before it rises",
+                                            (last_apply_end - fall_time) / hclk_period, ($realtime - last_apply_end) / hclk_period);
+    else label = $sformatf("APPLY %0.1f hclk cycles before rst_n rises", ($realtime - last_apply_end) / hclk_period);
+    group_label[group] = $sformatf("core reset %0d, %s", offset, label);
+    while (core_phase != 4) @(negedge clk);
+    for (int i = 1; i < lanes; i++) lane_start_time[i] = $realtime + real'(30 * i) * clk_period;
+    while (!lanes_started(ctu, 0)) @(negedge hclk);
+    wait_not_pending("after the APPLY around the core reset");
+
+    // firmware repeats the APPLY, and every later CTU must carry the repeated number
+    apply_config(cfg, 0);
+    $display("%0.1f ns: APPLY repeated after the core reset, number %0d", $realtime, config_number);
+    for (int i = 0; i < lanes; i++) lane_start_time[i] = 0.0;
+    while (!lanes_started(ctu + 1, 0)) @(negedge hclk);
+    while (!(lanes_waiting(ctu + 2) && outputs_done())) @(negedge hclk);
+  endtask
+
+  task automatic run_numbers_test();
+    for (int point = 0; point < SWEEP_POINTS; point++) sweep_point(point, SWEEP_FIRST + point);
+    for (int offset = 0; offset < RESET_OFFSETS; offset++)
+      reset_offset(offset, SWEEP_POINTS + 2 * offset, sweep_config(offset % 2 == 0));
+  endtask
+
   task automatic status_poll();
     logic [31:0] data;
     ahb_read(ADDR_STATUS, data);
@@ -1593,6 +1867,7 @@ module eukelade_tb;
       apply_config(cfg_table[cfg_count > 1 ? 1 : 0], 2);
       apply_config(cfg_table[0], 1);
       check_staging("after APPLY");
+      apply_many(256);
       op_clear();
       for (int k = 0; k < 2; k++) begin
         op_add(1'b1, ADDR_APPLY, 32'h1);
@@ -1602,11 +1877,21 @@ module eukelade_tb;
       ahb_run();
       check_after_reset(first, 1'b1, 1'b1, "AHB reset before the CTUs");
       $display("AHB reset with an APPLY in the first cycle, the next CTUs take %s", config_name(core_cfg[0]));
+      apply_config(cfg_table[0], 0);
+      $display("first APPLY after the AHB reset, CONFIG reads %0d", config_number);
+    end
+
+    // numbers close to the wrap, so that the trailers carry every bit of the number
+    if (test_name == "numbers") begin
+      write_staging(sweep_config(0));
+      apply_many(244);
     end
     resets_checked = core_resets;
+    progress_cycle = cycle;
     lanes_go = 1'b1;
 
     if (test_name == "ahb_reset") run_ahb_reset_test();
+    if (test_name == "numbers") run_numbers_test();
     poll = 0;
     while (!traffic_done) begin
       schedule_configuration();
@@ -1725,9 +2010,54 @@ module eukelade_tb;
     end
   end
 
+  // lanes that start later never take an older candidate, because the core's next
+  // configuration only moves from candidate 0 to candidate 1
+  function automatic void report_split(int g, inout int splits);
+    int first;
+    int second;
+    string text;
+    first = -1;
+    second = -1;
+    for (int i = 0; i < lanes; i++) begin
+      if (group_outcome[g][i] < 0) begin
+        fail($sformatf("%s: lane %0d matched neither candidate or sent no trailer", group_label[g], i));
+        continue;
+      end
+      if (group_kind[g] == 1)
+        text = $sformatf("luma m %0d", group_cfg[g][group_outcome[g][i]].bound[0]);
+      else
+        text = group_outcome[g][i] == 0 ? "the reset configuration" : "the applied configuration";
+      $display("%s: lane %0d CTU %0d starts %0.1f clk cycles from the %s, coded with %s, trailer number %0d", group_label[g], i,
+               group_ctu[g][i], (group_edge[g][i] - group_time[g]) / clk_period,
+               group_kind[g] == 1 ? "APPLY" : "release", text, group_number[g][i]);
+      for (int j = 0; j < lanes; j++)
+        if (group_outcome[g][j] >= 0 && group_edge[g][j] < group_edge[g][i] && group_outcome[g][j] > group_outcome[g][i])
+          fail($sformatf("%s: lane %0d took candidate %0d, lane %0d started later and took candidate %0d", group_label[g], j,
+                         group_outcome[g][j], i, group_outcome[g][i]));
+      if (first < 0) first = i;
+      else if (second < 0 && group_outcome[g][i] != group_outcome[g][first] && group_ctu[g][i] == group_ctu[g][first]) second = i;
+    end
+    if (group_kind[g] == 1 && second >= 0) begin
+      $display("SPLIT %s: CTU %0d coded with number %0d in lane %0d and with number %0d in lane %0d", group_label[g],
+               group_ctu[g][first], group_number[g][first], first, group_number[g][second], second);
+      splits++;
+    end
+    if (group_kind[g] == 2) begin
+      text = "the APPLY was lost";
+      for (int i = 0; i < lanes; i++) if (group_outcome[g][i] == 1) text = "the core copied the APPLY after the release";
+      $display("%s: %s", group_label[g], text);
+    end
+  endfunction
+
   task automatic finish_run();
     int stalls;
+    int splits;
+    splits = 0;
     for (int g = 0; g < group_count; g++) begin
+      if (group_kind[g] != 0) begin
+        report_split(g, splits);
+        continue;
+      end
       for (int i = 0; i < lanes; i++)
         if (group_outcome[g][i] != group_outcome[g][0] || group_outcome[g][i] < 0)
           fail($sformatf("after AHB reset %0d lane %0d took configuration %0d, lane 0 took %0d", g, i,
@@ -1757,6 +2087,10 @@ module eukelade_tb;
       $display("longest CTU %0d cycles", cycles_per_ctu);
     end
     if ((test_name == "stall" || test_name == "stalls") && stalls == 0) fail("the stall run saw no stall");
+    if (test_name == "numbers" && splits == 0) fail("no sweep point had lanes coding the same CTU with different configurations");
+    $display("%0d first samples held across a core reset release, %0d accepted at the first edge", held_expected, held_accepted);
+    if (test_name == "core_reset" && (held_accepted != held_expected || held_expected < 3 * lanes))
+      fail($sformatf("%0d of %0d lanes restarting after the %0d core resets took the held sample", held_accepted, 3 * lanes, 3));
     finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -1782,6 +2116,9 @@ module eukelade_tb;
     release_cycles = 0;
     release_seen = -1;
     core_resets = 0;
+    held_expected = 0;
+    held_accepted = 0;
+    release_edge = 1'b0;
     cmp_force_low = 1'b0;
     force_cycles = 0;
     cmp_last_reset = 1'b0;
@@ -1800,6 +2137,10 @@ module eukelade_tb;
     core_cands = 1;
     core_cfg[0] = '0;
     core_cfg[1] = '0;
+    core_num[0] = 0;
+    core_num[1] = 0;
+    config_number = 0;
+    last_apply_end = 0.0;
     apply_lock = 1'b0;
     apply_block = 1'b0;
     apply_variant_next = 0;
@@ -1808,7 +2149,12 @@ module eukelade_tb;
     refused_value = 1'b0;
     pending_free_after = 1.0e12;
     group_count = 0;
-    for (int g = 0; g < 16; g++) for (int i = 0; i < MAX_LANES; i++) group_outcome[g][i] = -1;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_kind[g] = 0;
+      group_label[g] = "";
+      group_time[g] = 0.0;
+      for (int i = 0; i < MAX_LANES; i++) group_outcome[g][i] = -1;
+    end
     for (int i = 0; i < MAX_LANES; i++) begin
       next_job[i] = 0;
       rec_job[i] = 0;
@@ -1819,6 +2165,7 @@ module eukelade_tb;
       lane_group[i] = -1;
       lane_take_any[i] = 1'b0;
       lane_restart[i] = 1'b0;
+      lane_start_time[i] = 0.0;
       in_ctu[i] = 1'b0;
       active_change[i] = 0.0;
       ctu_first_cycle[i] = 0;
@@ -1859,6 +2206,7 @@ module eukelade_tb;
     check_idle_rec = 1'b1;
     check_idle_cmp = 1'b1;
     inject_tags = 1'b0;
+    hold_starts = 1'b0;
     rotation = 0;
     ctu_runs = 0;
     case (test_name)
@@ -1873,6 +2221,15 @@ module eukelade_tb;
       "tagerr": case_name = "tagerr";
       "random": begin case_name = "random"; bubble_percent = 10; ready_mode = 1; start_gap = 50; rotation = 2; end
       "registers": begin case_name = "apply"; ctu_runs = 1; inject_tags = 1'b1; end
+      "numbers": begin
+        case_name = "workload";
+        bubble_percent = 0;
+        ready_mode = 0;
+        early_apply = 1'b0;
+        hold_starts = 1'b1;
+        apply_block = 1'b1;
+        ctu_runs = SWEEP_POINTS + 2 * RESET_OFFSETS;
+      end
       default: stop_run({"unknown test ", test_name});
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1882,7 +2239,7 @@ module eukelade_tb;
              rotation, seed, clk_period);
 
     if (!load_case()) stop_run("case files not loaded");
-    if (ctu_runs == 0 || (ctu_runs > ctu_count && test_name != "ahb_reset")) ctu_runs = ctu_count;
+    if (ctu_runs == 0 || (ctu_runs > ctu_count && test_name != "ahb_reset" && test_name != "numbers")) ctu_runs = ctu_count;
     check_model_against_case();
     if (errors > 0) stop_run("the case files and the bench coder differ");
     cycle_limit = 8000 * (ctu_runs + 4) + 20000;
@@ -1892,6 +2249,8 @@ module eukelade_tb;
       for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = core_below(600);
     if (test_name == "endburst")
       for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = 900 * i;
+    if (hold_starts)
+      for (int i = 0; i < MAX_LANES; i++) lane_start_time[i] = NEVER;
     bench_ready = 1'b1;
   end
 

@@ -8,9 +8,11 @@ mkdir -p "$build"
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 model_files=$(ls rtl_models/*.sv 2>/dev/null)
 
+# a failed build must not leave the previous binary to run
+rm -f "$build/obj/Veukelade_tb"
 verilator --binary --timing -Wno-fatal -j 2 --top-module eukelade_tb -Mdir "$build/obj" \
   tb/eukelade_tb.sv tb/cells/ICGx1_ASAP7_75t_L.sv $model_files $rtl_files > "$build/verilator.log" 2>&1
-if [ ! -x "$build/obj/Veukelade_tb" ]; then
+if [ $? -ne 0 ] || [ ! -x "$build/obj/Veukelade_tb" ]; then
   grep -A4 "%Error" "$build/verilator.log" | head -40
   echo "build failed, see $build/verilator.log"
   exit 1
@@ -28,6 +30,7 @@ tests=(
   "+test=core_reset"
   "+test=ahb_reset"
   "+test=registers"
+  "+test=numbers"
 )
 
 failed=0
