@@ -45,8 +45,10 @@ set core_target [expr {($std_area + $hold_area + $macro_area) / $target_utilizat
 set site [$hold_master getSite]
 set row_height [um [$site getHeight]]
 set row_step [expr {8 * $row_height}]
-set core_width [snap_up [expr {sqrt($core_target * $aspect_ratio)}] $macro_grid]
-set core_height [snap_up [expr {$core_target / $core_width}] $row_step]
+set derived_width [snap_up [expr {sqrt($core_target * $aspect_ratio)}] $macro_grid]
+set derived_height [snap_up [expr {$core_target / $derived_width}] $row_step]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_llx $core_margin
@@ -56,6 +58,7 @@ set core_ury [expr {$core_margin + $core_height}]
 
 puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), hold allowance %.1f um2 (%d buffers), SRAMs %.1f um2" \
   $std_area $flop_count $hold_area $hold_count $macro_area]
+puts [format "floorplan: derived core %.3f x %.3f um, frozen core kept" $derived_width $derived_height]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
   [expr {100 * ($std_area + $hold_area + $macro_area) / ($core_width * $core_height)}]]

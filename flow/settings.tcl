@@ -2,6 +2,12 @@
 set top eukelade
 set target_utilization 0.53
 set aspect_ratio 1.5
+
+# The outline was frozen with the RTL at the core that the rule below gave the
+# three-lane netlist of run L3-3. Later changes keep it, and the rule only reports
+# the core it would choose now.
+set frozen_core_width 194.832
+set frozen_core_height 131.760
 set scan_flop_area 0.3645
 set core_margin 2.16
 set macro_master fakeram7_256x32

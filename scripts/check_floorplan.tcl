@@ -11,6 +11,9 @@ set spec_chains {clk 15 hclk 1}
 set spec_register_sinks 24
 set spec_top_signal_layer M7
 
+# outline frozen with the RTL, die width and height (run L3-3)
+set frozen_die {199.152 136.080}
+
 # The outline is sized at 53% with a hold-buffer allowance of about 1.5 points that
 # is placed only later, so the start of global placement reads a little under the
 # target. A reading above 55% means the outline left out the scan flops again.
@@ -58,6 +61,9 @@ verdict settings [expr {abs($target_utilization * 100 - $spec_utilization) < 0.0
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {abs($aspect - $spec_aspect) <= 0.05}] \
   [format "die %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+
+verdict frozen [expr {abs([um [$die dx]] - [lindex $frozen_die 0]) < 0.001 && abs([um [$die dy]] - [lindex $frozen_die 1]) < 0.001}] \
+  [format "die %.3f x %.3f um, frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] {*}$frozen_die]
 
 # utilization at the start of global placement: cells, taps and macros over the core
 set start_db [odb::dbDatabase_create]
