@@ -9,6 +9,17 @@ are faults shown by such a case. Each was fixed in the plan, and so in the
 specification, except DR8, which was kept as it stands for the reason given.
 The seven-cycle guard in the fix of DR7 was added during implementation.
 
+A second review of the plan after the first layout, by the same method, gave
+DR11 and DR12, which were fixed in the specification, the model and the RTL. A
+third case of that review, in which ``smp_ready`` rises while a deeper level of
+the registered reset tree still holds the lane's position counter in reset,
+does not hold for this design. ``smp_ready`` is driven from the lane front's
+own leaf, and every leaf and every copy of a leaf is two registers from the
+synchronizer, so the whole core leaves reset at one edge. The ``core_reset``
+run holds the first sample of a CTU valid across each of its three releases in
+every lane and fails unless it is taken at the first edge with ``smp_ready``
+high and coded as position 0 of a CTU with configuration number 0.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -68,3 +79,13 @@ The seven-cycle guard in the fix of DR7 was added during implementation.
      - minor
      - The loop budget uses the scan flop's figures, and the loop is cut so that the stages stay within 150 ps of each other. Synthesis and the layout flow hold every path into a loop stage register to 450 ps, so that synthesis does not slow some stages' adders into ripple chains.
      - Loop stage slack table at SS, 733.4 to 766.2 ps with a spread of 32.8 ps on the routed layout of run L3-1.
+   * - DR11
+     - All lanes run, and firmware changes luma m from 0 to 3 and writes APPLY. Lane 0 accepts the first sample of its CTU one ``clk`` cycle before the core copies the configuration, and lane 1 one cycle after, so lane 0 codes with m = 0 and lane 1 with m = 3. Neither beats, trailer nor STATUS tell the decoder which, and a decoder that assumes m = 3 for lane 0 scales every index by 7 instead of 1 and drifts from ``rec_data``.
+     - serious
+     - Every configuration has an 8-bit number, 0 for the reset configuration and 1 to 255 for accepted APPLYs. The number travels with the configuration into each lane's active copy, every trailer carries it in the spare top bit of each length field, and STATUS shows the number of the last accepted APPLY.
+     - ``numbers`` run, which staggers the lanes' CTU starts by a cycle, sweeps APPLY across a CTU boundary and fails unless lanes code one CTU index with two configurations (m = 0 with number 249 in lane 0, m = 3 with number 250 in lanes 1 and 2). Every run checks each trailer's number against the configuration that its CTU's data matched, and CONFIG at every STATUS read. ``registers`` run, with 256 APPLYs, CONFIG through 254, 255 and 1, and 0 after an AHB reset.
+   * - DR12
+     - Firmware writes APPLY, and ``rst_n`` falls before the core copies. After the release a CTU that starts at once uses the reset configuration and later CTUs the applied one. If the reset comes just after the copy, whether the copy is repeated depends on whether ``hclk`` saw the short acknowledge. PENDING ends at 0 in every case, so firmware cannot tell which configuration is in use, and the plan's statement that the configuration is lost was wrong for one of the outcomes.
+     - minor
+     - The specification states both outcomes, and firmware must repeat APPLY after every core reset and see PENDING return to 0 before samples are sent. The configuration number of DR11 identifies the outcome in every trailer.
+     - ``numbers`` run, with APPLY at five offsets from 8.8 ``hclk`` cycles before ``rst_n`` falls to 1 cycle before it rises. Either outcome is accepted (lost at the first two offsets, copied after the release at the other three), the trailer numbers are checked against the data, and the next CTU of every lane after the repeated APPLY must carry the repeated configuration's number.

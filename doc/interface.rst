@@ -345,14 +345,14 @@ A core reset alone:
 
 An APPLY in progress at a core reset can be lost or can take effect after the
 release, and firmware cannot tell which from PENDING, because the handshake
-completes in both cases. The core copies the holding registers again after the
-release while the request is still 1 there. The request is still 1 if the core
-had not copied before the reset, or had copied but its acknowledge had not
-reached the register file. If the acknowledge reached the register file before
-the reset, the request has dropped and the copy is lost. A copy after the
-release comes a few ``clk`` cycles after it, so a CTU that starts at once is
-coded with the reset configuration and the following CTUs with the applied one.
-Every trailer shows which of the two coded its CTU.
+completes in both cases. If the core copied before the reset asserted and the
+register file sees the acknowledge, the request drops and the copy is lost.
+The acknowledge is cleared only when the core reset asserts, so it can still
+reach the register file while the core is held in reset. Otherwise the request
+is still 1 at the release, and the core copies the holding registers again a
+few ``clk`` cycles after it. A CTU that starts at once is then coded with the
+reset configuration and the following CTUs with the applied one. Every trailer
+shows which of the two coded its CTU.
 
 Firmware must therefore repeat APPLY after every core reset and see PENDING
 return to 0 before samples are sent. CTUs that start after that are coded with
@@ -417,7 +417,7 @@ Requests that meet
    * - APPLY in the first seven ``hclk`` cycles after an AHB reset or the power-on reset
      - Refused, because PENDING is 1. REFUSED becomes 1. Firmware repeats APPLY when PENDING reads 0.
    * - APPLY before or during a core reset
-     - Lost if its acknowledge reached the register file before the reset, otherwise copied again after the release. The trailers show which configuration coded each CTU. Firmware repeats APPLY after the reset and waits for PENDING = 0 before samples are sent.
+     - Lost if the core copied before its reset asserted and the register file saw the acknowledge, before or during the reset. Otherwise copied again after the release. The trailers show which configuration coded each CTU. Firmware repeats APPLY after the reset and waits for PENDING = 0 before samples are sent.
    * - copy into the next configuration while lanes are about to start CTUs
      - Each lane takes the configuration that is next at the edge of its own CTU start, so lanes can code CTUs of the same frame position with different configurations. Each trailer carries the number of its own CTU's configuration.
    * - 255 accepted APPLYs since an AHB reset

@@ -698,11 +698,12 @@ It is 0 from the third edge after ``rst_n`` falls until the first beat after
 the reset. The stream of a CTU in progress ends without its trailer. The
 register file is untouched.
 
-An APPLY in progress at a core reset has two outcomes. If the core's
-acknowledge reached the register file before the reset, the request has
-dropped, and the copy the core made is lost with the rest of its
-configuration. Otherwise the request is still 1 at the release, and the core
-copies the holding registers again a few ``clk`` cycles after it. A CTU that
+An APPLY in progress at a core reset has two outcomes. If the core copied
+before its reset asserted, the acknowledge is 1 until the leaf reset clears it,
+and the register file can see it before or during the reset. The request then
+drops, and the copy is lost with the rest of the core's configuration.
+Otherwise the request is still 1 at the release, and the core copies the
+holding registers again a few ``clk`` cycles after it. A CTU that
 starts at once is then coded with the reset configuration and later CTUs with
 the applied one. PENDING returns to 0 in both cases, so firmware cannot tell
 them apart, while the trailers show which configuration coded each CTU.
