@@ -25,6 +25,8 @@ L3-2     views, M8 off the core edge    +5.2 (c)   0        +6.1      0        0
 S2       whole sign-off of L3-2         +26.8 (a)  0        +5.4 (a)  0        2 (d) 66,676     12,068.6   signoff_2.rst
 L3-3     views, M8 inside the M6 straps +2.2 (c)   0        +6.1      0        0     66,716     12,075.5   signoff_3.rst
 S3       make signoff, clean, L3-3      +15.4 (a)  0        +5.4 (a)  0        0     69,580 (e) 12,457 (e) signoff_3.rst
+L3-4     views, numbers, frozen outline +5.0 (c)   0        +6.1      0        0     69,642     12,341.8   signoff_4.rst
+S4       make signoff, clean, L3-4      +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
 ======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -39,6 +41,10 @@ routing reserves). Run P7 placed the three-lane netlist and showed the loop
 stages out of balance, which the loop constraint of run L3-1 corrected. Run
 L3-1 is the first complete three-lane layout, built by the committed scripts
 from synthesis to the hand-off views at eight threads for the layout stages.
+
+Run L3-4 is the layout of the RTL with configuration numbers, at the outline
+frozen with run L3-3. Its cells and area are counted at global routing, as for
+the earlier L3 rows.
 
 Synthesis areas in the table are without the SRAMs. Cells count every standard
 cell but fill and taps; at synthesis they are the synthesized netlist's, after

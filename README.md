@@ -13,7 +13,7 @@ clock. The specification is `doc/plan.rst`, the ports and registers are in
 
 ![routed layout](doc/layout.png)
 
-The routed layout of run L3-1 (199.2 x 136.1 um; the later runs L3-2 and L3-3 changed only the M8 supply straps). The SRAM pairs stand in the
+The routed layout of run L3-4 (199.2 x 136.1 um, the outline frozen with run L3-3). The SRAM pairs stand in the
 west third, lanes 0 and 1 in the north row and lane 2 in the south row, with the
 sample inputs on the west edge, the reconstructed and compressed outputs on the
 east edge, and the AHB, clock, reset and scan pins on the south edge.
@@ -29,25 +29,25 @@ copies of the fan-out stage. The equivalence checker stands in for it (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +15.4 ps setup (func, SS) | S3 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.4 ps (func, FF) | S3 |
-| AHB clock | 2,500 ps | met, +939.7 ps setup at SS | S1 |
-| Throughput | 6,144 cycles a CTU | 6,144 (`bench_cycles_per_ctu`) | S3 |
-| Latency, input to reconstruction | fixed, at most 12 cycles | 10 on every sample | S3, checks L3-3 |
-| Cells | about 50,000; sign-off ceiling 100,000 | 52,215 synthesized (LANES = 3) | L3-3 |
+| Core clock at SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +21.7 ps setup (func, SS) | S4 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +1.2 ps (func, FF) | S4 |
+| AHB clock | 2,500 ps | met, +900.3 ps setup at SS (layout flow's own timing) | L3-4 |
+| Throughput | 6,144 cycles a CTU | 6,144 (`bench_cycles_per_ctu`) | S4 |
+| Latency, input to reconstruction | fixed, at most 12 cycles | 10 on every sample | S4, checks L3-4 |
+| Cells | about 50,000; sign-off ceiling 100,000 | 52,470 synthesized (LANES = 3) | L3-4 |
 | Lane count | 3 to 5, nearest 50,000 cells | 3 (51,383 cells; 4 lanes 68,172; 5 lanes 86,225) | synth-l3, synth-1, synth-l5 |
-| Loop stage slack, lane 0, SS, routed | every stage > 0, spread <= 150 ps | 728.1 to 749.5 ps, spread 21.4 ps | L3-3 |
-| Register fanout | at most 24 sinks | 24 | checks L3-3 |
-| SLVT share | at most 25% of cells | 4.22% | checks L3-3 |
-| Utilization at the start of global placement | 53% | 50.88% | L3-3 |
-| Outline | about 3:2, long side east-west | die 199.152 x 136.080 um (1.46), core 194.832 x 131.760 um | L3-3 |
-| Reserved M7 tracks | no shape on any | 0 shapes in DEF, GDS and abstract LEF | L3-3 |
-| Signal layers | M1 to M7, M8 and M9 power only | none above M7 | L3-3 |
-| Scan | 16 chains, 15 in clk, 1 in hclk | all 16 shift through (1,299 to 1,300 and 331 flops) | checks L3-3 |
-| Four-state reset | no control output unknown | 0 unknown bits | checks L3-3 |
-| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 1.31% (estimate: typical-only SRAM view) | S3 |
-| Equivalence of the final netlist | proved | synthesized and stitched netlists equal to the RTL, final equal to stitched | L3-3 |
-| Mutants, coverage | sign-off's bars, 90% | 30 of 30 and 20 of 20; 100% of lines and branches | S3 |
+| Loop stage slack, lane 0, SS, routed | every stage > 0, spread <= 150 ps | 735.2 to 761.0 ps, spread 25.8 ps | L3-4 |
+| Register fanout | at most 24 sinks | 24 | checks L3-4 |
+| SLVT share | at most 25% of cells | 6.61% | checks L3-4 |
+| Utilization at the start of global placement | 53% | 51.00% | L3-4 |
+| Outline | about 3:2, long side east-west | die 199.152 x 136.080 um (1.46), core 194.832 x 131.760 um, frozen with run L3-3 | L3-4 |
+| Reserved M7 tracks | no shape on any | 0 shapes in DEF, GDS and abstract LEF | L3-4 |
+| Signal layers | M1 to M7, M8 and M9 power only | none above M7 | L3-4 |
+| Scan | 16 chains, 15 in clk, 1 in hclk | all 16 shift through (1,302 to 1,303 and 347 flops) | checks L3-4 |
+| Four-state reset | no control output unknown | 0 unknown bits | checks L3-4 |
+| Static IR drop, SRAMs at 2 mW | at most 3% per rail | 1.29% (estimate: typical-only SRAM view) | S4 |
+| Equivalence of the final netlist | proved | synthesized and stitched netlists equal to the RTL, final equal to stitched | L3-4 |
+| Mutants, coverage | sign-off's bars, 90% | 30 of 30 and 20 of 20; 100% of lines and branches | S4 |
 
 Runs are recorded in `runs/`. `runs/runs.rst` has the table of every run and
 links each record; `runs/signoff.csv` holds the recorded sign-off figures.
@@ -56,10 +56,10 @@ links each record; `runs/signoff.csv` holds the recorded sign-off figures.
 
 | Item | State |
 |---|---|
-| Specification, model, RTL, testbench | complete at LANES = 3; eleven bench runs pass |
-| RTL freeze | declared at commit 5cdfd0f; later RTL changes need a reason from a report, a review or a failing test |
+| Specification, model, RTL, testbench | complete at LANES = 3; twelve bench runs pass |
+| RTL freeze | declared at commit 5cdfd0f and moved to db8016c, which adds the configuration numbers that the second review asked for (DR11 in the design review); later RTL changes need a reason from a report, a review or a failing test |
 | Flow through placement (CI) | passes with equivalence, the early sign-off run and the floorplan check |
-| Clock tree, routing, GDS, hand-off views | `make signoff`, run L3-3: no overflow, no router DRC marker |
+| Clock tree, routing, GDS, hand-off views | `make signoff`, run L3-4: no overflow, no router DRC marker |
 | Whole sign-off | run S3, SIGNOFF OPEN; open: `eukelade:rtl` (tool) |
 
 ## Tools
