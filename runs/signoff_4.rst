@@ -85,6 +85,23 @@ stitched one and the stitched and synthesized netlists equal to the RTL (make
 lec-final, three proofs passed in S4). The item stays in ``signoff/pending`` as
 a fault of the command.
 
+Sign-off run S5
+---------------
+
+``signoff run signoff/eukelade.toml -j 8 --record`` ran on the build of S4 in
+the same clone, with nothing rebuilt, and took 42 minutes. It wrote the figures
+of the table below to ``runs/signoff.csv`` and ended:
+
+::
+
+  SIGNOFF OPEN eukelade (not signed off): 27 passed; open: rtl;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equalled that of S4. The rtl check failed again in the same way,
+with 240 macro inputs and 3,584 registers differing, 13,488 registers
+unmatched, 98 undecided and 304 registers of the final netlist without a
+partner in ``points.txt``.
+
 Figures
 -------
 

@@ -20,12 +20,14 @@ east edge, and the AHB, clock, reset and scan pins on the south edge.
 
 ## Targets and results
 
-The design is not signed off. The last whole sign-off run, S3, was made by
-`make signoff` from a clean checkout of commit 040ab28 and ended
-SIGNOFF OPEN; `signoff/pending` lists what is open, with its figure and cause.
-The one open item is a fault of the sign-off command (`tool:`): its
-register-by-register comparison with the RTL does not follow the register
-copies of the fan-out stage. The equivalence checker stands in for it (below).
+The design is not signed off. The last whole sign-off run, S5, ran on the
+build that `make signoff` made from a clean checkout of commit 369d6bb (run
+S4) and ended SIGNOFF OPEN; `signoff/pending` lists what is open, with its
+figure and cause. The one open item is a fault of the sign-off command
+(`tool:`): its register-by-register comparison with the RTL does not follow the
+register copies of the fan-out stage. The equivalence checker stands in for it
+(below). S4 itself failed only the record check, whose figures had moved with
+the configuration numbers, and S5 renewed them in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,7 +62,7 @@ links each record; `runs/signoff.csv` holds the recorded sign-off figures.
 | RTL freeze | declared at commit 5cdfd0f and moved to db8016c, which adds the configuration numbers that the second review asked for (DR11 in the design review); later RTL changes need a reason from a report, a review or a failing test |
 | Flow through placement (CI) | passes with equivalence, the early sign-off run and the floorplan check |
 | Clock tree, routing, GDS, hand-off views | `make signoff`, run L3-4: no overflow, no router DRC marker |
-| Whole sign-off | run S3, SIGNOFF OPEN; open: `eukelade:rtl` (tool) |
+| Whole sign-off | run S5, SIGNOFF OPEN; open: `eukelade:rtl` (tool) |
 
 ## Tools
 
