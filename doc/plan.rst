@@ -494,9 +494,12 @@ from each lane every four cycles, two in the nine cycles of the burst.
 At three lanes the merge takes a beat from each lane every three cycles. Of
 three aligned lanes, two get three beats taken during the burst and one gets
 two, so the 17-beat burst peaks at 14 entries in two lanes and at 15 in the
-third, which stalls for about one cycle after the trailer (a count by hand,
-an estimate). The usual burst peaks at 7 entries at most, and the workload run
-keeps 6,144 cycles a CTU (run S1).
+third, which stalls for about one cycle after the trailer. The ``endburst``
+bench run of sign-off run S5 measures it: with the three lanes ending a
+17-beat burst together, lane 2 stalls for one cycle and lanes 0 and 1 not at
+all, and a lane that ends its burst alone does not stall. The usual burst
+peaks at 7 entries at most, and the workload run keeps 6,144 cycles a CTU
+(run S5).
 
 Outside the end burst a lane produces at most 27/128 beats a cycle, 0.21, so
 three lanes need at most 0.63 beats a cycle from the merge and four lanes
