@@ -128,9 +128,12 @@ timed endpoints                    80,104         80,466
 
 The clock tree of L3-4 is longer and less even than that of L3-3 (the
 project's clock report gives 48.4 ps of skew at SS against a 58.8 ps window,
-port registers within 13.4 ps of the mean). Hold at FF keeps 1.2 ps, which is
-positive but below the 6 ps margin that the ECO stage repairs to with the
-layout flow's own parasitics. No ECO was made for it.
+port registers within 13.4 ps of the mean). The four worst hold endpoints at
+FF (+1.2 to +5.0 ps) are the first flops of chains 12, 5, 8 and 13, reached
+from ``scan_in`` under the project's own functional budget for the scan ports.
+The worst path between registers (a beat FIFO entry of lane 2) keeps +5.4 ps
+and the worst AHB input +8.3 ps (``hold.rpt`` of S5 at FF). No ECO was made
+for these.
 
 Power and IR drop rest on the SRAM's typical-only Liberty view and the 2 mW per
 SRAM of the specification, so they are estimates.
