@@ -932,33 +932,43 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The outline is sized from the synthesized netlist, with every flop counted as
-the scan flop that replaces it and room for the hold buffers that the repair
-adds later. The floorplan of run L3-1 gives:
+the scan flop that replaces it and the taps that the floorplan inserts. The
+floorplan of run L4-1 (netlist of the RTL freeze at db8016c) gives:
 
 ==================================================  ===========
 item                                                um2
 ==================================================  ===========
-cells, 19,556 flops counted as SDFHx1 (0.3645 um2)  10,854.3
-hold buffers, 6,149 BUFx2                           448.3
+cells, 19,628 flops counted as SDFHx1 (0.3645 um2)  10,886.1
 six SRAMs at 8.36 x 42 um                           2,106.7
-cells and SRAMs                                     13,409.3
-core at 53% utilization                             25,301
+taps, 36 for every 1,000 um of row (estimate)       96.3
+cells, taps and SRAMs                               13,089.1
+core at 53% utilization                             24,697
 ==================================================  ===========
 
-The hold allowance is five buffers on every SRAM input, whose hold time is
-50 ps at every corner, and one for every four flops, mostly on the short scan
-paths from QN to SI. At 3:2 the core is 194.8 um wide, rounded up to the
-0.432 um grid of the SRAM corners (194.832 um), and 129.9 um high, rounded up
-to eight rows (131.760 um). The core therefore has 25,671 um2, at 52.2% as
-planned, and a margin of 2.16 um on every side gives a die of 199.152 by
-136.080 um (run L3-1), a ratio of 1.46.
+Hold buffers have no allowance. They are placed in the whitespace that 53%
+leaves, after the clock tree. The core has rows in steps of eight (2.16 um),
+so that both core edges fall on the 0.432 um grid of the SRAM corners, and a
+width on that grid. Of the cores whose die lies within 0.01 of 3:2, the
+floorplan takes the one whose utilization comes nearest 53%. That core is
+193.968 by 127.440 um (24,719 um2), and a margin of 2.16 um on every side gives
+a die of 198.288 by 131.760 um (26,126 um2), a ratio of 1.505. The outline is
+frozen with the RTL at this size. The floorplan check fails on any other die
+and on a utilization outside 52.5% to 53.5%.
 
 Utilization is taken at the start of global placement, after the scan flops
-replace the plain ones and before the clock tree and the repair. Run L3-1
-starts global placement at 50.88%, because the hold allowance is not yet used
-then. After the clock tree, the repair and routing the layout holds 69,546
-cells at 57.1% (run S1 on the layout of run L3-1). The north row of SRAMs, with its channels and halos, ends at x = 66.1
-um, a third of the die's width.
+replace the plain ones and before the clock tree and the repair. Run L4-1
+starts global placement at 52.96%. Its global route has no overflow, with
+the tightest area at 84% of what detailed routing can fill. After the clock
+tree and its repair the layout holds 66,947 cells at 57.7% (stage report
+7_cts of run L4-1), against 69,642 cells in run L3-4.
+
+The earlier outline (runs L3-1 to L3-4, die 199.152 by 136.080 um) added an
+allowance of about 6,150 hold buffers to the cells, so global placement
+started at 51.00% and the die was 3.8% larger than 53% gives. The floorplan
+check's band of 52.5% to 53.5% fails on the L3-4 floorplan.
+
+The north row of SRAMs, with its channels and halos, ends at x = 64.1 um,
+within the west third of the core (66.8 um).
 
 Pins and edges
 ~~~~~~~~~~~~~~
@@ -979,8 +989,8 @@ the 136 ``cmp_*`` pins) and 6.0 um of the south edge. The flow keeps pins at
 least four tracks apart, which takes up to four times these lengths.
 
 The pins are spread over their groups. Each lane's ``smp_*`` pins stay within
-its band, a third of the core height (43.9 um), and so do its ``rec_*`` pins.
+its band, a third of the core height (42.5 um), and so do its ``rec_*`` pins.
 The ``cmp_*`` pins take the middle third of the east edge, beside the merge,
 which is also lane 1's band. The AHB, clock, reset and test pins lie in the
-middle 40% of the south edge (77.9 um), near the register file, and the scan
+middle 40% of the south edge (77.6 um), near the register file, and the scan
 pins lie on the south edge east of the SRAMs.

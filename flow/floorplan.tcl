@@ -15,7 +15,6 @@ proc snap_up {value grid} {
 set std_area 0.0
 set flop_count 0
 set macro_area 0.0
-set macro_inputs 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -23,11 +22,6 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-        incr macro_inputs
-      }
-    }
   } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
     set std_area [expr {$std_area + max($area, $scan_flop_area)}]
     incr flop_count
@@ -36,17 +30,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-set hold_master [$db findMaster $hold_buffer_cell]
-set hold_count [expr {round($macro_inputs * $hold_buffers_per_macro_input + $flop_count * $hold_buffers_per_flop)}]
-set hold_area [expr {$hold_count * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
-set core_target [expr {($std_area + $hold_area + $macro_area) / $target_utilization}]
-
-# core rows in steps of eight, so that both core edges fall on the SRAM pin grid
-set site [$hold_master getSite]
+# Taps at the density that tapcell gave the L3-4 floorplan (3,430 on 488 rows of
+# 194.832 um), since they are inserted only after the outline is chosen.
+set site [[$db findMaster $tap_estimate_cell] getSite]
 set row_height [um [$site getHeight]]
+set tap_master_area [expr {[um [[$db findMaster $tap_estimate_cell] getWidth]] * $row_height}]
+proc tap_area {width height} {
+  return [expr {$height / $::row_height * $width * $::taps_per_um * $::tap_master_area}]
+}
+
+# The rule: rows in steps of eight, so that both core edges fall on the SRAM pin
+# grid, and widths on that grid. Of the cores whose die lies within 0.01 of the
+# aspect ratio, the one whose utilization at the start of global placement comes
+# nearest the target. Hold buffers have no allowance: they go into the whitespace.
 set row_step [expr {8 * $row_height}]
-set derived_width [snap_up [expr {sqrt($core_target * $aspect_ratio)}] $macro_grid]
-set derived_height [snap_up [expr {$core_target / $derived_width}] $row_step]
+set cells [expr {$std_area + $macro_area}]
+set guess [expr {sqrt($cells / $target_utilization / $aspect_ratio)}]
+set best ""
+for {set rows [expr {int($guess / $row_step) - 4}]} {$rows <= int($guess / $row_step) + 4} {incr rows} {
+  set height [expr {$rows * $row_step}]
+  set width [expr {round($cells / $target_utilization / $height / $macro_grid)}]
+  for {set step [expr {$width - 8}]} {$step <= $width + 8} {incr step} {
+    set candidate [expr {$step * $macro_grid}]
+    set die_aspect [expr {($candidate + 2 * $core_margin) / ($height + 2 * $core_margin)}]
+    set used [expr {$cells + [tap_area $candidate $height]}]
+    set error [expr {abs($used / ($candidate * $height) - $target_utilization)}]
+    if {abs($die_aspect - $aspect_ratio) <= 0.01 && ($best eq "" || $error < [lindex $best 0])} {
+      set best [list $error $candidate $height [expr {$used / ($candidate * $height)}]]
+    }
+  }
+}
+if {$best eq ""} {
+  error "floorplan: no core within 0.01 of aspect $aspect_ratio"
+}
+lassign $best -> derived_width derived_height derived_utilization
 set core_width $frozen_core_width
 set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -56,12 +73,12 @@ set core_lly $core_margin
 set core_urx [expr {$core_margin + $core_width}]
 set core_ury [expr {$core_margin + $core_height}]
 
-puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), hold allowance %.1f um2 (%d buffers), SRAMs %.1f um2" \
-  $std_area $flop_count $hold_area $hold_count $macro_area]
-puts [format "floorplan: derived core %.3f x %.3f um, frozen core kept" $derived_width $derived_height]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
+puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), SRAMs %.1f um2, taps about %.1f um2" \
+  $std_area $flop_count $macro_area [tap_area $core_width $core_height]]
+puts [format "floorplan: derived core %.3f x %.3f um at %.2f%%, frozen core kept" $derived_width $derived_height [expr {100 * $derived_utilization}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.2f%%" \
   $core_width $core_height $die_width $die_height \
-  [expr {100 * ($std_area + $hold_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100 * ($cells + [tap_area $core_width $core_height]) / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury] \

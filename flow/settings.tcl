@@ -3,11 +3,12 @@ set top eukelade
 set target_utilization 0.53
 set aspect_ratio 1.5
 
-# The outline was frozen with the RTL at the core that the rule below gave the
-# three-lane netlist of run L3-3. Later changes keep it, and the rule only reports
-# the core it would choose now.
-set frozen_core_width 194.832
-set frozen_core_height 131.760
+# The outline was frozen with the RTL of db8016c at the core that the rule in
+# floorplan.tcl gives that netlist at 53%, with no allowance for hold buffers
+# (run L4-1). Later changes keep it, and the rule only reports the core it would
+# choose now.
+set frozen_core_width 193.968
+set frozen_core_height 127.440
 set scan_flop_area 0.3645
 set core_margin 2.16
 set macro_master fakeram7_256x32
@@ -16,12 +17,10 @@ set macro_channel 14.0
 set tap_distance 25
 set tap_min_row 4.0
 
-# Hold buffers the outline leaves room for: five on every SRAM input, which needs
-# 50 ps of hold at every corner, and one for every four flops, mostly on the short
-# scan paths from QN to SI.
-set hold_buffer_cell BUFx2_ASAP7_75t_L
-set hold_buffers_per_macro_input 5
-set hold_buffers_per_flop 0.25
+# taps, which tapcell inserts after the outline: the cell and its density per
+# um of row, as measured on the L3-4 floorplan (3,430 taps on 488 rows of 194.832 um)
+set tap_estimate_cell TAPCELL_ASAP7_75t_L
+set taps_per_um 0.03607
 
 # SRAM corners step on 0.432 um, common to the sites (0.054) and the M4 and M5
 # pitches (0.048), so the SRAM pins stay on track

@@ -28,6 +28,7 @@ S3       make signoff, clean, L3-3      +15.4 (a)  0        +5.4 (a)  0        0
 L3-4     views, numbers, frozen outline +5.0 (c)   0        +6.1      0        0     69,642     12,341.8   signoff_4.rst
 S4       make signoff, clean, L3-4      +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
 S5       sign-off of S4's build, record +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
+L4-1     views, outline at 53%          +6.7 (c)   0        +6.1      0        0     66,947     12,158.8   outline_53.rst
 ======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.

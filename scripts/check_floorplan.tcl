@@ -11,13 +11,13 @@ set spec_chains {clk 15 hclk 1}
 set spec_register_sinks 24
 set spec_top_signal_layer M7
 
-# outline frozen with the RTL, die width and height (run L3-3)
-set frozen_die {199.152 136.080}
+# outline frozen with the RTL, die width and height (run L4-1)
+set frozen_die {198.288 131.760}
 
-# The outline is sized at 53% with a hold-buffer allowance of about 1.5 points that
-# is placed only later, so the start of global placement reads a little under the
-# target. A reading above 55% means the outline left out the scan flops again.
-set utilization_band {50.0 55.0}
+# The outline is sized at 53% of the cells as scan flops, taps and SRAMs, with no
+# allowance for the hold buffers placed later, so the start of global placement
+# reads within half a point of the target.
+set utilization_band {52.5 53.5}
 
 set passed 0
 set failed 0

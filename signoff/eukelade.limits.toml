@@ -82,3 +82,16 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_ctu"
 max = 6144
+
+# input to reconstructed output, fixed, at most 12 cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max = 12
+
+# outline at 53% utilization at the start of global placement (cells as scan
+# flops, taps and SRAMs over the core), about 3:2: 52.5% to 53.5% of the frozen
+# netlist's 13,092 um2 with the 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+min = 25850
+max = 26350

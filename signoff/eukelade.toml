@@ -1,6 +1,10 @@
 include = "signoff/eukelade.limits.toml"
 design = "design.json"
 
+# the layout folder; another one is judged with -D pnr=FOLDER
+[vars]
+pnr = "build/pnr"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -79,8 +83,8 @@ reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1]
 
 [files]
 synth = "build/synth/eukelade.v"
-def = "build/pnr/final/eukelade.def"
-gds = "build/pnr/final/eukelade.gds"
+def = "$pnr/final/eukelade.def"
+gds = "$pnr/final/eukelade.gds"
 
 [power]
 workload = "test=workload"
