@@ -57,8 +57,8 @@ high and coded as position 0 of a CTU with configuration number 0.
    * - DR6
      - Scan flops replace the plain ones after the floorplan. At 19,000 flops, DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2) adds 1,385 um2, about 6 points on a 23,300 um2 core, and placement starts near 59% instead of 53%.
      - serious
-     - The outline is sized from the synthesized netlist with every flop counted as its scan flop, plus an allowance for hold buffers (19,556 flops and 6,149 buffers in run L3-1).
-     - Floorplan check of utilization at the start of global placement, 50.88% in run L3-1.
+     - The outline is sized from the synthesized netlist with every flop counted as its scan flop, and the taps. Runs L3-1 to L3-4 also added an allowance of about 6,150 hold buffers, which left placement starting near 51%. From run L4-1 hold buffers have no allowance and go into the whitespace (19,628 flops).
+     - Floorplan check of utilization at the start of global placement, within 52.5% to 53.5%: 52.96% in run L4-1. It fails on the L3-4 floorplan (51.00%).
    * - DR7
      - APPLY raises the request, the core's synchronizer captures it, and an AHB reset then clears it. The core still copies the holding registers, and a stale acknowledge could complete the first APPLY after the reset.
      - minor
