@@ -10,7 +10,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 
 # The M7 straps are one track wide and sit on the two free tracks between reserved
 # ones, VDD and VSS side by side, so the pitch is a multiple of three tracks.
@@ -21,17 +21,26 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$reserved_p
   -pitch $m7_pitch -offset [expr {$first - $core_llx}] -starts_with POWER -snap_to_grid
 
 # The M7 straps are one cut wide, and pdngen trims each to its outermost via, so a
-# V7 cut at a strap's end has no M7 beyond it. The M8 straps are therefore centred
-# in the core height with at least one M6 pitch to spare at the top and bottom, so
-# that every M7 strap ends on an M6 connection instead.
+# V7 cut at a strap's end has no M7 beyond it. The M8 straps are therefore kept
+# inside the outermost M6 straps, so that every M7 strap ends on an M6 connection
+# instead. Their count is even, so that VDD and VSS both reach the top and the
+# bottom of the core, where the SRAM rows stand, and they are centred in the core
+# height.
 lassign [ord::get_core_area] core_llx core_lly core_urx core_ury
 set core_height [expr {$core_ury - $core_lly}]
 set m8_half_pitch [expr {$m8_pitch / 2}]
-set m8_count [expr {int(floor(($core_height - $m8_width) / $m8_half_pitch))}]
-set m8_offset [expr {($core_height - $m8_count * $m8_half_pitch - $m8_width) / 2}]
-if {$m8_offset < $m6_pitch} {
-  set m8_offset [expr {$m8_offset + $m8_half_pitch / 2}]
+set m8_straps [expr {int(floor(($core_height - $m8_width) / $m8_half_pitch)) + 1}]
+if {$m8_straps % 2} {
+  incr m8_straps -1
 }
+set m8_offset [expr {($core_height - ($m8_straps - 1) * $m8_half_pitch - $m8_width) / 2}]
+set m8_top [expr {$m8_offset + ($m8_straps - 1) * $m8_half_pitch + $m8_width}]
+set m6_top [expr {$m6_offset + floor(($core_height - $m6_offset - $m6_width) / $m6_pitch) * $m6_pitch}]
+if {$m8_offset < $m6_offset + $m6_width || $m8_top > $m6_top} {
+  error [format "pdn: M8 straps from %.3f to %.3f um leave no M6 strap beyond them (M6 from %.3f to %.3f um)" \
+    $m8_offset $m8_top $m6_offset [expr {$m6_top + $m6_width}]]
+}
+puts [format "pdn: %d M8 straps from %.3f to %.3f um of the core height" $m8_straps $m8_offset $m8_top]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_half_pitch - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \

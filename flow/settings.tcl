@@ -51,6 +51,7 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
+set m6_offset 0.513
 set m7_width 0.032
 set m7_pitch 4.224
 set m8_width 1.6
