@@ -12,6 +12,7 @@ include tools/pnr.mk
 include tools/backend.mk
 include tools/lec.mk
 include tools/checks.mk
+include docs.mk
 
 # layout flow interface, set in tools/pnr.mk
 PNR_PLACE_TARGET ?= place

@@ -805,10 +805,117 @@ The clock enters at the south middle. The tree is built from the ``clk`` pin
 to the clock gates and from the gates to the registers, with the gates placed
 beside the stages they serve. The synchronized reset goes through
 ``reset_tree``, and the fan-out stage copies every register that still drives
-more than 24 sinks after placement. In run L3-1 it made 263 copies of 151
-registers, among them one copy of each lane's stall register (33 to 35 sinks)
-and nine of each lane front's reset leaf (215 to 217 sinks), and the largest
-register fanout left is 24.
+more than 24 sinks after placement (see Register copies).
+
+
+Register copies
+---------------
+
+No register may drive more than 24 sinks. Synthesis leaves some registers above
+that: the reset leaves and the stall registers, the valid and select bits that
+a whole stage or buffer reads (the packer's ``trailer_valid`` and the merge's
+``skid_valid`` reach about 280 sinks), and the look-ahead's differences, each
+bit of which feeds a row of a product. The fan-out stage of the layout
+flow (``flow/clone.tcl``) copies them after the first global placement and
+scan stitching. A copy is a scan flop of the register's own cell on the
+register's data, clock and scan enable nets, and it takes over the loads of one
+region of the block. In run L3-1 the stage made 263 copies of 151 registers,
+among them one copy of each lane's stall register (33 to 35 sinks) and nine of
+each lane front's reset leaf (215 to 217 sinks), and the largest register
+fanout left was 24.
+
+Choice of registers
+~~~~~~~~~~~~~~~~~~~
+
+The sinks of a register are the input pins and ports that its output reaches,
+counted through buffers and inverters (cells whose names start with ``BUF``,
+``HB``, ``INV`` or ``CKINV``), with the polarity at each. The buffer in front
+of a ``scan_out`` port counts as a sink, because it stands for the port. The
+stage takes the scan chains apart before it counts, so a register's loads do
+not include the scan input of the next flop on its chain. Loads are split into
+groups of at most 23, which leaves room for the one scan input that the
+register and every copy drive again once the chains are restitched.
+
+A register is copied for fanout when it has 24 loads or more, that is more than
+24 sinks with its scan input. In the first pass a register with 4 to 23 loads
+is also copied once for timing, when its output misses setup at the placement
+estimate and its loads are spread over more than 60 um (the width plus the
+height of the box around them). A copy adds a load to the driver of its data
+input, so the stage repeats its passes, at most four, until no register is over
+the limit. The branch register of the reset tree is copied in the second pass
+in this way, after the leaves that it drives were copied in the first.
+
+Division of the loads
+~~~~~~~~~~~~~~~~~~~~~
+
+The number of groups starts at the register's loads divided by 23, rounded up,
+and is two for a copy made for timing. The loads are divided as follows.
+
+* Ports, and the register's own inputs where its output comes straight back,
+  stay with the register.
+* The data inputs of one register and of its copies (D pins of instances whose
+  names agree up to the ``_clone`` suffix) move together as one bundle, so
+  that a copied register and its copies keep one data net.
+* The bundles are split by recursive bisection. Each cut runs across the wider
+  side of the box around the bundles and gives each side a share of the loads
+  in proportion to the groups that it will hold. When a part still has more
+  than 23 loads, the number of groups grows by one and the split is made again.
+* The part whose centre lies nearest the register stays with it, together with
+  the ports and the feedback above. The stage stops with an error if these
+  come to more than 23 loads.
+* Every other part gets one copy, placed at the centre of its loads and named
+  after the register with ``_clone`` and a number. Loads that the register
+  reached through an odd number of inverters are driven through one new
+  inverter beside the copy, and buffers and inverters left without loads are
+  removed.
+
+Scan chains and the copy list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the copies are made, every scan input and every ``scan_out`` buffer is
+disconnected. Once the copies stand, the chains are stitched again by location,
+exactly as after global placement, with each copy on a chain of its clock
+domain, so the chains of each clock stay within one flop of each other in
+length. The stage then counts the sinks of every register again and stops with
+an error if any has more than 24. It writes the chain list that the scan shift
+check reads, and it lists each copy in ``clones.txt`` in the layout folder with
+the register, the copy, the register's sinks before copying (its scan input
+included), the loads moved to the copy and the reason (fanout or timing).
+
+Proof of the copies
+~~~~~~~~~~~~~~~~~~~
+
+A copy of a register without reset, behind a clock gate that has not yet opened,
+can power up unlike its source. Two loads of what the RTL calls one register can
+then see different values, which no start state of the RTL gives, and a proof
+of the copied netlist against the RTL ended without an answer (run record
+*Equivalence of the placed netlist*). The proof is therefore split in two, with
+the copied netlist (placed or final) as the golden side of the second step:
+
+============  ==============================  ==========================  ================
+proof         golden                          candidate                   make target
+============  ==============================  ==========================  ================
+``stitched``  RTL                             netlist after scan          ``lec``,
+                                              stitching, before copies    ``lec-final``
+``copies``    last netlist through placement  stitched netlist            ``lec``
+``final``     final netlist                   stitched netlist            ``lec-final``
+============  ==============================  ==========================  ================
+
+A pass of the second step shows that the two netlists agree wherever each copy
+powers up like its source. Scan outputs are taken off both sides and
+``scan_en`` is held at 0. With the scan outputs kept, the proof of the placed
+netlist found a difference at ``scan_out[0]``, which the restitched chains can
+explain but which was not traced further. The chains are tested by the scan
+shift simulation instead.
+
+Sign-off compares the final netlist with the synthesized one (its equiv check),
+which follows the copies, and with the RTL register by register (its rtl
+check), which does not. The rtl check fails on the copies and on the registers
+written in the same RTL process as a copied one. It stays on the sign-off
+pending list as a fault of the sign-off command, and the proofs above stand in
+for it.
+
+.. include:: cloning_results.rst
 
 
 Sizes and margins

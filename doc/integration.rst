@@ -1,0 +1,335 @@
+Eukelade-RFC integration
+========================
+
+Eukelade-RFC is one flat hard macro in the ASAP7 PDK, and the chip places it as
+a black box from its abstract and timing views. Its core logic runs on ``clk``
+at 850 MHz and its AHB-Lite register file on ``hclk`` at 400 MHz, and the two
+clocks are asynchronous. The block has 344 signal pins on its west, east and
+south edges and takes its supply on M9 straps. It routes its own signals on M2
+to M7 and leaves every third M7 track free for the reference-fetch bus of the
+top, which crosses the block from north to south.
+
+The figures below come from layout run L4-1 unless another run is named. L4-1
+has a die of 198.288 x 131.760 um and a core of 193.968 x 127.440 um, with the
+core 2.16 um inside the die on every side. The tables that ``make docs``
+generates from a run's own outputs (with ``RUN`` and ``COMMIT`` set) say so and
+name their run and commit. A figure that only a whole sign-off run gives is
+taken from the last one, S4 or S5 on layout L3-4 (die 199.152 x 136.080 um),
+and says so.
+
+
+Views
+-----
+
+=================  ===============================================  ==================
+view               file                                             made by
+=================  ===============================================  ==================
+layout             ``build/pnr/final/eukelade.gds``                 ``make pnr-final``
+abstract           ``build/pnr/views/eukelade.lef``                 ``make pnr-views``
+timing, SS TT FF   ``build/pnr/views/eukelade_{ss,tt,ff}.lib``      ``make pnr-views``
+parasitics         ``build/pnr/views/eukelade_{ss,tt,ff}.spef``     ``make pnr-views``
+constraints        ``build/pnr/views/eukelade.sdc``                 ``make pnr-views``
+netlist            ``build/pnr/views/eukelade.v``                   ``make pnr-views``
+=================  ===============================================  ==================
+
+``make views`` builds all of them from a clean checkout and copies the
+abstract and the three timing views into ``views/``, where they are committed
+as the released views. The layout, netlist, parasitics and constraints stay in
+``build/``.
+
+The timing views are timing models of the block at one corner each (SS at 0.63
+V and 100 C, TT and FF), written on the final layout's extracted parasitics.
+Each corner is made in a session of its own, because with several corners
+loaded the fast view took the slow corner's clock-to-output and hid hold misses
+at the top. They are made from the functional constraints without the driving
+cell, so that no input driver is counted into the arcs of the model. The kit
+has one set of extraction rules, so the three SPEF files carry the same
+parasitics and only the cells differ between corners.
+
+The abstract blocks every layer that the block uses over the whole die, M8 and
+M9 included. On M7 the blockage is cut into columns that leave each reserved
+track and its spacing open. The top can therefore route over the block only on
+the reserved M7 tracks. The netlist leaves out the fill and tap cells, and the
+constraints are the functional ones as the timer wrote them back on the final
+layout.
+
+
+Pins
+----
+
+The sample inputs of each lane lie on the west edge within the lane's band (a
+third of the core height, lane 0 to the north), and the ``rec_*`` outputs of
+each lane on the east edge within the same band. The ``cmp_*`` stream takes the
+middle third of the east edge. The AHB, clock, reset and test pins lie in the
+middle 40% of the south edge, and the scan pins on the south edge east of the
+SRAMs. West and east pins alternate between M4 and M6, and south pins are on
+M5. Pins stand at least four tracks apart.
+
+.. include:: pin_table.rst
+
+
+Reserved M7 tracks
+------------------
+
+M7 runs north-south on a 0.064 um pitch with its first track 0.016 um from the
+die's west edge. Every third track is reserved for the reference-fetch bus:
+
+==============================  ==================
+figure                          value
+==============================  ==================
+first reserved track (centre)   x = 0.016 um
+pitch                           0.192 um
+width                           0.032 um
+extent                          full die height
+tracks on the L4-1 die          1,033
+==============================  ==================
+
+The block has no shape on any reserved track in its DEF, its GDS or its
+abstract (routed-layout check, run L3-4), and its own M7 power straps stand on
+the two free tracks between reserved ones. The offsets hold for the block as
+placed (R0, or MX, which keeps x). The die width is not a whole number of M7
+pitches, so an instance mirrored about its vertical axis (MY or R180) puts the
+reserved tracks at 0.128 + 0.192k um from its west edge and its own M7 tracks
+at multiples of 0.064 um. The top must place each instance so that the
+reserved tracks fall on its own M7 tracks.
+
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS. Its pins are the M9 straps,
+1.6 um wide and running north-south over the core height, VDD and VSS
+alternating every 10.8 um. M9 is the highest supply layer of the block, and the
+top connects its grid to these straps. Below them the grid has M8 straps
+(east-west, centred in the core height), thin M7 straps on free tracks only, M6
+and M5 straps, and M1 and M2 rails in the rows. The SRAMs' M4 supply pins are
+joined by M5 straps over each SRAM. The M9 straps of run L4-1 are listed in the
+pin table above.
+
+=========  ===============  ============  ===========
+layer      direction        width (um)    pitch (um)
+=========  ===============  ============  ===========
+M9         north-south      1.6           21.6
+M8         east-west        1.6           21.6
+M7         north-south      0.032         4.224
+M6         east-west        0.288         5.4
+M5         north-south      0.12          5.4
+M1, M2     rails            0.018         row
+=========  ===============  ============  ===========
+
+The static IR drop must stay within 3% on each rail, with every SRAM counted at
+2 mW. Sign-off gives the block's own drop with ideal supplies at its M9 pins:
+
+.. include:: signoff_figures.rst
+
+On layout L3-4 the same check gave 1.29% (9.0 mV, run S4). The drop that the
+top's grid adds on its way to the M9 pins comes on top of the block's own. The
+SRAM power is only what its typical-only Liberty view and the 2 mW for each
+SRAM state, so the power and the drop are estimates (see SRAMs).
+
+
+Clocks
+------
+
+=========  ======  ==========  ===========  ==========================
+clock      port    ``func``    ``shift``    domain
+=========  ======  ==========  ===========  ==========================
+``clk``    clk     1.176 ns    10 ns        core, lanes, merge
+``hclk``   hclk    2.5 ns      10 ns        AHB-Lite register file
+=========  ======  ==========  ===========  ==========================
+
+The clocks are asynchronous in both modes, and the top needs no relation
+between them. The setup uncertainty is 35 ps and the hold uncertainty 8 ps, with
+5% on-chip variation (10% on the SRAM). Each clock has its own tree inside the
+block, from its pin to the clock gates and from the gates to the registers.
+
+The port budgets below are measured from the mean clock arrival at the block's
+registers, not from the clock pin. The top must therefore balance its own
+registers on a port path to the arrival at the block's clock pin plus the mean
+latency of the block's tree at each corner. The latencies and skews of run
+L4-1, from the project's clock report on the extracted final layout:
+
+.. include:: clock_table.rst
+
+The clock report requires every register on a port path to be clocked within a
+window of the mean (5% of the period, at least 30 ps), and the result column
+gives its verdict.
+
+
+Port budgets
+------------
+
+The external delay is the part of the period that the top uses, measured from
+the mean clock arrival at the block's registers. An input must arrive within it
+after the edge, and an output must reach its capturing register within it. The
+minimum external delay is 0 on every port. An input may change from the edge
+on, and an output of the block may too, so a capturing register at the top
+takes its hold time from its own path. The functional meaning of
+each port is in *Eukelade-RFC interface*, Ports and Port budgets.
+
+================================================  ==========  ========  ============  =============
+ports                                             direction   clock     ``func`` max  ``shift`` max
+================================================  ==========  ========  ============  =============
+``smp_*``                                         in and out  ``clk``   530 ps        2.0 ns
+``rec_*``                                         out         ``clk``   590 ps        2.0 ns
+``cmp_*``                                         in and out  ``clk``   470 ps        2.0 ns
+AHB-Lite (``h*``)                                 in and out  ``hclk``  1.0 ns        2.0 ns
+scan chains 0 to 14, ``scan_en``, ``test_mode``   in and out  ``clk``   235 ps        2.0 ns
+scan chain 15                                     in and out  ``hclk``  235 ps        2.0 ns
+================================================  ==========  ========  ============  =============
+
+Every input is timed with a BUFx2_ASAP7_75t_L as its driver, and every output
+with a load of 5 fF, in both modes. A weaker driver or a larger load at the top
+is outside what the block was timed for. Every output comes from a register
+(``smp_ready`` is the NOR of two registers and ``hrdata`` a multiplexer of
+registers), so no input reaches an output through logic alone.
+
+``rst_n`` is asynchronous. It reaches only the two flops of the core reset
+synchronizer, and it is bounded to one ``clk`` period (1,176 ps) instead of a
+recovery and removal check. ``scan_en`` reaches registers of both clocks, and
+the layout flow times it on the assumption that it changes only while both
+clocks are stopped, so the tester must change it only then.
+
+Hold margin at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With a minimum external delay of 0, the hold slack of the port paths is the
+margin that the block leaves to the top. Sign-off run S5 on layout L3-4 gives,
+at FF:
+
+==================================================================  ===============
+paths                                                               hold slack
+==================================================================  ===============
+``scan_in`` to the first flops of chains 12, 5, 8 and 13 (worst 4)  +1.2 to +5.0 ps
+worst AHB input                                                     +8.3 ps
+worst path between registers, for comparison                        +5.4 ps
+==================================================================  ===============
+
+The scan inputs are timed in ``func`` against the 235 ps budget of the scan
+ports. The run record *Back-end runs after placement, four lanes* notes that
+flat timing at a top reads hold inside a block 4 to 6 ps worse than the
+block's own timing, which is more than the margin at the scan inputs. The
+scan inputs therefore have the least margin, and the top's hold timing of its
+paths to them must cover the difference.
+
+
+Resets and configuration
+------------------------
+
+Each clock domain has its own reset, and either can be asserted while the other
+domain runs (*Eukelade-RFC interface*, Resets).
+
+* ``rst_n`` resets the core. It is asserted asynchronously and must stay low
+  for at least 8 ``clk`` cycles with ``clk`` running. It is released through a
+  two-flop synchronizer and a registered tree, and the lanes take samples again
+  from the fifth ``clk`` edge after it rises (the sixth when it rises inside the
+  first flop's recovery and removal window).
+* ``hresetn`` resets the register file. It is sampled at every rising edge of
+  ``hclk`` and acts synchronously.
+
+At power-on both resets must be asserted, with both clocks running. PENDING,
+ACTIVE and TAGERR are defined only after the core reset has acted and two
+``hclk`` cycles have passed it through the synchronizers.
+
+Firmware then brings up each instance as follows (*Eukelade-RFC interface*,
+Configuration transfer and Configuration numbers).
+
+1. Wait until STATUS shows PENDING = 0. PENDING reads 1 for the first seven
+   ``hclk`` cycles after ``hresetn`` rises.
+2. Write the nine weights and the three error bounds.
+3. Write 1 to APPLY. With PENDING = 0 the staging registers are copied and
+   take the next configuration number, which CONFIG (STATUS[31:24]) shows.
+   With PENDING = 1 the APPLY is refused and sets REFUSED.
+4. Wait until PENDING = 0 again, about 11 ``hclk`` cycles later. Keep a table
+   from the number in CONFIG to the values applied, because the trailer of
+   every CTU carries the number of the configuration that coded it.
+5. Send samples. Each lane takes the new configuration at the first sample of
+   its next CTU.
+
+A reset of one domain alone has the following effects (*Eukelade-RFC
+interface*, Core reset and AHB reset).
+
+=============  ==================================================================================
+reset          effect
+=============  ==================================================================================
+core alone     Drops every sample and beat in flight, so a CTU in progress ends without its
+               trailer. Returns every lane to the start of a CTU, and the core's configuration to
+               the reset configuration (number 0, lossless). Sets TAGERR for every lane whose
+               tag error count was not zero. Leaves the register file untouched. An APPLY in
+               progress can be lost or take effect after the release.
+AHB alone      Returns REFUSED, TAGERR, CONFIG and the staging registers to 0, so the next APPLY
+               is number 1 again, and holds PENDING at 1 for seven ``hclk`` cycles. The core keeps
+               coding with its configuration. An APPLY in progress ends with the old or the new
+               configuration, never a mix.
+=============  ==================================================================================
+
+Firmware must therefore repeat APPLY after every core reset and wait for
+PENDING = 0 before samples are sent. After an AHB reset, numbers start again at
+1, so firmware applies a configuration and waits for PENDING = 0 before it
+relies on the numbers again.
+
+
+Scan
+----
+
+Every register is a scan flop on one of 16 chains, except the two flops of the
+core reset synchronizer. Chains 0 to 14 hold ``clk`` registers and chain 15 the
+``hclk`` registers. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
+each ``scan_out`` is driven through a buffer. The chains are stitched by
+location in the layout, so the order of the flops on them belongs to the
+layout run and is read from its chain list (``chains.txt`` in the layout
+folder).
+
+=======  ========  ==============  ====
+chains   clock     flops a chain   run
+=======  ========  ==============  ====
+0 to 14  ``clk``   1,302 to 1,303  L4-1
+15       ``hclk``  347             L4-1
+=======  ========  ==============  ====
+
+In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` = 1 and
+``test_mode`` = 1. ``test_mode`` holds the core reset inactive whatever
+``rst_n`` does, and ``scan_en`` opens every clock gate. One load of the longest
+chain takes 1,303 cycles, 13.03 us. In ``func`` both pins must be 0. The
+tester's budget in shift is 2.0 ns on every port, with the same driver and
+load as in ``func``.
+
+
+SRAMs
+-----
+
+Each lane has two 256x32 single-port SRAMs, six in all, placed in the west
+third of the block as ``fakeram7_256x32``. The SRAM view of the kit has the
+following limits, and every figure that rests on it is an estimate.
+
+* Its timing view is typical only. The SRAM is timed with that view at every
+  corner, with a 10% derate instead of 5%. Setup and hold on the SRAM paths,
+  and the hold buffers in front of its inputs (which need 50 ps of hold at
+  every corner), are therefore estimates. No port path of the block passes
+  through an SRAM, so the port timing in the block's views does not depend on
+  it.
+* Its power is only what its Liberty view and the 2 mW for each SRAM in the
+  sign-off configuration state, so the block's power and static IR drop are
+  estimates.
+* The kit has no layout for it. The block's GDS holds an empty cell named
+  ``fakeram7_256x32`` in each SRAM's place until the memory's own layout is
+  merged. Sign-off's layout checks ran on the GDS with these cells empty, so
+  the merged GDS must be checked again.
+
+
+Not checked
+-----------
+
+* The loop stage slack table covers lane 0 only. Lanes 1 and 2 have the same
+  RTL but are placed elsewhere.
+* Sign-off's register-by-register comparison of the final netlist with the RTL
+  fails on the register copies of the fan-out stage and is listed as a fault of
+  the sign-off command. The equivalence checker proves the stitched netlist
+  equal to the RTL and the final netlist equal to the stitched one instead
+  (*Eukelade-RFC specification*, Register copies).
+* The scan capture cycle has no mode of its own. Its paths are the functional
+  ones, timed at 1.176 ns with ``test_mode`` = 0.
+* The kit has no antenna rules, so no antenna check applies, and current
+  density is not judged.
+* Timing at the top with the block's views, flat timing across the block and
+  the top, and the top's own IR drop were not run.
