@@ -88,3 +88,104 @@ gds = "$pnr/final/eukelade.gds"
 
 [power]
 workload = "test=workload"
+
+# committed views against the build
+[[rebuilt]]
+committed = "views/eukelade.lef"
+built = "$pnr/views/eukelade.lef"
+
+[[rebuilt]]
+committed = "views/eukelade_*.lib"
+built = "$pnr/views/eukelade_*.lib"
+
+# The project's checks, each with a fault planted in a copy (tests/cases/faults).
+# The make commands keep the layout databases as built (-o), since a copy holds
+# only the built files that needs names. A fault whose check takes over five
+# minutes with and without it is planted only at a release.
+[[fault]]
+name = "pin_wrong_edge"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-pin-edge"
+command = "make pnr-check -o build/pnr/6_2_place.odb -o build/pnr/3_scan.odb THREADS=2"
+says = "FAIL pins:"
+needs = ["build/pnr/6_2_place.def", "build/pnr/3_scan.def", "build/pnr/chains.txt"]
+
+[[fault]]
+name = "loop_stage_placed"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-loop-stage-placed"
+command = "make pnr-loop-slack -o build/pnr/6_2_place.odb THREADS=2"
+says = "loop_slack: FAIL"
+needs = ["build/pnr/6_2_place.def"]
+
+[[fault]]
+name = "reset_not_applied"
+patch = "tests/cases/faults/reset_not_applied.patch"
+command = "make checks-final CHECKS=check-reset-sim CHECK_THREADS=2"
+says = "reset_sim FAIL:"
+
+[[fault]]
+name = "scan_chain_bypassed"
+patch = "tests/cases/faults/scan_chain_bypassed.patch"
+command = "make checks-final CHECKS=check-scan-shift CHECK_THREADS=2"
+says = "chains do not shift"
+needs = ["build/pnr/final/eukelade.v", "build/pnr/chains.txt"]
+
+[[fault]]
+name = "fanout_unclone"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-unclone"
+command = "make checks-final CHECKS=check-fanout CHECK_THREADS=2"
+says = "fanout FAIL:"
+needs = ["build/pnr/final/eukelade.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-slvt"
+command = "make checks-final CHECKS=check-slvt-share"
+says = "slvt_share FAIL:"
+needs = ["build/pnr/final/eukelade.def"]
+
+[[fault]]
+name = "latency_13_cycles"
+patch = "tests/cases/faults/latency_13_cycles.patch"
+command = "make checks-final CHECKS=check-latency CHECK_THREADS=2"
+says = "latency FAIL: latency 13 cycles"
+needs = ["build/checks/latency/obj/Veukelade_tb"]
+release = true
+
+[[fault]]
+name = "start_before_scan"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-start-def"
+command = "make checks-final CHECKS=check-utilization CHECK_THREADS=2"
+says = "FAIL utilization:"
+needs = ["build/pnr/final/eukelade.def", "build/pnr/3_scan.def", "build/pnr/1_floorplan.def", "build/pnr/chains.txt"]
+release = true
+
+# the proof of the final netlist against the stitched one; the stitched netlist's
+# own proof against the RTL is left out (-o), since the fault does not touch it
+[[fault]]
+name = "output_inverted"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-output-inverted"
+command = "make lec-final -o build/synth/eukelade.v -o build/pnr/4_2_stitch.odb -o build/lec/stitched/verdict.txt THREADS=2 PNR_THREADS=2"
+says = "exit 1, not proved"
+needs = ["build/synth/eukelade.v", "build/pnr/4_2_stitch.odb", "build/pnr/final/eukelade.v", "build/lec/ref/ref.v", "build/lec/netlists/stitched.v"]
+
+[[fault]]
+name = "reserved_track"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-reserved-strap"
+command = "make pnr-check-routed -o build/pnr/final/eukelade.odb -o build/pnr/views/eukelade.lef"
+says = "FAIL DEF shapes on reserved M7 tracks"
+needs = ["build/pnr/final/eukelade.def", "build/pnr/final/eukelade.gds"]
+
+[[fault]]
+name = "port_clock_late"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-port-clock"
+command = "make pnr-clock-report -o build/pnr/views/eukelade_ss.spef -o build/pnr/views/eukelade_tt.spef -o build/pnr/views/eukelade_ff.spef PNR_THREADS=2"
+says = "clocks outside the window"
+needs = ["build/pnr/final/eukelade.def", "build/pnr/views/eukelade_ss.spef", "build/pnr/views/eukelade_tt.spef", "build/pnr/views/eukelade_ff.spef"]
+
+[[fault]]
+name = "loop_stage_routed"
+build = "make -f Makefile -f tests/cases/faults/plant.mk fault-loop-stage-routed"
+command = "make pnr-loop-slack-routed -o build/pnr/views/eukelade_ss.spef THREADS=2"
+says = "loop_slack: FAIL"
+needs = ["build/pnr/final/eukelade.def", "build/pnr/views/eukelade_ss.spef"]
+release = true

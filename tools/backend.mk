@@ -56,6 +56,12 @@ $(PNR_FINAL_DIR)/$(PNR_TOP).gds: scripts/gds_merge.py $(PNR_FINAL_DIR)/$(PNR_TOP
 	  > $(PNR_DIR)/logs/gds_merge.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds_merge.log; rm -f $@; exit 1; }
 	@grep '^gds_merge:' $(PNR_DIR)/logs/gds_merge.log
 
+# The abstract and the timing models are released in views/ as exact copies, so
+# the banner line that the tool writes at their top is taken off.
+define strip_banner
+sed -i '1{/generated-by:/d}' $(1)
+endef
+
 # hand-off views: one session for each corner's Liberty and SPEF, one for the rest
 VIEW_LIBS_ss = $(SLOW_LIBS)
 VIEW_LIBS_tt = $(TYPICAL_LIBS)
@@ -71,12 +77,13 @@ $(VIEW_SDC): $(VIEW_SOURCE_SDC)
 	sed '/^set_driving_cell/d' $< > $@
 
 $(PNR_VIEWS_DIR)/$(PNR_TOP)_%.lib: flow/views.tcl $(VIEW_SDC) $(PNR_FINAL_DIR)/$(PNR_TOP).odb
-	@mkdir -p $(PNR_DIR)/logs
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	@echo "views: $* corner"
 	@$(PNR_ENV) PNR_LIBS="$(VIEW_LIBS_$*)" PNR_SDC=$(VIEW_SDC) VIEW_CORNER=$* PNR_DIR=$(PNR_DIR) \
 	  PNR_IN=$(PNR_FINAL_DIR)/$(PNR_TOP).odb PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) PNR_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/logs/views_$*.log; rm -f $@; exit 1; }
+	@$(call strip_banner,$@)
 
 $(PNR_VIEWS_DIR)/$(PNR_TOP)_%.spef: $(PNR_VIEWS_DIR)/$(PNR_TOP)_%.lib ;
 
@@ -87,6 +94,7 @@ $(PNR_VIEWS_DIR)/$(PNR_TOP).lef: flow/views.tcl $(VIEW_SOURCE_SDC) $(PNR_FINAL_D
 	  PNR_IN=$(PNR_FINAL_DIR)/$(PNR_TOP).odb PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) \
 	  $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/views.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/logs/views.log; rm -f $@; exit 1; }
+	@$(call strip_banner,$@)
 
 $(PNR_VIEWS_DIR)/$(PNR_TOP).sdc $(PNR_VIEWS_DIR)/$(PNR_TOP).v: $(PNR_VIEWS_DIR)/$(PNR_TOP).lef ;
 
@@ -118,6 +126,16 @@ pnr-loop-slack-routed: scripts/loop_slack.tcl $(PNR_VIEWS_DIR)/$(PNR_TOP)_ss.spe
 pnr-final: $(PNR_FINAL_DIR)/$(PNR_TOP).gds
 pnr-views: $(VIEW_FILES)
 
+# released abstracts, committed in views/ as exact copies of the hand-off views
+RELEASED_VIEWS = $(PNR_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_TOP)_$(corner).lib)
+
+views: pnr-final pnr-views
+	@mkdir -p views
+	@for view in $(RELEASED_VIEWS); do \
+	  if cmp -s $(PNR_VIEWS_DIR)/$$view views/$$view; then echo "views: views/$$view unchanged"; \
+	  else cp $(PNR_VIEWS_DIR)/$$view views/$$view && echo "views: views/$$view from $(PNR_VIEWS_DIR)/$$view"; fi; \
+	done
+
 pnr-cts: $(PNR_DIR)/7_cts.odb
 pnr-route: $(PNR_DIR)/8_route.odb
 pnr-eco: $(PNR_DIR)/9_eco.odb
@@ -126,4 +144,4 @@ pnr-eco: $(PNR_DIR)/9_eco.odb
 PNR_FINAL_TARGET = pnr-final pnr-views
 PROJECT_CHECKS += pnr-check-routed pnr-clock-report pnr-loop-slack-routed
 
-.PHONY: pnr-cts pnr-route pnr-eco pnr-final pnr-views pnr-check-routed pnr-clock-report pnr-loop-slack-routed
+.PHONY: pnr-cts pnr-route pnr-eco pnr-final pnr-views views pnr-check-routed pnr-clock-report pnr-loop-slack-routed
