@@ -8,11 +8,7 @@ foreach lib $::env(PNR_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 source [file join [file dirname [info script]] setup.tcl]
-
-proc center {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] chains.tcl]
 
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -67,8 +63,23 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 {*}$::env(PNR_CTS_OPTIONS)
 report_cts -out_file $::env(PNR_DIR)/reports/7_cts_tree.rpt
 
-# Each SRAM gets a buffer of its own beside the leaf buffer nearest its clock
-# pin, driven from the same net, so it is clocked at the leaf level of the tree.
+# chains along the tree
+restitch_by_tree
+write_chains $::env(PNR_DIR)/chains.txt
+
+# Port budgets follow the tree from here on: the constraints are read again
+# with the mean clock arrival of the registers as reference.
+set ::clock_tree_built 1
+read_constraints $::env(PNR_SDC)
+estimate_parasitics -placement
+
+# SRAM clocks
+# Each SRAM gets a buffer of its own by its clock pin. The buffer starts on the
+# net that feeds the leaf buffer nearest the pin, and climbs the tree a level at
+# a time while an SRAM input has less hold slack than the route stage's margin
+# and the inputs keep their setup slack. Hung by distance alone, one SRAM was
+# clocked 36 ps after a register that feeds it, and the 50 ps hold time of the
+# SRAMs took 110 hold buffers (run L3-4).
 proc leaf_drivers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -93,13 +104,37 @@ proc leaf_drivers {net} {
   return $found
 }
 
+# worst hold and setup slack over the data inputs of an SRAM
+proc input_slacks {inst} {
+  set hold {}
+  set setup {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    foreach {side values} {slack_min hold slack_max setup} {
+      set slack [get_property $pin $side]
+      if {[string is double -strict $slack]} {
+        lappend $values $slack
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min 1e9 {*}$hold] [tcl::mathfunc::min 1e9 {*}$setup]]
+}
+
 set sram_buffer BUFx4_ASAP7_75t_L
+set sram_hold_goal 8
+set leaves {}
+foreach net_name [lsort -unique [dict values $sram_clocks]] {
+  dict set leaves $net_name [leaf_drivers [$block findNet $net_name]]
+}
 dict for {inst net_name} $sram_clocks {
   set pin [$inst findITerm clk]
   set root [$block findNet $net_name]
   set target [center $pin]
   set best ""
-  foreach leaf [leaf_drivers $root] {
+  foreach leaf [dict get $leaves $net_name] {
     lassign $leaf buffer parent
     set gap [distance [center $buffer] $target]
     if {$best eq "" || $gap < [lindex $best 0]} {
@@ -111,20 +146,49 @@ dict for {inst net_name} $sram_clocks {
     puts "cts: [$inst getName] clock on $net_name, which has no tree"
     continue
   }
-  lassign $best gap buffer parent
+  lassign $best gap leaf parent
   $pin connect $parent
-  set location [lmap value [center $buffer] {ord::dbu_to_microns $value}]
+
+  # beside the pin, outside the halo
+  set box [$inst getBBox]
+  lassign [lmap value $target {ord::dbu_to_microns $value}] x y
+  if {[lindex $target 0] < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo - 1.0}]
+  } else {
+    set x [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo + 1.0}]
+  }
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
   insert_buffer -buffer_cell $sram_buffer -load_pins [sta::db_to_sta_pin $pin] \
-    -location $location -buffer_name ${name}_clock -net_name ${name}_clock
-  puts [format "cts: [$inst getName] clock beside [$buffer getName] (%.1f um from its pin)" [ord::dbu_to_microns $gap]]
+    -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock
+  set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+  estimate_parasitics -placement
+  lassign [input_slacks $inst] hold setup
+
+  set levels 0
+  while {$hold < $sram_hold_goal} {
+    set feed [$input getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    $input disconnect
+    $input connect [[[$driver getInst] findITerm A] getNet]
+    estimate_parasitics -placement
+    lassign [input_slacks $inst] next_hold next_setup
+    if {$next_setup < 0} {
+      $input disconnect
+      $input connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set hold $next_hold
+    set setup $next_setup
+    incr levels
+  }
+  puts [format "cts: %s clock on %s, %d levels above the leaf %s; inputs %.1f ps hold and %.1f ps setup slack" \
+    [$inst getName] [[$input getNet] getName] $levels [$leaf getName] $hold $setup]
 }
 
-# Port budgets follow the tree from here on: the constraints are read again
-# with the mean clock arrival of the registers as reference.
-set ::clock_tree_built 1
-read_constraints $::env(PNR_SDC)
-estimate_parasitics -placement
 report_clock_skew -setup > $::env(PNR_DIR)/reports/7_cts_skew.rpt
 report_clock_skew -hold >> $::env(PNR_DIR)/reports/7_cts_skew.rpt
 report_stage 7_0_tree
