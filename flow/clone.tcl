@@ -115,6 +115,25 @@ proc new_net {name} {
   return [odb::dbNet_create $block $candidate]
 }
 
+# CLONE_ONLY, a list of instance names or glob patterns, limits the copies to
+# the registers it names. It is for isolating runs, which leave the other
+# registers over the limit.
+proc wanted {inst} {
+  if {![info exists ::env(CLONE_ONLY)]} {
+    return 1
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $::env(CLONE_ONLY) {
+    if {$name eq $pattern || [string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[info exists ::env(CLONE_ONLY)]} {
+  puts "clone: only registers matching [list $::env(CLONE_ONLY)]"
+}
+
 # Registers to clone: too many sinks, or a failing output with far-apart loads.
 # A copy adds a sink to whatever drives its data input, so the passes repeat until
 # no register is over the limit.
@@ -140,7 +159,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set groups 2
       }
     }
-    if {$groups >= 2} {
+    if {$groups >= 2 && [wanted $inst]} {
       lappend plans [list $inst $reason]
     }
   }
@@ -300,7 +319,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clone: largest register fanout $worst sinks"
-if {[llength $over]} {
+if {[llength $over] && [info exists ::env(CLONE_ONLY)]} {
+  puts "clone: [llength $over] registers over $max_register_sinks sinks left by CLONE_ONLY"
+} elseif {[llength $over]} {
   error "clone: registers over $max_register_sinks sinks: [join $over {, }]"
 }
 
