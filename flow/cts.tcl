@@ -64,8 +64,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
 report_cts -out_file $::env(PNR_DIR)/reports/7_cts_tree.rpt
 
 # chains along the tree
+# The list of the placed chains stays in chains.txt for the placement's own
+# check, and the chains from here on are listed in chains_final.txt.
 restitch_by_tree
-write_chains $::env(PNR_DIR)/chains.txt
+write_chains $::env(PNR_DIR)/chains_final.txt
 
 # Port budgets follow the tree from here on: the constraints are read again
 # with the mean clock arrival of the registers as reference.

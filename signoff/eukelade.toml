@@ -127,7 +127,7 @@ name = "scan_chain_bypassed"
 patch = "tests/cases/faults/scan_chain_bypassed.patch"
 command = "make checks-final CHECKS=check-scan-shift CHECK_THREADS=2"
 says = "chains do not shift"
-needs = ["build/pnr/final/eukelade.v", "build/pnr/chains.txt"]
+needs = ["build/pnr/final/eukelade.v", "build/pnr/chains_final.txt"]
 
 [[fault]]
 name = "fanout_unclone"
@@ -156,7 +156,7 @@ name = "start_before_scan"
 build = "make -f Makefile -f tests/cases/faults/plant.mk fault-start-def"
 command = "make checks-final CHECKS=check-utilization CHECK_THREADS=2"
 says = "FAIL utilization:"
-needs = ["build/pnr/final/eukelade.def", "build/pnr/3_scan.def", "build/pnr/1_floorplan.def", "build/pnr/chains.txt"]
+needs = ["build/pnr/final/eukelade.def", "build/pnr/3_scan.def", "build/pnr/1_floorplan.def", "build/pnr/chains_final.txt"]
 release = true
 
 # the proof of the final netlist against the stitched one; the stitched netlist's

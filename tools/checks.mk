@@ -45,7 +45,8 @@ checks:
 	test $$failed -eq 0
 
 checks-final:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_NETLIST=$(CHECK_FINAL_DIR)/eukelade.v CHECK_DEF=$(CHECK_FINAL_DIR)/eukelade.def
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_NETLIST=$(CHECK_FINAL_DIR)/eukelade.v CHECK_DEF=$(CHECK_FINAL_DIR)/eukelade.def \
+	  CHECK_CHAINS=$(PNR_DIR)/chains_final.txt
 
 # four-state simulation of the RTL from an unknown start
 check-reset-sim:
