@@ -31,7 +31,7 @@ define backend_stage
   || { tail -30 $(PNR_DIR)/logs/$(notdir $(basename $(3))).log; rm -f $(3); exit 1; }
 endef
 
-$(PNR_DIR)/7_cts.odb: flow/cts.tcl $(PNR_FLOW) $(PNR_DIR)/6_2_place.odb
+$(PNR_DIR)/7_cts.odb: flow/cts.tcl flow/chains.tcl $(PNR_FLOW) $(PNR_DIR)/6_2_place.odb
 	$(call backend_stage,flow/cts.tcl,$(PNR_DIR)/6_2_place.odb,$@)
 
 $(PNR_DIR)/8_route.odb: flow/route.tcl $(PNR_DIR)/7_cts.odb
@@ -123,6 +123,16 @@ pnr-loop-slack-routed: scripts/loop_slack.tcl $(PNR_VIEWS_DIR)/$(PNR_TOP)_ss.spe
 	  PNR_SPEF=$(PNR_VIEWS_DIR)/$(PNR_TOP)_ss.spef PNR_SLACK_TABLE=loop_slack_routed.txt \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/loop_slack.tcl
 
+# hold buffers of the final layout by the endpoint class they serve, timed at FF and at SS
+pnr-hold-census: scripts/hold_census.tcl $(PNR_FINAL_DIR)/$(PNR_TOP).def
+	@for corner in ff ss; do \
+	  case $$corner in ss) libs="$(SLOW_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+	  HOLD_DEF=$(PNR_FINAL_DIR)/$(PNR_TOP).def HOLD_LEFS="$(PNR_LEFS)" HOLD_LIBS="$$libs" HOLD_SDC=$(PNR_SDC) \
+	    HOLD_SPEF=$(PNR_FINAL_DIR)/$(PNR_TOP).spef \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/hold_census.tcl > $(PNR_DIR)/reports/hold_census_$$corner.rpt 2>&1 \
+	    || { tail -20 $(PNR_DIR)/reports/hold_census_$$corner.rpt; exit 1; }; \
+	done; cat $(PNR_DIR)/reports/hold_census_ff.rpt | grep -v WARNING | head -20
+
 pnr-final: $(PNR_FINAL_DIR)/$(PNR_TOP).gds
 pnr-views: $(VIEW_FILES)
 
@@ -144,4 +154,4 @@ pnr-eco: $(PNR_DIR)/9_eco.odb
 PNR_FINAL_TARGET = pnr-final pnr-views
 PROJECT_CHECKS += pnr-check-routed pnr-clock-report pnr-loop-slack-routed
 
-.PHONY: pnr-cts pnr-route pnr-eco pnr-final pnr-views views pnr-check-routed pnr-clock-report pnr-loop-slack-routed
+.PHONY: pnr-hold-census pnr-cts pnr-route pnr-eco pnr-final pnr-views views pnr-check-routed pnr-clock-report pnr-loop-slack-routed
