@@ -72,3 +72,34 @@ router DRC markers                       0            0
 
 The flow's own setup slack includes the 450 ps bound on the loop's stage paths,
 so it reads far below sign-off's. Sign-off was not run on L4-1.
+
+Sign-off on L4-1, and the M8 straps (run L4-2)
+----------------------------------------------
+
+``signoff run`` with every layout, timing and logic check but the RTL ones
+(``--only``, ``-D pnr`` on a copy of L4-1's final folder) passed all of them,
+with setup +27.2 ps at SS and hold +5.3 ps at FF. The static IR drop on VDD,
+however, rose from 1.29% in S4 to 2.98%, close to the 3% limit:
+
+::
+
+  drop/VDD: 2.9771 % (at most 3), 20.8 mV at g_lane[1].u_lane.u_front.g_memory[0].row_store.macro (6.34, 108.768)
+  drop/VSS: 2.2351 % (at most 3), 15.6 mV at g_lane_1__u_lane_u_front_g_memory_1__row_store_macro_clock9503 (22.275, 109.08)
+
+The M8 rule kept one M6 pitch clear at the top and bottom of the core. At the
+127.44 um core that left 11 straps, five of them VDD, and the top 21 um of the
+core, where the north SRAM row stands, had no VDD strap (the last at y =
+108.28 um). The rule now keeps an even number of straps, centred, with the
+outermost ones inside the outermost M6 straps so that every M7 strap still ends
+on an M6 connection. L4-2 has 12 straps from 3.52 to 123.92 um of the core
+height, and sign-off's ir check alone gave:
+
+====================== ============ ============ ============
+Static drop            S4 (L3-4)    L4-1         L4-2
+====================== ============ ============ ============
+VDD                    1.29%        2.98%        2.16%
+VSS                    not kept     2.24%        2.25%
+====================== ============ ============ ============
+
+The remaining rise over L3-4 was not traced. The worst points of L4-2 lie in
+the channel between the two SRAMs of lane 1, which holds more cells at 53%.
