@@ -81,6 +81,168 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hwdata[14]", "hwdata[15]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1] alone marks a transfer, and no writable field lies at these write data bits with three lanes"
 
+# Registers that the fan-out stage copies after scan stitching (its list
+# clones.txt for layout L4-3, by their RTL names). The rtl check pairs each kind
+# of copy alone but not every copy at once, and leaves readers of an unpaired
+# copy unpaired as well (runs I0 to I19). Listed here, what they feed rests on
+# the check's random runs, and the equivalence checker proves the final netlist
+# equal to the stitched one, which it proves equal to the RTL (make lec-final).
+[[retimed]]
+registers = [
+  "g_lane[0].u_lane.u_back.u_coder.halve_3",
+  "g_lane[0].u_lane.u_back.u_fifo.stall",
+  "g_lane[0].u_lane.u_back.u_packer.full_1",
+  "g_lane[0].u_lane.u_back.u_packer.octet_1[0]",
+  "g_lane[0].u_lane.u_back.u_packer.octet_1[1]",
+  "g_lane[0].u_lane.u_back.u_packer.octet_1[2]",
+  "g_lane[0].u_lane.u_back.u_packer.octet_1[3]",
+  "g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
+  "g_lane[0].u_lane.u_back.u_packer.trailer_valid",
+  "g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
+  "g_lane[0].u_lane.u_front.lookahead.queue_head[3]",
+  "g_lane[0].u_lane.u_front.lookahead.read_pending",
+  "g_lane[0].u_lane.u_front.lookahead.read_select",
+  "g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
+  "g_lane[0].u_lane.u_front.lookahead.stage2_first_column",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[8]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[0]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "g_lane[1].u_lane.u_back.u_coder.halve_3",
+  "g_lane[1].u_lane.u_back.u_fifo.stall",
+  "g_lane[1].u_lane.u_back.u_packer.full_1",
+  "g_lane[1].u_lane.u_back.u_packer.octet_1[0]",
+  "g_lane[1].u_lane.u_back.u_packer.octet_1[1]",
+  "g_lane[1].u_lane.u_back.u_packer.octet_1[2]",
+  "g_lane[1].u_lane.u_back.u_packer.octet_1[3]",
+  "g_lane[1].u_lane.u_back.u_packer.octet_1[4]",
+  "g_lane[1].u_lane.u_back.u_packer.trailer_valid",
+  "g_lane[1].u_lane.u_front.lookahead.pack_slot[1]",
+  "g_lane[1].u_lane.u_front.lookahead.pack_unit[2]",
+  "g_lane[1].u_lane.u_front.lookahead.queue_head[3]",
+  "g_lane[1].u_lane.u_front.lookahead.read_pending",
+  "g_lane[1].u_lane.u_front.lookahead.read_select",
+  "g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[8]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[0]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "g_lane[2].u_lane.u_back.u_coder.halve_3",
+  "g_lane[2].u_lane.u_back.u_fifo.stall",
+  "g_lane[2].u_lane.u_back.u_packer.full_1",
+  "g_lane[2].u_lane.u_back.u_packer.octet_1[0]",
+  "g_lane[2].u_lane.u_back.u_packer.octet_1[1]",
+  "g_lane[2].u_lane.u_back.u_packer.octet_1[2]",
+  "g_lane[2].u_lane.u_back.u_packer.octet_1[3]",
+  "g_lane[2].u_lane.u_back.u_packer.octet_1[4]",
+  "g_lane[2].u_lane.u_back.u_packer.trailer_valid",
+  "g_lane[2].u_lane.u_front.lookahead.pack_slot[1]",
+  "g_lane[2].u_lane.u_front.lookahead.read_pending",
+  "g_lane[2].u_lane.u_front.lookahead.read_select",
+  "g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
+  "g_lane[2].u_lane.u_front.lookahead.stage2_first_column",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[8]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_merge.skid_valid",
+  "u_reset_tree.branch",
+  "u_reset_tree.rst[0]",
+  "u_reset_tree.rst[10]",
+  "u_reset_tree.rst[13]",
+  "u_reset_tree.rst[14]",
+  "u_reset_tree.rst[15]",
+  "u_reset_tree.rst[16]",
+  "u_reset_tree.rst[17]",
+  "u_reset_tree.rst[18]",
+  "u_reset_tree.rst[2]",
+  "u_reset_tree.rst[4]",
+  "u_reset_tree.rst[6]",
+  "u_reset_tree.rst[8]",
+]
+reason = "the layout's fan-out stage copies these registers after scan stitching, to keep every register within 24 sinks; the rtl check does not pair all 265 copies at once (runs I6 to I19), and the equivalence checker proves the final netlist equal to the stitched one and that one equal to the RTL"
+
 [files]
 synth = "build/synth/eukelade.v"
 def = "$pnr/final/eukelade.def"
