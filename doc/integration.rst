@@ -9,13 +9,20 @@ south edges and takes its supply on M9 straps. It routes its own signals on M2
 to M7 and leaves every third M7 track free for the reference-fetch bus of the
 top, which crosses the block from north to south.
 
-The figures below come from layout run L4-1 unless another run is named. L4-1
+The figures below come from layout run L4-3 unless another run is named. L4-3
 has a die of 198.288 x 131.760 um and a core of 193.968 x 127.440 um, with the
 core 2.16 um inside the die on every side. The tables that ``make docs``
 generates from a run's own outputs (with ``RUN`` and ``COMMIT`` set) say so and
 name their run and commit. A figure that only a whole sign-off run gives is
-taken from the last one, S4 or S5 on layout L3-4 (die 199.152 x 136.080 um),
-and says so.
+taken from S6, the whole sign-off run on L4-3, and says so. Every check of S6
+that gives such a figure passed. S6 did not sign the block off, for two reasons
+that do not touch these figures. Its faults check failed because its
+configuration did not yet name the final chain list among the files that a
+planted fault needs, and the faults check alone passed on the committed
+configuration. Its rtl check was left open (see Not checked). Runs S7
+(``make signoff`` on a clean checkout of the release commit, with the same
+design, scripts and layout) and S8 (the release bars on the same build) are
+the release runs of version 1.0.
 
 
 Views
@@ -81,11 +88,11 @@ first reserved track (centre)   x = 0.016 um
 pitch                           0.192 um
 width                           0.032 um
 extent                          full die height
-tracks on the L4-1 die          1,033
+tracks on the L4-3 die          1,033
 ==============================  ==================
 
 The block has no shape on any reserved track in its DEF, its GDS or its
-abstract (routed-layout check, run L3-4), and its own M7 power straps stand on
+abstract (routed-layout check on L4-3), and its own M7 power straps stand on
 the two free tracks between reserved ones. The offsets hold for the block as
 placed (R0, or MX, which keeps x). The die width is not a whole number of M7
 pitches, so an instance mirrored about its vertical axis (MY or R180) puts the
@@ -100,11 +107,11 @@ Power
 The block has one supply, VDD, and one ground, VSS. Its pins are the M9 straps,
 1.6 um wide and running north-south over the core height, VDD and VSS
 alternating every 10.8 um. M9 is the highest supply layer of the block, and the
-top connects its grid to these straps. Below them the grid has M8 straps
-(east-west, centred in the core height), thin M7 straps on free tracks only, M6
-and M5 straps, and M1 and M2 rails in the rows. The SRAMs' M4 supply pins are
-joined by M5 straps over each SRAM. The M9 straps of run L4-1 are listed in the
-pin table above.
+top connects its grid to these straps. Below them the grid has twelve M8
+straps (east-west, six on each rail, their centres 5.68 to 124.48 um from the
+die's south edge), thin M7 straps on free tracks only, M6 and M5 straps, and M1
+and M2 rails in the rows. The SRAMs' M4 supply pins are joined by M5 straps
+over each SRAM. The M9 straps of run L4-3 are listed in the pin table above.
 
 =========  ===============  ============  ===========
 layer      direction        width (um)    pitch (um)
@@ -122,10 +129,13 @@ The static IR drop must stay within 3% on each rail, with every SRAM counted at
 
 .. include:: signoff_figures.rst
 
-On layout L3-4 the same check gave 1.29% (9.0 mV, run S4). The drop that the
-top's grid adds on its way to the M9 pins comes on top of the block's own. The
-SRAM power is only what its typical-only Liberty view and the 2 mW for each
-SRAM state, so the power and the drop are estimates (see SRAMs).
+In sign-off run S6 the drop is 2.13% (14.9 mV) on VDD and 2.40% (16.8 mV) on
+VSS. Both worst points lie at the SRAMs of lane 1, on VDD at one SRAM and on
+VSS at the clock buffer of the other. The table above names the run it was
+generated from. The drop that the top's grid adds on its way to the M9 pins
+comes on top of the block's own. The SRAM power is only what its typical-only
+Liberty view and the 2 mW for each SRAM state, so the power and the drop are
+estimates (see SRAMs).
 
 
 Clocks
@@ -147,7 +157,7 @@ The port budgets below are measured from the mean clock arrival at the block's
 registers, not from the clock pin. The top must therefore balance its own
 registers on a port path to the arrival at the block's clock pin plus the mean
 latency of the block's tree at each corner. The latencies and skews of run
-L4-1, from the project's clock report on the extracted final layout:
+L4-3, from the project's clock report on the extracted final layout:
 
 .. include:: clock_table.rst
 
@@ -194,23 +204,35 @@ Hold margin at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 With a minimum external delay of 0, the hold slack of the port paths is the
-margin that the block leaves to the top. Sign-off run S5 on layout L3-4 gives,
-at FF:
+margin that the block leaves to the top. Sign-off run S6 gives the following
+worst hold slack for each group of ports, in ``func`` mode (``shift`` gives
+the same figures), with the worst port in parentheses:
 
-==================================================================  ===============
-paths                                                               hold slack
-==================================================================  ===============
-``scan_in`` to the first flops of chains 12, 5, 8 and 13 (worst 4)  +1.2 to +5.0 ps
-worst AHB input                                                     +8.3 ps
-worst path between registers, for comparison                        +5.4 ps
-==================================================================  ===============
+================================================  =============================  =============================
+paths                                             FF                             SS
+================================================  =============================  =============================
+from ``smp_*`` inputs                             +13.3 ps (``smp_data[0]``)     +33.4 ps (``smp_data[24]``)
+from ``cmp_ready``                                +16.1 ps                       +39.2 ps
+from AHB inputs (``h*``)                          +11.4 ps (``hwdata[12]``)      +26.7 ps (``hwdata[12]``)
+from ``scan_in``                                  +9.6 ps (``scan_in[2]``)       +20.9 ps (``scan_in[5]``)
+into ``smp_ready``                                +69.1 ps (``smp_ready[1]``)    +133.7 ps (``smp_ready[1]``)
+into ``rec_*``                                    +65.4 ps (``rec_data[0]``)     +131.5 ps (``rec_data[9]``)
+into ``cmp_*``                                    +37.5 ps (``cmp_data[3]``)     +77.3 ps (``cmp_data[3]``)
+into ``hrdata``                                   +43.9 ps (``hrdata[16]``)      +90.3 ps (``hrdata[16]``)
+into ``scan_out``                                 +53.2 ps (``scan_out[14]``)    +106.1 ps (``scan_out[7]``)
+worst path between registers, for comparison      +8.3 ps                        +27.9 ps
+================================================  =============================  =============================
+
+``rst_n`` has no hold check, only its bound of one period. ``scan_en`` and
+``test_mode`` are held constant in each mode, and ``hreadyout`` and ``hresp``
+are driven by constants, so none of them has a timed hold path.
 
 The scan inputs are timed in ``func`` against the 235 ps budget of the scan
-ports. The run record *Back-end runs after placement, four lanes* notes that
-flat timing at a top reads hold inside a block 4 to 6 ps worse than the
-block's own timing, which is more than the margin at the scan inputs. The
-scan inputs therefore have the least margin, and the top's hold timing of its
-paths to them must cover the difference.
+ports, and they have the least margin. The run record *Back-end runs after
+placement, four lanes* notes that flat timing at a top reads hold inside a
+block 4 to 6 ps worse than the block's own timing. The +9.6 ps at the scan
+inputs covers that difference with little to spare, and the top's hold timing
+of its paths to them must include it.
 
 
 Resets and configuration
@@ -275,16 +297,19 @@ Scan
 Every register is a scan flop on one of 16 chains, except the two flops of the
 core reset synchronizer. Chains 0 to 14 hold ``clk`` registers and chain 15 the
 ``hclk`` registers. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and
-each ``scan_out`` is driven through a buffer. The chains are stitched by
-location in the layout, so the order of the flops on them belongs to the
-layout run and is read from its chain list (``chains.txt`` in the layout
-folder).
+each ``scan_out`` is driven through a buffer. The layout stitches the chains by
+location after placement and lists these placed chains in ``chains.txt``. Once
+the clock tree is built, it stitches them again along the tree, so that
+neighbours on a chain mostly share a leaf buffer or clock gate, and writes the
+final chain list to ``chains_final.txt``. Both files are in the layout folder.
+The order of the flops belongs to the layout run and is read from its final
+chain list (``build/pnr/chains_final.txt`` for L4-3).
 
 =======  ========  ==============  ====
 chains   clock     flops a chain   run
 =======  ========  ==============  ====
-0 to 14  ``clk``   1,302 to 1,303  L4-1
-15       ``hclk``  347             L4-1
+0 to 14  ``clk``   1,302 to 1,303  L4-3
+15       ``hclk``  347             L4-3
 =======  ========  ==============  ====
 
 In shift both clocks run at 10 ns (100 MHz) with ``scan_en`` = 1 and
@@ -303,18 +328,18 @@ third of the block as ``fakeram7_256x32``. The SRAM view of the kit has the
 following limits, and every figure that rests on it is an estimate.
 
 * Its timing view is typical only. The SRAM is timed with that view at every
-  corner, with a 10% derate instead of 5%. Setup and hold on the SRAM paths,
-  and the hold buffers in front of its inputs (which need 50 ps of hold at
-  every corner), are therefore estimates. No port path of the block passes
-  through an SRAM, so the port timing in the block's views does not depend on
-  it.
+  corner, with a 10% derate instead of 5%. Setup and hold on the SRAM paths
+  are therefore estimates. The SRAM needs 50 ps of hold at every corner, and
+  L4-3 meets it by clocking each SRAM ahead of the registers that feed it, with
+  one hold buffer on an SRAM input. No port path of the block passes through an
+  SRAM, so the port timing in the block's views does not depend on it.
 * Its power is only what its Liberty view and the 2 mW for each SRAM in the
   sign-off configuration state, so the block's power and static IR drop are
   estimates.
 * The kit has no layout for it. The block's GDS holds an empty cell named
   ``fakeram7_256x32`` in each SRAM's place until the memory's own layout is
-  merged. Sign-off's layout checks ran on the GDS with these cells empty, so
-  the merged GDS must be checked again.
+  merged. The layout checks of S6 ran on the GDS with these cells empty, so the
+  merged GDS must be checked again.
 
 
 Not checked
@@ -323,10 +348,19 @@ Not checked
 * The loop stage slack table covers lane 0 only. Lanes 1 and 2 have the same
   RTL but are placed elsewhere.
 * Sign-off's register-by-register comparison of the final netlist with the RTL
-  fails on the register copies of the fan-out stage and is listed as a fault of
-  the sign-off command. The equivalence checker proves the stitched netlist
-  equal to the RTL and the final netlist equal to the stitched one instead
-  (*Eukelade-RFC specification*, Register copies).
+  does not follow the register copies of the fan-out stage. The sign-off
+  configuration therefore lists the 151 copied registers under ``[[retimed]]``,
+  and with that list the rtl check passed 7 of 7 items on the final layout of
+  L4-3 (run R1, *Register copies and the rtl check*, Other settings of the
+  check). 546 of its 60,541 compare points rest on 20,000 random cycles, not
+  on a proof. S6 ran before the list was added and left the check open. The
+  equivalence checker proves the stitched netlist equal to the RTL and the
+  final netlist equal to the stitched one (*Eukelade-RFC specification*,
+  Register copies).
+* The DRC deck of S6 ran on 56 of the die's 280 windows, and did not judge
+  27,332 markers in 12 rules that stock blocks break as well. The kit has no
+  LVS deck, so S6 traced the GDS's metal and vias to the cells' pins and
+  extracted no device.
 * The scan capture cycle has no mode of its own. Its paths are the functional
   ones, timed at 1.176 ns with ``test_mode`` = 0.
 * The kit has no antenna rules, so no antenna check applies, and current

@@ -910,10 +910,13 @@ shift simulation instead.
 
 Sign-off compares the final netlist with the synthesized one (its equiv check),
 which follows the copies, and with the RTL register by register (its rtl
-check), which does not. The rtl check fails on the copies and on the registers
-written in the same RTL process as a copied one. It stays on the sign-off
-pending list as a fault of the sign-off command, and the proofs above stand in
-for it.
+check). The rtl check pairs every kind of copy on its own, but not all of them
+at once, and a register that reads an unpaired copy then loses its partner too
+(runs I0 to I19). The registers that the stage copies are therefore listed
+under ``[[retimed]]`` in the sign-off configuration, so that what they feed is
+compared over the check's random runs instead of by proof. The list holds the
+151 registers of layout L4-3 and must follow the copy list when the layout
+changes. The proofs above stand beside it.
 
 .. include:: cloning_results.rst
 

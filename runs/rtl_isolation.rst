@@ -1,5 +1,5 @@
-Register copies and the rtl check, runs I0 to I19
-=================================================
+Register copies and the rtl check, runs I0 to I19, P1, R19 and R1
+=================================================================
 
 The fan-out stage of the layout flow copies every register with more than 24
 sinks once the scan chains are stitched. The rtl check of sign-off compares the
@@ -215,29 +215,54 @@ A process of its own for each copied register, another name for the copies or
 another reset form therefore has no result here to support it, and no such
 variant was run.
 
-Proposed change
----------------
+Proposed change, not taken
+--------------------------
 
-The copies can be written into the RTL, as ``reset_tree`` already does for the
-core reset. Each register that the fan-out stage copies becomes as many
-registers of its own as the stage makes now, each written in its own process
-and driving its share of the loads, so that no register has more than 24 sinks
-and the stage makes no copy. The stage stays as it is, with its target of 24,
-and its count of copies then tells whether the RTL still covers the fan-out.
-The check pairs such registers by name. In I1 the twenty ``reset_tree`` leaves,
-which hold the same value, pass that way, and synthesis keeps them as twenty
-flops. The registers and their copy counts are in ``build/l34/clones.txt``:
-151 registers (62 when the three lanes count once) with 265 copies. The
-reset leaves need the most care, since ``rst[0]``, ``rst[4]`` and ``rst[8]``
-reach 224 to 228 sinks each, and ``trailer_valid`` reaches up to 284.
+The copies could be written into the RTL, as ``reset_tree`` already does for
+the core reset: each register that the fan-out stage copies would become as
+many registers of its own as the stage makes now, each in its own process and
+driving its share of the loads. The check pairs such registers by name (the
+twenty ``reset_tree`` leaves pass that way in I1). The stage would then find
+nothing over 24 sinks and make no copy, which leaves the fan-out stage, one of
+the specification's two results, without work, and it changes the frozen RTL.
+It was not made.
 
-The change touches the frozen RTL. Without it, the rtl row of the pending list
-stays as it is, and these runs support its reading as a fault of the check.
+Other settings of the check (runs P1, R19 and R1)
+-------------------------------------------------
+
+Run P1 repeated I19 with ``patience = 4``, which multiplies the check's
+time-outs. It ended as I19, with the same copy of ``pack_slot[1]`` unpaired
+(980 s), so the pairing is not cut short by a time-out.
+
+The note that the check prints with its failure names the remedy for
+registers that the back end has moved or split:
+
+::
+
+  note: every difference comes through those registers: rebuild if the RTL changed;
+  if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+Run R19 repeated I19 with lane 0's ``pack_slot`` listed under ``[[retimed]]``
+and passed 7 of 7 items (943 s). Run R1 listed the 151 registers of the copy
+list of layout L4-3 (``build/pnr/clones.txt``, by their RTL names) and checked
+L4-3's final routed layout:
+
+::
+
+  PASS  rtl          7 of 7 items passed, 1244 s
+        note: not a full proof: 546 of 60541 compare points rest on 20000 random cycles
+
+Against the control I1 (439 of 59,347 points on random cycles) about 100 more
+points rest on the random runs. The sign-off configuration now lists those
+151 registers with this reason, and the pending row of the rtl check is
+removed. The equivalence checker's three proofs (make lec-final) still prove
+the final netlist equal to the stitched one and the stitched and synthesized
+netlists equal to the RTL.
 
 Not checked
 -----------
 
-The proposed change was not made or tried. The runs checked the DEF after the
+The change of the RTL above was not made or tried. Runs I1 to I19 checked the DEF after the
 fan-out stage, not the routed layout that sign-off compares. On it I6 gives
 14,534 registers differing where S4 gave 17,072 on the final layout, with the
 same 82 and 222 registers without a partner. What inside the check decides the

@@ -31,7 +31,7 @@ S5       sign-off of S4's build, record +21.7 (a)  0        +1.2 (a)  0        0
 L4-1     views, outline at 53%          +6.7 (c)   0        +6.1      0        0     66,947     12,158.8   outline_53.rst
 L4-2     views, even M8 straps          +5.5 (c)   0        +6.1      0        0     66,949     12,159.0   outline_53.rst
 H3       views, chains along the tree   +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   hold_classes.rst
-I0-I19   fan-out stage, rtl check only  n/a        n/a      n/a       n/a      n/a   n/a        n/a        rtl_isolation.rst
+I0-R1    fan-out stage, rtl check only  n/a        n/a      n/a       n/a      n/a   n/a        n/a        rtl_isolation.rst
 L4-3     views, H3 flow committed       +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   signoff_6.rst
 ======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
