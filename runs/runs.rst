@@ -33,6 +33,8 @@ L4-2     views, even M8 straps          +5.5 (c)   0        +6.1      0        0
 H3       views, chains along the tree   +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   hold_classes.rst
 I0-R1    fan-out stage, rtl check only  n/a        n/a      n/a       n/a      n/a   n/a        n/a        rtl_isolation.rst
 L4-3     views, H3 flow committed       +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   signoff_6.rst
+S6       sign-off of L4-3, record       +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
+S7       make signoff, clean, L4-3      +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
 ======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -49,8 +51,9 @@ L3-1 is the first complete three-lane layout, built by the committed scripts
 from synthesis to the hand-off views at eight threads for the layout stages.
 
 Run L3-4 is the layout of the RTL with configuration numbers, at the outline
-frozen with run L3-3. Its cells and area are counted at global routing, as for
-the earlier L3 rows.
+frozen with run L3-3. Runs L4-1 to L4-3 use the outline frozen at 53% with
+L4-1, and L4-3 is the layout of release 1.0. Their cells and area are counted
+at global routing, as for the earlier L3 rows.
 
 Synthesis areas in the table are without the SRAMs. Cells count every standard
 cell but fill and taps; at synthesis they are the synthesized netlist's, after

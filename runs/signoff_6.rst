@@ -160,3 +160,37 @@ and the scan chain fault's copy of the project then lacked that file:
 ``signoff run --only faults`` on the committed configuration passed 9 of 9
 items (three faults are planted only at a release). S6 wrote its figures to
 ``runs/signoff.csv`` (commit dfb7a54).
+
+Sign-off run S7, clean checkout
+-------------------------------
+
+A fresh clone of 58bef74 with an empty build folder built the design with
+``make synth lec-synth pnr-final pnr-views THREADS=8`` (5 min 25 s). The clone
+was then fast-forwarded to 017a93c, whose changes since 58bef74 are the
+recorded figures of S6, the ``[[retimed]]`` list, the emptied pending list and
+documents, so nothing was rebuilt, and ``make signoff THREADS=8`` ran the
+sign-off command and the project's checks on that build. Its final DEF, the
+LEF and the Liberty files are byte for byte those of L4-3 in the work tree.
+The sign-off command took 55 min and ended:
+
+::
+
+  PASS  rtl          7 of 7 items passed, 3127 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       9 of 9 items passed, 245 s
+  PASS  record       17 of 17 items passed, 0 s
+  figures: bench_cycles_per_ctu=6144 bench_latency_cycles=10 synth_cells=52470 die_area_um2=26126
+  core_area_um2=24719 cell_area_um2=11760 wire_length_um=4.1374e+05 power_mw=43.986 period_ns=1.176
+  setup_slack_ns=0.032177 hold_slack_ns=0.008283 timed_endpoints=80466 exceptions=20 excepted_endpoints=648
+  max_delays_ns=1.176
+  SIGNOFF PASS eukelade: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure equals that of S6. The project's checks that ``make signoff``
+runs afterwards all passed, with the figures of the table under *Project checks
+on L4-3*; the equivalence checker proved the stitched and the final netlists
+(the synthesized one in the build step), three proofs equivalent.
+
+An earlier sign-off run on the same build, at dfb7a54 without the
+``[[retimed]]`` list, was started by mistake by ``make -n signoff`` (whose
+recipe calls make, so make runs it even with ``-n``). It was stopped after 30
+minutes, before its rtl check ended, and none of its results is used.
