@@ -35,6 +35,7 @@ I0-R1    fan-out stage, rtl check only  n/a        n/a      n/a       n/a      n
 L4-3     views, H3 flow committed       +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   signoff_6.rst
 S6       sign-off of L4-3, record       +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
 S7       make signoff, clean, L4-3      +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
+S8       release run of S7's build     +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
 ======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.

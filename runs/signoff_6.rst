@@ -194,3 +194,31 @@ An earlier sign-off run on the same build, at dfb7a54 without the
 ``[[retimed]]`` list, was started by mistake by ``make -n signoff`` (whose
 recipe calls make, so make runs it even with ``-n``). It was stopped after 30
 minutes, before its rtl check ended, and none of its results is used.
+
+Release run S8
+--------------
+
+``signoff run signoff/eukelade.toml -j 8 --release --out build/signoff_release``
+ran on the build of S7 in the same clone (017a93c) and took 48 min 53 s. The
+release bars add the three faults planted only at a release (a 13-cycle
+latency, a floorplan before the scan swap, a slow loop stage on the routed
+layout) and allow nothing open. It ended:
+
+::
+
+  PASS  rtl          7 of 7 items passed, 2503 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       12 of 12 items passed, 417 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS eukelade: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of S7.
+
+Not checked
+-----------
+
+The SRAM has no layout in the kit and a typical-only Liberty view, so DRC and
+LVS see it as an empty cell, and power, IR drop and the timing of paths
+through it are estimates. The rtl check compares what the copied registers
+feed over its random runs, not by proof (see *The rtl check* above). The rise
+of the IR drop over L3-4 was only partly traced.
