@@ -20,6 +20,14 @@ run holds the first sample of a CTU valid across each of its three releases in
 every lane and fails unless it is taken at the first edge with ``smp_ready``
 high and coded as position 0 of a CTU with configuration number 0.
 
+The four-lane derivative changes the floorplan and the merge, so its section of
+the specification was reviewed by the same method before its layout, against
+the requirements and the sections it relies on. The review worked the pins and
+SRAMs against the four-lane floorplan, the broadcast nets' fanout, the IR drop
+with eight SRAMs, the merge and the output stall with four lanes, and the
+outline. It gave DR13 to DR15, which were fixed in the specification. The
+cases that held are listed after the table.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -89,3 +97,31 @@ high and coded as position 0 of a CTU with configuration number 0.
      - minor
      - The specification states both outcomes, and firmware must repeat APPLY after every core reset and see PENDING return to 0 before samples are sent. The configuration number of DR11 identifies the outcome in every trailer.
      - ``numbers`` run, with APPLY at five offsets from 8.8 ``hclk`` cycles before ``rst_n`` falls to 1 cycle before it rises. Either outcome is accepted (lost at the first two offsets, copied after the release at the other three), the trailer numbers are checked against the data, and the next CTU of every lane after the repeated APPLY must carry the repeated configuration's number.
+   * - DR13
+     - Four lanes end a 17-beat burst in the same cycle. A beat written into a FIFO at an edge can be taken only from the next cycle, so the merge takes 8 beats in the nine cycles, two from each lane. Every lane peaks at 15 entries and stalls, for 1, 2, 3 and 4 cycles, and the lane served last stalls before its trailer. The section said that one lane is served three times and only the other three stall after their trailers, and the FIFO depth estimate gave 3 to 6 cycles.
+     - minor
+     - The derivative's section and FIFO depth give the count above. The depth of 16 entries and the stall rule are kept, since every stall is bounded and loses nothing.
+     - ``endburst`` run of the four-lane bench, with the four lanes ending a 17-beat burst together.
+   * - DR14
+     - The 14% margin over 8K60 holds for 7680 x 4320 samples (13.9%), but the three-lane text counts the last CTU row of a frame as a whole row. 120 x 68 CTUs x 6,144 x 60 = 3.01 Gsamples/s gives 13.0%, and the end-burst stall of DR13 takes a further 0.1%.
+     - minor
+     - The section gives both margins and the cost of the stall.
+     - ``workload`` run of the four-lane bench, which measures 6,144 cycles a CTU in each of the four lanes.
+   * - DR15
+     - The reset tree's branch register drives 16 lane leaves and 8 shared ones at four lanes, 25 sinks with its scan input, so it is copied in the first pass and not only in the second as the three-lane text says. ``scan_en``, a port, has no distribution in the section, and the rtl check's list of copied registers held the three-lane layout's 151 registers, without lane 3 and without the ``u_core.`` prefix, so the derivative's copies would be left unpaired.
+     - minor
+     - The section tabulates the broadcast nets with their loads at four lanes, the clock tree stage buffers ``scan_en`` as a tree of at most 24 loads a net, and the derivative's sign-off configuration lists its own copied registers, written from its own copy list by ``scripts/retimed_list.py``.
+     - ``check-retimed``, which fails unless the ``[[retimed]]`` list equals the registers of the layout's copy list (seen to fail with the three-lane list against the four-lane copy list). The fanout check on the final layout of each design.
+
+Cases of the four-lane review that held: 68 ``smp_*`` pins take 2.2 um of each
+36.72 um band, the 136 ``cmp_*`` pins 17.4 um of the 48.96 um middle third, and
+the 124 south pins 23.8 um of the 89.3 um middle 40%. Each row of two SRAM
+pairs is 61.93 um long, 63.93 um with the halo, within the west third of the
+core (74.45 um). A configuration bit has five sinks with its scan input, and
+each stall register keeps one copy. The M8 strap count follows the core
+height (14 straps for 146.88 um, 12 for 127.44 um). The power density stays
+near that of the three-lane block, so 3% per rail was judged plausible before
+any layout. The outline arithmetic, the core nearest 53% and the die within
+33,400 to 35,400 um2 were recomputed. The review did not check the routing
+capacity of the merge's north-south gathering with a third of M7 reserved, the
+look-ahead's fit in each 14 um channel, or timing.

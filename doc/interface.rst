@@ -50,7 +50,10 @@ name            width       dir    clock    reset    meaning
 ``scan_out``    16          out    shift    none     chain outputs, tied to 0 in the RTL
 ==============  ==========  =====  =======  =======  ===============================================
 
-At three lanes the block has 344 signal ports. The reset column gives the
+At three lanes the block has 344 signal ports. The four-lane derivative
+``eukelade4`` has the same ports at L = 4 (``smp_data`` and ``rec_data`` 40
+bits, ``smp_unit`` 12, ``smp_comp`` 8, ``smp_valid``, ``smp_ready`` and
+``rec_valid`` 4, ``cmp_lane`` 2) and 372 signal ports. The reset column gives the
 value while the logic behind the port is in reset and after it releases, until
 the first transfer. "none" marks a data output that has no reset and is
 meaningful only while its valid is 1. ``cmp_last`` is a control output and is
@@ -180,7 +183,11 @@ so the eight spare bits of the length fields carry the whole number.
 
 The beats of one lane keep this order. The beats of different lanes interleave
 in any order, so the receiver separates them by ``cmp_lane``. When several
-lanes have beats waiting, the merge takes them in turn, one beat a cycle.
+lanes have beats waiting, the merge takes them in turn, one beat a cycle. It
+takes the first lane with a beat waiting, searching upwards from the lane
+after the one it took last and wrapping from lane L-1 to lane 0. After the core
+reset the search starts at lane 0. With all lanes waiting, the beats leave in
+the lane order 0, 1, ..., L-1, 0, and so on.
 
 A lane stalls, and its ``smp_ready`` falls, when its beat FIFO cannot take more
 beats because ``cmp_ready`` has been low. The stall ends when two entries are

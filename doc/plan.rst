@@ -486,8 +486,9 @@ from each lane every four cycles, two in the nine cycles of the burst.
   and the sustained workload does not stall. A depth of 9 would be the least
   that holds this burst.
 * The 17-beat burst peaks at 15 entries, one more than the stall rule allows.
-  It stalls each lane for a few cycles at the CTU end (3 to 6 cycles by a
-  cycle-by-cycle count, an estimate). A depth of 17 would remove this stall,
+  It stalls each lane for 1 to 4 cycles at the CTU end (by a cycle-by-cycle
+  count in which the merge takes a beat from the cycle after it is written,
+  see Four-lane derivative). A depth of 17 would remove this stall,
   and the specification accepts it instead, because the 17-beat burst needs
   every unit's buffer above 101 bits at the CTU end.
 
@@ -1104,3 +1105,166 @@ The ``cmp_*`` pins take the middle third of the east edge, beside the merge,
 which is also lane 1's band. The AHB, clock, reset and test pins lie in the
 middle 40% of the south edge (77.6 um), near the register file, and the scan
 pins lie on the south edge east of the SRAMs.
+
+
+Four-lane derivative
+--------------------
+
+The derivative ``eukelade4`` is the four-lane arrangement that the transcoder
+needs for 8K60 4:2:0. Four lanes at 850 MHz code 3.4 Gsamples/s. An 8K60
+sequence needs 7680 x 4320 x 1.5 x 60 = 2.99 Gsamples/s, a margin of 13.9%, and
+if the last CTU row is coded as a whole row, 120 x 68 x 6,144 x 60 = 3.01
+Gsamples/s and a margin of 13.0%. The end-burst stall below costs at most 4
+cycles a CTU, which leaves about 12.9%. It is built from the same RTL at the RTL freeze
+(db8016c) with ``LANES`` = 4. Its top module ``eukelade4`` (rtl/eukelade4.sv)
+holds only the instance ``u_core`` of ``eukelade`` with that parameter, so
+every register of the derivative has the prefix ``u_core.``. It is released
+as its own macro: the GDS top cell, the LEF macro and the Liberty cell are
+named ``eukelade4``, and both blocks can stand in one library. Its build
+folders end in 4 (build/synth4, build/pnr4), its design file is
+designs/eukelade4.json and its sign-off configuration
+signoff/eukelade4.toml. The clocks, modes, port budgets, layers and targets
+are those of the three-lane block.
+
+Lanes and ports
+~~~~~~~~~~~~~~~
+
+=====================  ==========  ============  ===============================
+figure                 3 lanes     4 lanes       note
+=====================  ==========  ============  ===============================
+``smp_*`` pins         51          68            17 a lane
+``rec_*`` pins         33          44            11 a lane
+``cmp_*`` pins         136         136           ``cmp_lane`` 2 bits in both
+AHB, clock, scan pins  124         124
+signal pins            344         372
+SRAMs                  6           8             two a lane, 256 x 32
+reset tree leaves      20          24            4 a lane and 8 shared
+ID register            0x45524603  0x45524604    0x45524600 plus the lane count
+=====================  ==========  ============  ===============================
+
+The lane buses widen as the Ports table of the interface gives for L = 4.
+``cmp_lane`` stays 2 bits wide and carries lanes 0 to 3. STATUS shows ACTIVE
+in bits 11:8 and the tag errors in bits 19:16.
+
+Synthesis of the derivative (run F4-1) gives 69,860 cells, of which 25,923
+are flip-flops, and 15,307.1 um2 with the eight SRAMs. The first synthesis at
+four lanes, before the configuration numbers, had 68,172.
+
+Merge and output stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The merge serves the four lanes in turn. Each cycle it takes a beat from the
+first lane with a beat waiting, searching from the lane after the one it
+served last (after a reset, from lane 0), so with all four lanes waiting it
+serves them in the order 0, 1, 2, 3, 0. A lane is therefore served at least
+once every four beats that the merge takes.
+
+Outside the end burst four lanes need at most 0.84 beats a cycle against the
+merge's one. A beat written into a FIFO at an edge can be taken from the next
+cycle on. When four lanes end a 17-beat burst together, the merge takes 8
+beats in the nine cycles of the burst, two from each lane, so every lane peaks
+at 15 entries, one more than the stall rule allows, and stalls. The stalls
+last 1, 2, 3 and 4 cycles in the order in which the merge serves the lanes,
+and the lane served last stalls before its trailer, which then arrives one
+cycle late. The usual 9-beat burst peaks at 7 entries at most and never
+stalls. The depth of 16 entries was derived for this case (see FIFO depth),
+so the beat FIFO is unchanged.
+
+Floorplan
+~~~~~~~~~
+
+The derivative keeps the floorplan rules of the three-lane block. The lanes
+lie in four horizontal bands of 36.72 um, lane 0 to the north, each with its
+``smp_*`` pins on the west edge and its ``rec_*`` pins on the east edge. The
+``cmp_*`` pins take the middle third of the east edge, beside the merge, and
+the AHB, clock, reset and test pins the middle 40% of the south edge, beside
+the register file. The scan pins lie on the south edge east of the SRAMs.
+
+The eight SRAMs stand in two rows against the west core edge, one along the
+north edge and one along the south edge. Each row holds two lanes' pairs, in
+MY and R0 so that the pin edges of a pair face one channel of at least 14 um.
+The lane nearer the middle of the core stands to the west of its row, so that
+its channel opens towards its own band, and the outer lane stands east of it,
+next to its loop:
+
+=====  =======  ============  =========================================
+row    lanes    band covered  channel opens towards
+=====  =======  ============  =========================================
+north  1, 0     lane 0        lane 1 (west pair), lane 0 (east pair)
+south  2, 3     lane 3        lane 2 (west pair), lane 3 (east pair)
+=====  =======  ============  =========================================
+
+The SRAMs are 42 um tall, more than a band, so each row covers its outer
+lane's band and 5.28 um of the next. Each row ends near x = 64 um, within the
+west third of the core (74.4 um). Lanes 1 and 2 reach their SRAMs across the
+neighbouring band, so theirs are the longest routes from the look-ahead to
+the SRAMs.
+
+Outline
+~~~~~~~
+
+The outline is derived by the rule of the three-lane block (see Area and
+outline) from the derivative's netlist and frozen with it. The floorplan of
+run F4-1 gives:
+
+==================================================  ===========
+item                                                um2
+==================================================  ===========
+cells, 25,923 flops counted as SDFHx1 (0.3645 um2)  14,444.4
+eight SRAMs at 8.36 x 42 um                         2,809.0
+taps, 36 for every 1,000 um of row (estimate)       127.8
+cells, taps and SRAMs                               17,381.2
+core at 53% utilization                             32,795
+==================================================  ===========
+
+The core is 223.344 by 146.880 um (32,804.8 um2, 68 steps of eight rows), at
+52.98% utilization, and the die 227.664 by 151.200 um (34,422.8 um2), a ratio
+of 1.506. The die lies inside the window of 33,400 to 35,400 um2 of the
+derivative's limits. The outline is frozen at this size, and the floorplan
+check holds the derivative to it and to a utilization of 52.5% to 53.5% at the
+start of global placement.
+
+Broadcast nets
+~~~~~~~~~~~~~~
+
+The configuration (126 weight bits, 12 bound bits and the 8-bit number), the
+core reset and ``scan_en`` reach every lane, and the output stall reaches every
+stage of its own lane.
+
+=======================  =====================================  ========================
+register or port         loads at four lanes                    at three lanes
+=======================  =====================================  ========================
+configuration bit        one active copy in each lane, 4        3
+reset tree branch        16 lane leaves and 8 shared, 24        20
+lane reset leaf          one lane's stage registers             the same
+stall register           its lane's clock gates and enables     the same
+``scan_en``              every scan flop and clock gate         the same, a quarter less
+=======================  =====================================  ========================
+
+The configuration is registered in ``u_cfg_sync`` and copied into each lane's
+active configuration at a CTU start, so a configuration bit has five sinks
+with its scan input and is not copied. The reset tree gives every lane four
+leaves of its own, each two registers from the synchronizer, so no reset leaf
+drives more than one lane. The branch register that drives the leaves has 24
+loads, 25 sinks with its scan input, so at four lanes it is copied in the
+first pass already, and again once the leaves' own copies are added. Each
+lane's stall register drives the clock gates of its own stages and is copied
+as at three lanes. ``scan_en`` is a port, so the fan-out stage does not handle
+it. The clock tree stage buffers it as a tree of at most 24 loads a net (14
+levels in run F4-1). The fan-out stage copies every register that still
+drives more than 24 sinks after placement and gives each copy the sinks
+nearest to it (see Register copies). Its result for the derivative is the
+derivative's register-copy table, and the copied registers of the derivative
+are listed for sign-off's rtl check from the derivative's own copy list.
+
+Power grid
+~~~~~~~~~~
+
+The grid follows the rules of the three-lane block, and its strap counts
+follow from the derivative's core. The M8 straps are spread at half their
+pitch over the core height and kept to an even count, so the 146.880 um core
+gets 14 M8 straps where the three-lane core gets 12, and the M9 straps, which
+are the supply pins, follow the core width at their pitch. With eight SRAMs
+at 2 mW and four lanes the block draws about a third more than the three-lane
+block, which draws 44.0 mW in the workload (run S7), and the static IR drop
+must stay within 3% per rail. The figure of each rail is taken from the derivative's sign-off run.
