@@ -1,0 +1,191 @@
+include = "signoff/eukelade4.limits.toml"
+design = "designs/eukelade4.json"
+
+# the layout folder; another one is judged with -D pnr=FOLDER
+[vars]
+pnr = "build/pnr4"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl_models/fakeram7_256x32.sv"]
+
+# Scan ports carry no data in functional mode. They keep the share of the period
+# that the tester takes in shift (2.0 of 10 ns), so that their paths stay timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.235]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after a first global placement, and the RTL leaves scan_in unread and ties scan_out low"
+
+# core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released by the two reset_sync stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode holds the core reset inactive, and rst_n still reaches only the two reset_sync stages, which are on no chain"
+
+# configuration transfer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.request"]
+reason = "four-phase request from the register file, through a 2-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg_sync.acknowledge"]
+reason = "four-phase acknowledge from the core, through a 2-flop synchronizer without reset into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.hold_weights", "u_core.u_regfile.hold_bound", "u_core.u_regfile.hold_number"]
+reason = "the holding registers stay still from APPLY until the acknowledge returns, and the core copies them only when the synchronized request is 1 and the acknowledge is 0"
+
+# status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_lane*.u_lane.u_front.input_stage.active"]
+reason = "lane ACTIVE level, through a 2-flop synchronizer into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_lane*.u_lane.u_back.tag_gray"]
+reason = "3-bit Gray count of tag errors, one bit changing at a time, through 2-flop synchronizers into hclk"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp", "hrdata[15]", "hrdata[21]", "hrdata[23]"]
+reason = "the slave is zero-wait and always answers OKAY, and no register has a field at these read data bits (ID is 0x45524600 plus LANES)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hwdata[14]", "hwdata[15]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1] alone marks a transfer, and no writable field lies at these write data bits with four lanes"
+
+[files]
+synth = "build/synth4/eukelade4.v"
+def = "$pnr/final/eukelade4.def"
+gds = "$pnr/final/eukelade4.gds"
+
+[power]
+workload = "test=workload"
+
+# committed views against the build
+[[rebuilt]]
+committed = "views/eukelade4.lef"
+built = "$pnr/views/eukelade4.lef"
+
+[[rebuilt]]
+committed = "views/eukelade4_*.lib"
+built = "$pnr/views/eukelade4_*.lib"
+
+# The project's checks, each with a fault planted in a copy (tests/cases/faults).
+# The make commands keep the layout databases as built (-o), since a copy holds
+# only the built files that needs names. A fault whose check takes over five
+# minutes with and without it is planted only at a release.
+[[fault]]
+name = "pin_wrong_edge"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-pin-edge"
+command = "make DESIGN=eukelade4 pnr-check -o build/pnr4/6_2_place.odb -o build/pnr4/3_scan.odb THREADS=2"
+says = "FAIL pins:"
+needs = ["build/pnr4/6_2_place.def", "build/pnr4/3_scan.def", "build/pnr4/chains.txt"]
+
+[[fault]]
+name = "loop_stage_placed"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-loop-stage-placed"
+command = "make DESIGN=eukelade4 pnr-loop-slack -o build/pnr4/6_2_place.odb THREADS=2"
+says = "loop_slack: FAIL"
+needs = ["build/pnr4/6_2_place.def"]
+
+[[fault]]
+name = "reset_not_applied"
+patch = "tests/cases/faults/reset_not_applied.patch"
+command = "make DESIGN=eukelade4 checks-final CHECKS=check-reset-sim CHECK_THREADS=2"
+says = "reset_sim FAIL:"
+
+[[fault]]
+name = "scan_chain_bypassed"
+patch = "tests/cases/faults/scan_chain_bypassed.patch"
+command = "make DESIGN=eukelade4 checks-final CHECKS=check-scan-shift CHECK_THREADS=2"
+says = "chains do not shift"
+needs = ["build/pnr4/final/eukelade4.v", "build/pnr4/chains_final.txt"]
+
+[[fault]]
+name = "fanout_unclone"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-unclone"
+command = "make DESIGN=eukelade4 checks-final CHECKS=check-fanout CHECK_THREADS=2"
+says = "fanout FAIL:"
+needs = ["build/pnr4/final/eukelade4.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-slvt"
+command = "make DESIGN=eukelade4 checks-final CHECKS=check-slvt-share"
+says = "slvt_share FAIL:"
+needs = ["build/pnr4/final/eukelade4.def"]
+
+[[fault]]
+name = "latency_13_cycles"
+patch = "tests/cases/faults/latency_13_cycles.patch"
+command = "make DESIGN=eukelade4 checks-final CHECKS=check-latency CHECK_THREADS=2"
+says = "latency FAIL: latency 13 cycles"
+needs = ["build/checks4/latency/obj/Veukelade_tb"]
+release = true
+
+[[fault]]
+name = "start_before_scan"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-start-def"
+command = "make DESIGN=eukelade4 checks-final CHECKS=check-utilization CHECK_THREADS=2"
+says = "FAIL utilization:"
+needs = ["build/pnr4/final/eukelade4.def", "build/pnr4/3_scan.def", "build/pnr4/1_floorplan.def", "build/pnr4/chains_final.txt"]
+release = true
+
+# the proof of the final netlist against the stitched one; the stitched netlist's
+# own proof against the RTL is left out (-o), since the fault does not touch it
+[[fault]]
+name = "output_inverted"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-output-inverted"
+command = "make DESIGN=eukelade4 lec-final -o build/synth4/eukelade4.v -o build/pnr4/4_2_stitch.odb -o build/lec4/stitched/verdict.txt THREADS=2 PNR_THREADS=2"
+says = "exit 1, not proved"
+needs = ["build/synth4/eukelade4.v", "build/pnr4/4_2_stitch.odb", "build/pnr4/final/eukelade4.v", "build/lec4/ref/ref.v", "build/lec4/netlists/stitched.v"]
+
+[[fault]]
+name = "reserved_track"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-reserved-strap"
+command = "make DESIGN=eukelade4 pnr-check-routed -o build/pnr4/final/eukelade4.odb -o build/pnr4/views/eukelade4.lef"
+says = "FAIL DEF shapes on reserved M7 tracks"
+needs = ["build/pnr4/final/eukelade4.def", "build/pnr4/final/eukelade4.gds"]
+
+[[fault]]
+name = "port_clock_late"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-port-clock"
+command = "make DESIGN=eukelade4 pnr-clock-report -o build/pnr4/views/eukelade4_ss.spef -o build/pnr4/views/eukelade4_tt.spef -o build/pnr4/views/eukelade4_ff.spef PNR_THREADS=2"
+says = "clocks outside the window"
+needs = ["build/pnr4/final/eukelade4.def", "build/pnr4/views/eukelade4_ss.spef", "build/pnr4/views/eukelade4_tt.spef", "build/pnr4/views/eukelade4_ff.spef"]
+
+[[fault]]
+name = "loop_stage_routed"
+build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4 fault-loop-stage-routed"
+command = "make DESIGN=eukelade4 pnr-loop-slack-routed -o build/pnr4/views/eukelade4_ss.spef THREADS=2"
+says = "loop_slack: FAIL"
+needs = ["build/pnr4/final/eukelade4.def", "build/pnr4/views/eukelade4_ss.spef"]
+release = true
