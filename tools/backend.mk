@@ -6,7 +6,7 @@ TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 
 PNR_FINAL_DIR = $(PNR_DIR)/final
 PNR_VIEWS_DIR = $(PNR_DIR)/views
-PNR_TOP = eukelade
+PNR_TOP = $(DESIGN)
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it
 PNR_CTS_OPTIONS = -max_skew 40

@@ -1,4 +1,4 @@
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks$(BUILD_TAG)
 CHECK_THREADS ?= 3
 
 # inputs: the layout flow's outputs through placement; checks-final takes the final ones
@@ -7,7 +7,7 @@ CHECK_CHAINS ?= $(PNR_DIR)/chains.txt
 CHECK_DEF ?= $(PNR_DIR)/6_2_place.def
 CHECK_START_DEF ?= $(PNR_DIR)/3_scan.def
 CHECK_FINAL_DIR ?= $(PNR_DIR)/final
-CHECK_TOP ?= eukelade
+CHECK_TOP ?= $(DESIGN)
 
 CHECK_LEFS = $(PNR_LEFS)
 CHECK_LIBS = $(SLOW_LIBS)
@@ -45,7 +45,7 @@ checks:
 	test $$failed -eq 0
 
 checks-final:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_NETLIST=$(CHECK_FINAL_DIR)/eukelade.v CHECK_DEF=$(CHECK_FINAL_DIR)/eukelade.def \
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks CHECK_NETLIST=$(CHECK_FINAL_DIR)/$(CHECK_TOP).v CHECK_DEF=$(CHECK_FINAL_DIR)/$(CHECK_TOP).def \
 	  CHECK_CHAINS=$(PNR_DIR)/chains_final.txt
 
 # four-state simulation of the RTL from an unknown start
@@ -53,7 +53,7 @@ check-reset-sim:
 	@mkdir -p $(CHECK_DIR)/reset_sim
 	@cd $(CHECK_DIR)/reset_sim && $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --top reset_sim \
 	  $(abspath checks/reset_sim.sv tb/cells/ICGx1_ASAP7_75t_L.sv rtl_models/fakeram7_256x32.sv $(RTL_FILES)) \
-	  $(CHECK_RESET_ARGS) > sim.log 2>&1; \
+	  $(addprefix -D ,$(BENCH_DEFINES)) $(CHECK_RESET_ARGS) > sim.log 2>&1; \
 	status=$$?; $(call check_verdict,reset_sim,sim.log,$$status)
 
 # shift through every chain of the gate-level netlist, with cell models written from the Liberty functions
@@ -61,7 +61,7 @@ check-scan-shift:
 	@$(call check_input,$(CHECK_NETLIST),scan_shift)
 	@$(call check_input,$(CHECK_CHAINS),scan_shift)
 	@mkdir -p $(CHECK_DIR)/scan_shift
-	@$(PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECK_DIR)/scan_shift \
+	@$(PYTHON) checks/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECK_DIR)/scan_shift --top $(CHECK_TOP) \
 	  --liberty $(CHECK_MODEL_LIBS) $(if $(CHECK_SCAN_FAULT),--fault $(CHECK_SCAN_FAULT))
 	@cd $(CHECK_DIR)/scan_shift && $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	  -f files.f --top scan_shift_tb > sim.log 2>&1; \
@@ -78,7 +78,7 @@ check-slvt-share:
 	@$(PYTHON) checks/slvt_share.py $(CHECK_DEF) --top $(CHECK_TOP)
 
 check-latency:
-	@$(PYTHON) checks/latency.py --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS) \
+	@$(PYTHON) checks/latency.py --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS) --design $(DESIGN_JSON) \
 	  $(if $(CHECK_LATENCY_LOG),--log $(CHECK_LATENCY_LOG))
 
 # Utilization and outline are items of the floorplan check; only those two lines

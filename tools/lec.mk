@@ -1,4 +1,4 @@
-LEC_DIR = build/lec
+LEC_DIR = build/lec$(BUILD_TAG)
 LEC_REF = $(LEC_DIR)/ref/ref.v
 LEC_FINDINGS = $(LEC_DIR)/ref/ref.findings
 
@@ -14,7 +14,7 @@ lec: lec-synth $(LEC_DIR)/stitched/verdict.txt $(LEC_DIR)/copies/verdict.txt
 # the final netlist after the clock tree, routing and the ECO, proved like the placed one
 lec-final: lec-synth $(LEC_DIR)/stitched/verdict.txt $(LEC_DIR)/final/verdict.txt
 
-$(LEC_REF): $(RTL_FILES) design.json tools/lec.mk
+$(LEC_REF): $(RTL_FILES) $(DESIGN_JSON) tools/lec.mk
 	@mkdir -p $(LEC_DIR)/ref
 	$(REF_CMD) --findings $(LEC_FINDINGS) -o $@ $(RTL_FILES) > $(LEC_DIR)/ref/ref.log 2>&1 \
 	  || { tail -20 $(LEC_DIR)/ref/ref.log; exit 1; }
@@ -33,8 +33,8 @@ $(LEC_DIR)/stitched/verdict.txt: $(LEC_REF) $(SYNTH_NETLIST) $(LEC_DIR)/netlists
 $(LEC_DIR)/copies/verdict.txt: $(LEC_DIR)/netlists/placed.v $(LEC_DIR)/netlists/stitched.v
 	$(call lec_job,copies,$(LEC_DIR)/netlists/placed.v,$(LEC_DIR)/netlists/stitched.v,netlist)
 
-$(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/eukelade.v $(LEC_DIR)/netlists/stitched.v
-	$(call lec_job,final,$(PNR_DIR)/final/eukelade.v,$(LEC_DIR)/netlists/stitched.v,netlist)
+$(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/$(DESIGN).v $(LEC_DIR)/netlists/stitched.v
+	$(call lec_job,final,$(PNR_DIR)/final/$(DESIGN).v,$(LEC_DIR)/netlists/stitched.v,netlist)
 
 $(LEC_DIR)/netlists/placed.v: $(LEC_PLACED_DB)
 	$(call write_netlist,$<,$@)
@@ -66,8 +66,8 @@ if [ "$(4)" = rtl ] && grep -qE '^(x|undriven|full_case|parallel_case) ' $(LEC_F
 { echo "input_paths:"; \
   echo "  - ['in/golden.v', 'in/boxes.v']"; \
   echo "  - ['in/candidate.v', 'in/boxes.v']"; \
-  echo "verilog_design1_top: 'eukelade'"; \
-  echo "verilog_design2_top: 'eukelade'"; \
+  echo "verilog_design1_top: '$(DESIGN)'"; \
+  echo "verilog_design2_top: '$(DESIGN)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: $$golden_x"; \
@@ -85,7 +85,7 @@ if [ "$(4)" = rtl ] && grep -qE '^(x|undriven|full_case|parallel_case) ' $(LEC_F
 endef
 
 define strip_scan_out
-perl -0pe 's/(module\s+eukelade\s*\()([^;]*?)\);/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(",", $$2)) . ");"/e; \
+perl -0pe 's/(module\s+$(DESIGN)\s*\()([^;]*?)\);/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(",", $$2)) . ");"/e; \
            s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' $(1)
 endef
 

@@ -1,6 +1,6 @@
 OPENROAD ?= openroad
 
-PNR_DIR ?= build/pnr
+PNR_DIR ?= build/pnr$(BUILD_TAG)
 PNR_SOURCE ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/flow.sdc
 PNR_SDC_FILES = $(PNR_SDC) $(wildcard $(dir $(PNR_SDC))func.sdc $(dir $(PNR_SDC))loop_balance.sdc)
@@ -13,7 +13,7 @@ PNR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 PNR_LIBS ?= $(SLOW_LIBS)
 
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEFS="$(PNR_LEFS)" PNR_LIBS="$(PNR_LIBS)" PNR_SDC=$(PNR_SDC)
+PNR_ENV = PNR_TOP=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEFS="$(PNR_LEFS)" PNR_LIBS="$(PNR_LIBS)" PNR_SDC=$(PNR_SDC)
 PNR_FLOW = flow/settings.tcl flow/setup.tcl tools/pnr.mk
 
 # one stage: script, input database, output database
@@ -78,8 +78,8 @@ $(PNR_DIR)/reports/placed.png: $(PNR_DIR)/6_2_place.odb scripts/layout_picture.t
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/6_2_place.def PNR_PICTURE=$@ \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
 
-doc/layout.png: $(PNR_DIR)/final/eukelade.def scripts/layout_picture.tcl
-	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/final/eukelade.def PNR_PICTURE=$@ PNR_PICTURE_ROUTED=1 \
+doc/layout$(DOC_SUFFIX).png: $(PNR_DIR)/final/$(DESIGN).def scripts/layout_picture.tcl
+	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/final/$(DESIGN).def PNR_PICTURE=$@ PNR_PICTURE_ROUTED=1 \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
 
 .PHONY: pnr-floorplan pnr-place pnr-check pnr-loop-slack

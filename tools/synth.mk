@@ -1,9 +1,9 @@
-SYNTH_DIR = build/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/eukelade.v
+SYNTH_DIR = build/synth$(BUILD_TAG)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
 synth: $(SYNTH_DIR)/summary.txt
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc constraints/loop_balance.sdc tools/synth.tcl tools/synth.mk design.json
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc constraints/loop_balance.sdc tools/synth.tcl tools/synth.mk $(DESIGN_JSON)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) $(SYNTH_CMD) $(SYNTH_DIR) $(SYNTH_LANES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

@@ -1,5 +1,6 @@
 set out [lindex $argv 0]
 set lanes [lindex $argv 1]
+set top $env(SYNTH_TOP)
 set_thread_count $env(SYNTH_THREADS)
 
 # slow corner, LVT first so that it sets the units
@@ -22,7 +23,7 @@ set parameters {}
 if {$lanes ne ""} {
   lappend parameters -parameter LANES=$lanes
 }
-read_rtl -top eukelade {*}$parameters {*}$env(SYNTH_FILES)
+read_rtl -top $top {*}$parameters {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 read_sdc constraints/loop_balance.sdc
 
@@ -38,4 +39,4 @@ report_checks -to [get_clocks clk] -format end -group_path_count 200 > $out/ends
 report_estimate > $out/estimate.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
 
-write_netlist $out/eukelade.v
+write_netlist $out/$top.v
