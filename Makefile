@@ -1,8 +1,18 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG = signoff/eukelade.toml
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the released three-lane block and its four-lane derivative; build folders of
+# the derivative end in its lane count (build/synth4, build/pnr4)
+DESIGNS = eukelade eukelade4
+DESIGN ?= eukelade
+DESIGN_JSON = $(if $(filter eukelade,$(DESIGN)),design.json,designs/$(DESIGN).json)
+BUILD_TAG = $(DESIGN:eukelade%=%)
+DOC_SUFFIX = $(if $(BUILD_TAG),_$(DESIGN))
+CORE_SCOPE = $(if $(BUILD_TAG),u_core.)
+CONFIG = signoff/$(DESIGN).toml
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"].get("defines") or []))')
 
 all: synth
 
@@ -19,7 +29,7 @@ PNR_PLACE_TARGET ?= place
 PNR_FINAL_TARGET ?= final
 PNR_PLACED_DEF ?=
 FLOORPLAN_CHECK ?=
-PROJECT_CHECKS += checks-final lec-final
+PROJECT_CHECKS += checks-final lec-final check-retimed
 
 # model and test cases
 cases:
@@ -30,45 +40,61 @@ model-test:
 
 # testbench on the RTL, and its mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/bench -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/bench$(BUILD_TAG) -j $(THREADS)
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants$(BUILD_TAG) -j $(THREADS)
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) --only coverage --out build/coverage -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/coverage$(BUILD_TAG) -j $(THREADS)
 
 # constraints and taps on the placed design, or on the netlist before there is one
 EARLY_INPUT = $(or $(PNR_PLACED_DEF),$(SYNTH_NETLIST))
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/early -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --early $(EARLY_INPUT) --out build/early$(BUILD_TAG) -j $(THREADS)
+
+# the registers listed for the rtl check are those that the fan-out stage copied
+check-retimed:
+	$(PYTHON) scripts/retimed_list.py --clones $(PNR_DIR)/clones.txt $(if $(CORE_SCOPE),--scope $(CORE_SCOPE)) --check $(CONFIG)
 
 check-floorplan: $(PNR_PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check: tools/pnr.mk sets none in FLOORPLAN_CHECK"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
-# steps of every landing, counted in the last line
+# steps of every landing, counted in the last line: the released block in full,
+# the derivative through placement and its early sign-off run
 CI_STEPS = model-test bench mutants coverage synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
+CI_DERIVATIVE_STEPS = bench synth $(PNR_PLACE_TARGET) early check-floorplan
 
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	for step in $(CI_STEPS) $(addsuffix @eukelade4,$(CI_DERIVATIVE_STEPS)); do \
+	  target=$${step%@*}; design=eukelade; case $$step in *@*) design=$${step#*@};; esac; \
+	  echo "== $$target ($$design)"; \
+	  if $(MAKE) --no-print-directory $$target DESIGN=$$design; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$target ($$design) failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the whole sign-off run, from a clean checkout to GDS
-signoff: synth lec-synth $(PNR_FINAL_TARGET)
+# the whole sign-off run of both designs, from a clean checkout to GDS; it
+# passes when each design's run and project checks pass
+signoff:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	for design in $(DESIGNS); do \
+	  $(MAKE) --no-print-directory signoff-design DESIGN=$$design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design: synth lec-synth $(PNR_FINAL_TARGET)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/lec build/bench build/mutants build/coverage build/early build/signoff
+	rm -rf $(foreach tag,$(DESIGNS:eukelade%=%),build/synth$(tag) build/lec$(tag) build/bench$(tag) \
+	  build/mutants$(tag) build/coverage$(tag) build/early$(tag) build/checks$(tag)) build/signoff
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed ci signoff signoff-design clean

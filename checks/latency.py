@@ -15,8 +15,9 @@ def fail(message):
     return 1
 
 
-def build_and_run(out, threads):
-    design = json.loads((ROOT / "design.json").read_text())
+def build_and_run(out, threads, design_file):
+    design = json.loads((ROOT / design_file).read_text())
+    defines = design["bench"].get("defines") or []
     sources = ["tb/eukelade_tb.sv", "tb/cells/ICGx1_ASAP7_75t_L.sv"]
     sources += sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl_models").glob("*.sv"))
     sources += design["files"]
@@ -24,7 +25,7 @@ def build_and_run(out, threads):
     binary = out / "obj" / "Veukelade_tb"
     newest = max((ROOT / source).stat().st_mtime for source in sources)
     if not binary.exists() or binary.stat().st_mtime < newest:
-        status = verilate(sources, out, threads)
+        status = verilate(sources, defines, out, threads)
         if status != 0 or not binary.exists():
             return None, "the testbench did not build, see %s" % (out / "verilator.log")
     log_path = out / "workload.log"
@@ -34,9 +35,9 @@ def build_and_run(out, threads):
     return log_path, None
 
 
-def verilate(sources, out, threads):
+def verilate(sources, defines, out, threads):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(threads), "--top-module", "eukelade_tb",
-               "-Mdir", str(out / "obj")] + sources
+               "-Mdir", str(out / "obj")] + ["+define+" + name for name in defines] + sources
     with open(out / "verilator.log", "w") as log:
         return subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
 
@@ -45,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/checks/latency")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--log", help="judge an existing log of the workload run instead of running it")
     args = parser.parse_args()
 
@@ -52,7 +54,7 @@ def main():
         log_path = Path(args.log)
     else:
         try:
-            log_path, error = build_and_run(Path(args.out).resolve(), args.threads)
+            log_path, error = build_and_run(Path(args.out).resolve(), args.threads, args.design)
         except (OSError, subprocess.SubprocessError) as exception:
             return fail("the workload run did not complete (%s)" % exception)
         if error:

@@ -2,7 +2,11 @@
 
 module reset_sim;
 
+`ifdef DUT_EUKELADE4
+  localparam int LANES = 4;
+`else
   localparam int LANES = 3;
+`endif
   localparam int LANE_BITS = (LANES > 4) ? 3 : 2;
   localparam real CLK_PERIOD = 1.176;
   localparam real HCLK_PERIOD = 2.5;
@@ -41,7 +45,11 @@ module reset_sim;
   logic [15:0]          scan_in;
   logic [15:0]          scan_out;
 
+`ifdef DUT_EUKELADE4
+  eukelade4 dut (.*);
+`else
   eukelade dut (.*);
+`endif
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 

@@ -162,6 +162,7 @@ def main():
     template = Path(__file__).with_name("scan_shift_tb.sv").read_text()
     testbench = (template
                  .replace("__PORTS__", "\n".join(declarations))
+                 .replace("__TOP__", args.top)
                  .replace("__CHAINS__", str(len(expected)))
                  .replace("__CYCLES__", str(cycles))
                  .replace("__LENGTHS__", ", ".join(map(str, lengths)))

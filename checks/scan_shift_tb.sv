@@ -11,7 +11,7 @@ module scan_shift_tb;
 
 __PORTS__
 
-  eukelade dut (.*);
+  __TOP__ dut (.*);
 
   // Shift mode with every functional input unknown: the chains must not depend on them.
   initial begin

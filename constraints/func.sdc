@@ -80,20 +80,20 @@ set_false_path -hold -from [get_ports rst_n]
 # The acknowledge, ACTIVE and the Gray tag-error counts enter 2-flop synchronizers
 # in hclk. One core period keeps the skew between Gray bits below one count, and the
 # hold check has no meaning between the two clocks.
-set into_bus [get_cells {u_acknowledge_sync.meta* u_status_sync.u_active_sync.meta* u_status_sync.u_gray_sync.meta*}]
+set into_bus [get_cells {*u_acknowledge_sync.meta* *u_status_sync.u_active_sync.meta* *u_status_sync.u_gray_sync.meta*}]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to $into_bus
 set_false_path -hold -from [get_clocks clk] -to $into_bus
 
 # hclk to clk
 # The request enters a 2-flop synchronizer in clk, bounded like the paths above.
-set into_core [get_cells {u_cfg_sync.u_request_sync.meta*}]
+set into_core [get_cells {*u_cfg_sync.u_request_sync.meta*}]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to $into_core
 set_false_path -hold -from [get_clocks hclk] -to $into_core
 
 # The holding registers are loaded before the request rises and stay still until
 # the acknowledge returns, so the core copies them two clk edges after the request
 # at the earliest. One core period bounds the path, and no hold check applies.
-set holding [get_cells {u_regfile.hold_weights* u_regfile.hold_bound* u_regfile.hold_number*}]
-set next_configuration [get_cells {u_cfg_sync.g_slice*value* u_cfg_sync.cfg_number*}]
+set holding [get_cells {*u_regfile.hold_weights* *u_regfile.hold_bound* *u_regfile.hold_number*}]
+set next_configuration [get_cells {*u_cfg_sync.g_slice*value* *u_cfg_sync.cfg_number*}]
 set_max_delay -ignore_clock_latency 1176 -from $holding -to $next_configuration
 set_false_path -hold -from $holding -to $next_configuration

@@ -64,8 +64,14 @@ if {$best eq ""} {
   error "floorplan: no core within 0.01 of aspect $aspect_ratio"
 }
 lassign $best -> derived_width derived_height derived_utilization
-set core_width $frozen_core_width
-set core_height $frozen_core_height
+if {[dict exists $frozen_cores $top]} {
+  lassign [dict get $frozen_cores $top] core_width core_height
+  set kept "frozen core kept"
+} else {
+  set core_width $derived_width
+  set core_height $derived_height
+  set kept "no frozen core, derived core taken"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_llx $core_margin
@@ -75,7 +81,7 @@ set core_ury [expr {$core_margin + $core_height}]
 
 puts [format "floorplan: cells %.1f um2 (%d flops as scan flops), SRAMs %.1f um2, taps about %.1f um2" \
   $std_area $flop_count $macro_area [tap_area $core_width $core_height]]
-puts [format "floorplan: derived core %.3f x %.3f um at %.2f%%, frozen core kept" $derived_width $derived_height [expr {100 * $derived_utilization}]]
+puts [format "floorplan: derived core %.3f x %.3f um at %.2f%%, %s" $derived_width $derived_height [expr {100 * $derived_utilization}] $kept]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.2f%%" \
   $core_width $core_height $die_width $die_height \
   [expr {100 * ($cells + [tap_area $core_width $core_height]) / ($core_width * $core_height)}]]

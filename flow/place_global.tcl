@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 report_stage 4_0_place_start
 
-global_placement -timing_driven -density $place_density
+set options [list -timing_driven -density $place_density]
+if {$place_route_aim ne ""} {
+  lappend options -routability_driven -routability_target_rc_metric $place_route_aim
+}
+global_placement {*}$options
 
 estimate_parasitics -placement
 report_stage 4_1_place

@@ -1,14 +1,16 @@
 # floorplan
-set top eukelade
+set top [expr {[info exists ::env(PNR_TOP)] ? $::env(PNR_TOP) : "eukelade"}]
 set target_utilization 0.53
 set aspect_ratio 1.5
 
-# The outline was frozen with the RTL of db8016c at the core that the rule in
-# floorplan.tcl gives that netlist at 53%, with no allowance for hold buffers
-# (run L4-1). Later changes keep it, and the rule only reports the core it would
-# choose now.
-set frozen_core_width 193.968
-set frozen_core_height 127.440
+# The outline of each design was frozen with the RTL of db8016c at the core that
+# the rule in floorplan.tcl gives its netlist at 53%, with no allowance for hold
+# buffers (runs L4-1 and F4-1). Later changes keep it, and the rule only reports
+# the core it would choose now. A design with no entry takes the derived core.
+set frozen_cores {
+  eukelade {193.968 127.440}
+  eukelade4 {223.344 146.880}
+}
 set scan_flop_area 0.3645
 set core_margin 2.16
 set macro_master fakeram7_256x32
@@ -29,7 +31,9 @@ set macro_grid 0.432
 # lane and bank of an SRAM, and the loop stages of one lane, from instance names
 set lane_pattern {lane[^0-9]*([0-9]+)}
 set sram_pattern {memory[^0-9]*([0-9]+)}
-set loop_lane 0
+# The derivative tables lane 2, whose SRAM pair stands in lane 3's band and
+# whose SRAM nets are the longest at placement.
+set loop_lane [dict get {eukelade 0 eukelade4 2} $top]
 set loop_pattern {loop[./]stage([1-8])_}
 
 # routing layers and the reserved M7 tracks
@@ -71,6 +75,13 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
+
+# Four lanes bring four beat FIFOs and their packers to the merge in the middle
+# of the east side, where placement by wire length and timing alone left an M4
+# edge over capacity (run F4-1). The derivative also places by its routes, and
+# aims at 0.8 of their capacity, since at the usual aim of 1.0 the placer's own
+# estimate (0.81 at the top 1%) made no room at all (run F4-2).
+set place_route_aim [expr {$top eq "eukelade4" ? 0.8 : ""}]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
 
 # register cloning

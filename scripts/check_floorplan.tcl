@@ -11,8 +11,12 @@ set spec_chains {clk 15 hclk 1}
 set spec_register_sinks 24
 set spec_top_signal_layer M7
 
-# outline frozen with the RTL, die width and height (run L4-1)
-set frozen_die {198.288 131.760}
+# outlines frozen with the RTL, die width and height (runs L4-1 and F4-1)
+set frozen_dies {
+  eukelade {198.288 131.760}
+  eukelade4 {227.664 151.200}
+}
+set frozen_die [expr {[dict exists $frozen_dies $top] ? [dict get $frozen_dies $top] : {0 0}}]
 
 # The outline is sized at 53% of the cells as scan flops, taps and SRAMs, with no
 # allowance for the hold buffers placed later, so the start of global placement

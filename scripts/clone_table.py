@@ -58,8 +58,13 @@ def check_rtl(rtl_dir):
                 raise InputError(f"{file_name} assigns no register {register} (class {label})")
 
 
+# instance prefix of a top that wraps the block, such as "u_core."
+SCOPE = ""
+
+
 def base_name(instance):
-    return re.sub(r"\$_[A-Za-z0-9_]+$", "", instance)
+    name = re.sub(r"\$_[A-Za-z0-9_]+$", "", instance)
+    return name[len(SCOPE):] if SCOPE and name.startswith(SCOPE) else name
 
 
 def classify(instance):
@@ -177,7 +182,10 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--scope", default="")
     args = parser.parse_args()
+    global SCOPE
+    SCOPE = args.scope
 
     try:
         if not args.run.strip() or not args.commit.strip():
