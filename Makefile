@@ -63,20 +63,32 @@ check-floorplan: $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # steps of every landing, counted in the last line: the released block in full,
-# the derivative through placement and its early sign-off run
+# and beside it the derivative through placement with its early sign-off run
 CI_STEPS = model-test bench mutants coverage synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
-CI_DERIVATIVE_STEPS = bench synth $(PNR_PLACE_TARGET) early check-floorplan
+CI_DERIVATIVE_STEPS = bench synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
 
+# The two designs' steps run side by side, each into its own log, which is
+# printed when both are done.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS) $(addsuffix @eukelade4,$(CI_DERIVATIVE_STEPS)); do \
-	  target=$${step%@*}; design=eukelade; case $$step in *@*) design=$${step#*@};; esac; \
-	  echo "== $$target ($$design)"; \
-	  if $(MAKE) --no-print-directory $$target DESIGN=$$design; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$target ($$design) failed"; fi; \
-	done; \
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-design DESIGN=eukelade4 CI_LIST="$(CI_DERIVATIVE_STEPS)" > build/ci/eukelade4.log 2>&1 & \
+	derivative=$$!; \
+	$(MAKE) --no-print-directory ci-design DESIGN=eukelade CI_LIST="$(CI_STEPS)" > build/ci/eukelade.log 2>&1; \
+	wait $$derivative; \
+	cat build/ci/eukelade.log build/ci/eukelade4.log; \
+	passed=$$(cat build/ci/eukelade.log build/ci/eukelade4.log | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$2 } END { print sum + 0 }'); \
+	failed=$$(cat build/ci/eukelade.log build/ci/eukelade4.log | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$4; seen++ } END { print (seen == 2 ? sum : sum + 1) }'); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-design:
+	@passed=0; failed=0; \
+	for step in $(CI_LIST); do \
+	  echo "== $$step ($(DESIGN))"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step ($(DESIGN)) failed"; fi; \
+	done; \
+	echo "ci-design: $$passed passed, $$failed failed"
 
 # the whole sign-off run of both designs, from a clean checkout to GDS; it
 # passes when each design's run and project checks pass
@@ -97,4 +109,4 @@ clean:
 	rm -rf $(foreach tag,$(DESIGNS:eukelade%=%),build/synth$(tag) build/lec$(tag) build/bench$(tag) \
 	  build/mutants$(tag) build/coverage$(tag) build/early$(tag) build/checks$(tag)) build/signoff
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed ci signoff signoff-design clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed ci ci-design signoff signoff-design clean

@@ -81,6 +81,219 @@ what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hwdata[14]", "hwdata[15]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1] alone marks a transfer, and no writable field lies at these write data bits with four lanes"
 
+# Registers that the fan-out stage copies after scan stitching, by their RTL
+# names, as scripts/retimed_list.py writes them from the copy list clones.txt of
+# layout F4-3; check-retimed fails when the two differ. The rtl check pairs each
+# kind of copy alone but not every copy at once, and leaves readers of an
+# unpaired copy unpaired as well (runs I0 to I19 on the three-lane block).
+# Listed here, what they feed rests on the check's random runs, and the
+# equivalence checker proves the final netlist equal to the stitched one, which
+# it proves equal to the RTL (make lec-final DESIGN=eukelade4).
+[[retimed]]
+registers = [
+  "u_core.g_lane[0].u_lane.u_back.u_coder.halve_3",
+  "u_core.g_lane[0].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.full_1",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[0]",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[1]",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[2]",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[3]",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.trailer_valid",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[0]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[2]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.read_pending",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.read_select",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[1].u_lane.u_back.u_coder.halve_3",
+  "u_core.g_lane[1].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.full_1",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[0]",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[1]",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[2]",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[3]",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.trailer_valid",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[0]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[1]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[2]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.read_pending",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.read_select",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[8]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[0]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "u_core.g_lane[2].u_lane.u_back.u_coder.halve_3",
+  "u_core.g_lane[2].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.full_1",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[0]",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[1]",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[2]",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[3]",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.trailer_valid",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.pack_unit[2]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.read_pending",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.read_select",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage2_first_column",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[8]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "u_core.g_lane[3].u_lane.u_back.u_coder.halve_3",
+  "u_core.g_lane[3].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.full_1",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[0]",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[1]",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[2]",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[3]",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.trailer_valid",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[0]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[1]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[2]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.read_pending",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.read_select",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[0]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[2]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[3]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[4]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[8]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[0]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[1]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[2]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[3]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[4]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[5]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[6]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[7]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[8]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "u_core.u_merge.skid_valid",
+  "u_core.u_reset_tree.branch",
+  "u_core.u_reset_tree.rst[0]",
+  "u_core.u_reset_tree.rst[2]",
+  "u_core.u_reset_tree.rst[4]",
+  "u_core.u_reset_tree.rst[6]",
+  "u_core.u_reset_tree.rst[8]",
+  "u_core.u_reset_tree.rst[10]",
+  "u_core.u_reset_tree.rst[12]",
+  "u_core.u_reset_tree.rst[14]",
+  "u_core.u_reset_tree.rst[17]",
+  "u_core.u_reset_tree.rst[18]",
+  "u_core.u_reset_tree.rst[19]",
+  "u_core.u_reset_tree.rst[20]",
+  "u_core.u_reset_tree.rst[21]",
+  "u_core.u_reset_tree.rst[22]",
+]
+reason = "the layout's fan-out stage copies these registers after scan stitching, to keep every register within 24 sinks; the rtl check does not pair every copy at once (runs I6 to I19), and the equivalence checker proves the final netlist equal to the stitched one and that one equal to the RTL"
+
 [files]
 synth = "build/synth4/eukelade4.v"
 def = "$pnr/final/eukelade4.def"
@@ -189,3 +402,10 @@ command = "make DESIGN=eukelade4 pnr-loop-slack-routed -o build/pnr4/views/eukel
 says = "loop_slack: FAIL"
 needs = ["build/pnr4/final/eukelade4.def", "build/pnr4/views/eukelade4_ss.spef"]
 release = true
+
+[[fault]]
+name = "copy_not_listed"
+build = "sed -i '/halve_3/d' build/pnr4/clones.txt"
+command = "make DESIGN=eukelade4 check-retimed"
+says = "retimed FAIL:"
+needs = ["build/pnr4/clones.txt"]
