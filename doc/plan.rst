@@ -916,8 +916,10 @@ at once, and a register that reads an unpaired copy then loses its partner too
 (runs I0 to I19). The registers that the stage copies are therefore listed
 under ``[[retimed]]`` in the sign-off configuration, so that what they feed is
 compared over the check's random runs instead of by proof. The list holds the
-151 registers of layout L4-3 and must follow the copy list when the layout
-changes. The proofs above stand beside it.
+151 registers of layout L4-3, and the derivative's list the 200 registers of
+its layout F4-3. ``scripts/retimed_list.py`` writes a list from the layout's
+``clones.txt``, and ``make check-retimed`` fails when the configuration's list
+and the copy list differ. The proofs above stand beside it.
 
 .. include:: cloning_results.rst
 
@@ -1196,9 +1198,20 @@ south  2, 3     lane 3        lane 2 (west pair), lane 3 (east pair)
 
 The SRAMs are 42 um tall, more than a band, so each row covers its outer
 lane's band and 5.28 um of the next. Each row ends near x = 64 um, within the
-west third of the core (74.4 um). Lanes 1 and 2 reach their SRAMs across the
-neighbouring band, so theirs are the longest routes from the look-ahead to
-the SRAMs.
+west third of the core (74.4 um). The SRAM pairs of lanes 1 and 2 stand in
+the neighbouring outer band.
+
+Four lanes bring four beat FIFOs (2,144 cells each), their packers and the
+merge together in the middle of the east side. Placed like the three-lane
+block, that region left one M4 gcell edge over its adjusted capacity at global
+routing (run F4-1), so the derivative's global placement also works from a
+routing estimate and makes room where the estimated routes exceed 0.8 of the
+capacity. The tightest gcell then reaches 93%, and no edge is over its
+capacity (run F4-3).
+
+The loop stage table of the derivative covers lane 2. Its SRAM pair stands in
+lane 3's band, and its nets on SRAM pins are the longest of the four lanes at
+placement (21.5 um on average against 17.5 to 21.0 um, run F4-3).
 
 Outline
 ~~~~~~~

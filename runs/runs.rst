@@ -9,40 +9,46 @@ standard-cell area without fill and taps; the SRAMs add 343.985 um2 each. Hold
 is the worst of the fast and slow corners. Overflow is the global router's, and
 DRC the detailed router's markers after the last pass.
 
-======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
-Run      Stage reached                  WNS (ps)   TNS (ps) Hold (ps) Overflow DRC   Cells      Area (um2) Record
-======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
-synth-1  synthesis, LANES 4             -66.6      -2,888.5 not timed n/a      n/a   68,172     12,354.7   synthesis_1.rst
-synth-l3 synthesis, LANES 3             -66.1      -1,798.6 not timed n/a      n/a   51,383     9,328.9    synthesis_1.rst
-synth-l5 synthesis, LANES 5             -79.5      -2,351.8 not timed n/a      n/a   86,225     15,529.9   synthesis_1.rst
-R1       views, LANES 4                 +158.3 (a) 0        +3.0 (a)  0        0     88,232     15,759     backend_four_lanes.rst
-R3       views, LANES 4                 +83.5 (a)  0        +5.9 (a)  1 edge   0     93,970     16,254     backend_four_lanes.rst
-R5       views, LANES 4                 +77.3      0        +6.1      0        0     93,421     16,218     backend_four_lanes.rst
-P7       detailed placement, LANES 3    +105.1     0        -5.6 (b)  n/a      n/a   58,909     11,156.2   loop_balance.rst
-L3-1     views, LANES 3                 +2.2 (c)   0        +4.3      0        0     66,676     12,068.8   loop_balance.rst
-S1       whole sign-off of L3-1         +19.1 (a)  0        +5.2 (a)  0        2 (d) 66,676     12,068.8   signoff_1.rst
-L3-2     views, M8 off the core edge    +5.2 (c)   0        +6.1      0        0     66,676     12,068.6   signoff_2.rst
-S2       whole sign-off of L3-2         +26.8 (a)  0        +5.4 (a)  0        2 (d) 66,676     12,068.6   signoff_2.rst
-L3-3     views, M8 inside the M6 straps +2.2 (c)   0        +6.1      0        0     66,716     12,075.5   signoff_3.rst
-S3       make signoff, clean, L3-3      +15.4 (a)  0        +5.4 (a)  0        0     69,580 (e) 12,457 (e) signoff_3.rst
-L3-4     views, numbers, frozen outline +5.0 (c)   0        +6.1      0        0     69,642     12,341.8   signoff_4.rst
-S4       make signoff, clean, L3-4      +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
-S5       sign-off of S4's build, record +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
-L4-1     views, outline at 53%          +6.7 (c)   0        +6.1      0        0     66,947     12,158.8   outline_53.rst
-L4-2     views, even M8 straps          +5.5 (c)   0        +6.1      0        0     66,949     12,159.0   outline_53.rst
-H3       views, chains along the tree   +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   hold_classes.rst
-I0-R1    fan-out stage, rtl check only  n/a        n/a      n/a       n/a      n/a   n/a        n/a        rtl_isolation.rst
-L4-3     views, H3 flow committed       +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   signoff_6.rst
-S6       sign-off of L4-3, record       +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
-S7       make signoff, clean, L4-3      +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
-S8       release run of S7's build     +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
-======== ============================== ========== ======== ========= ======== ===== ========== ========== ======================
+======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
+Run      Design    Stage reached                  WNS (ps)   TNS (ps) Hold (ps) Overflow DRC   Cells      Area (um2) Record
+======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
+synth-1  eukelade  synthesis, LANES 4             -66.6      -2,888.5 not timed n/a      n/a   68,172     12,354.7   synthesis_1.rst
+synth-l3 eukelade  synthesis, LANES 3             -66.1      -1,798.6 not timed n/a      n/a   51,383     9,328.9    synthesis_1.rst
+synth-l5 eukelade  synthesis, LANES 5             -79.5      -2,351.8 not timed n/a      n/a   86,225     15,529.9   synthesis_1.rst
+R1       eukelade  views, LANES 4                 +158.3 (a) 0        +3.0 (a)  0        0     88,232     15,759     backend_four_lanes.rst
+R3       eukelade  views, LANES 4                 +83.5 (a)  0        +5.9 (a)  1 edge   0     93,970     16,254     backend_four_lanes.rst
+R5       eukelade  views, LANES 4                 +77.3      0        +6.1      0        0     93,421     16,218     backend_four_lanes.rst
+P7       eukelade  detailed placement, LANES 3    +105.1     0        -5.6 (b)  n/a      n/a   58,909     11,156.2   loop_balance.rst
+L3-1     eukelade  views, LANES 3                 +2.2 (c)   0        +4.3      0        0     66,676     12,068.8   loop_balance.rst
+S1       eukelade  whole sign-off of L3-1         +19.1 (a)  0        +5.2 (a)  0        2 (d) 66,676     12,068.8   signoff_1.rst
+L3-2     eukelade  views, M8 off the core edge    +5.2 (c)   0        +6.1      0        0     66,676     12,068.6   signoff_2.rst
+S2       eukelade  whole sign-off of L3-2         +26.8 (a)  0        +5.4 (a)  0        2 (d) 66,676     12,068.6   signoff_2.rst
+L3-3     eukelade  views, M8 inside the M6 straps +2.2 (c)   0        +6.1      0        0     66,716     12,075.5   signoff_3.rst
+S3       eukelade  make signoff, clean, L3-3      +15.4 (a)  0        +5.4 (a)  0        0     69,580 (e) 12,457 (e) signoff_3.rst
+L3-4     eukelade  views, numbers, frozen outline +5.0 (c)   0        +6.1      0        0     69,642     12,341.8   signoff_4.rst
+S4       eukelade  make signoff, clean, L3-4      +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
+S5       eukelade  sign-off of S4's build, record +21.7 (a)  0        +1.2 (a)  0        0     70,593 (e) 12,587 (e) signoff_4.rst
+L4-1     eukelade  views, outline at 53%          +6.7 (c)   0        +6.1      0        0     66,947     12,158.8   outline_53.rst
+L4-2     eukelade  views, even M8 straps          +5.5 (c)   0        +6.1      0        0     66,949     12,159.0   outline_53.rst
+H3       eukelade  views, chains along the tree   +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   hold_classes.rst
+I0-R1    eukelade  fan-out stage, rtl check only  n/a        n/a      n/a       n/a      n/a   n/a        n/a        rtl_isolation.rst
+L4-3     eukelade  views, H3 flow committed       +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   signoff_6.rst
+S6       eukelade  sign-off of L4-3, record       +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
+S7       eukelade  clean 58bef74 build, 017a93c   +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
+S8       eukelade  release run of S7's build     +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
+F4-1     eukelade4 global route, congested edge   -35.7 (f)  -1,692.8 +3.3 (f)  1 edge   n/a   83,282     15,593.8   eukelade4_layout.rst
+F4-2     eukelade4 global route, congested edge   -35.7 (f)  -1,692.8 +3.3 (f)  1 edge   n/a   83,282     15,593.8   eukelade4_layout.rst
+F4-2a    eukelade4 ECO, routes aimed at 0.8       +6.5 (c)   0        +7.4      0        0     84,201     15,684.1   eukelade4_layout.rst
+F4-2b    eukelade4 ECO, density 0.60              +12.4 (c)  0        +6.4      0        0     84,554     15,733.9   eukelade4_layout.rst
+F4-3     eukelade4 views, F4-2a flow committed    +6.5 (c)   0        +7.4      0        0     84,201     15,684.1   eukelade4_layout.rst
+======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
 (b) slow corner only, before the clock tree.
 (c) the flow's own, limited by the loop's 450 ps bound; sign-off's is far higher.
 (d) sign-off's DRC markers (V7.M7.EN.1), not the router's.
 (e) sign-off's placed cells and cell area, which count port, clock and hold buffers.
+(f) the flow's own after the clock tree, against the loop's 450 ps bound; the run stopped at global route.
 
 Runs R1 to R5 were made with four lanes, before the lane count was set from the
 first synthesis, and set the back-end scripts (port buffers, hold margins,
@@ -54,7 +60,14 @@ from synthesis to the hand-off views at eight threads for the layout stages.
 Run L3-4 is the layout of the RTL with configuration numbers, at the outline
 frozen with run L3-3. Runs L4-1 to L4-3 use the outline frozen at 53% with
 L4-1, and L4-3 is the layout of release 1.0. Their cells and area are counted
-at global routing, as for the earlier L3 rows.
+at global routing, as for the earlier L3 rows. Run S7 ran the sign-off command
+and the project's checks at 017a93c on a build that a fresh clone of 58bef74
+had made with an empty build folder (record *Closure at the 53% outline*).
+
+The rows of design ``eukelade4`` are the four-lane derivative, with its own
+outline, built from the same RTL with ``LANES`` = 4 (record *Layout of the
+four-lane derivative*). Runs R1 to R5 also had four lanes, but under the top
+``eukelade`` and before the configuration numbers.
 
 Synthesis areas in the table are without the SRAMs. Cells count every standard
 cell but fill and taps; at synthesis they are the synthesized netlist's, after

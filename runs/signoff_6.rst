@@ -161,8 +161,8 @@ and the scan chain fault's copy of the project then lacked that file:
 items (three faults are planted only at a release). S6 wrote its figures to
 ``runs/signoff.csv`` (commit dfb7a54).
 
-Sign-off run S7, clean checkout
--------------------------------
+Sign-off run S7, build of a fresh clone of 58bef74
+--------------------------------------------------
 
 A fresh clone of 58bef74 with an empty build folder built the design with
 ``make synth lec-synth pnr-final pnr-views THREADS=8`` (5 min 25 s). The clone
