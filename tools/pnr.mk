@@ -73,6 +73,10 @@ pnr-loop-slack: $(PNR_DIR)/6_2_place.odb
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/6_2_place.def \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/loop_slack.tcl
 
+pnr-broadcast-nets: $(PNR_DIR)/5_clone.odb $(PNR_DIR)/4_2_stitch.odb
+	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/5_clone.def PNR_START_DEF=$(PNR_DIR)/4_2_stitch.def \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/broadcast_nets.tcl
+
 # pictures: the placed design for the flow's own review, the routed one for the README
 $(PNR_DIR)/reports/placed.png: $(PNR_DIR)/6_2_place.odb scripts/layout_picture.tcl
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/6_2_place.def PNR_PICTURE=$@ \
@@ -82,4 +86,4 @@ doc/layout$(DOC_SUFFIX).png: $(PNR_DIR)/final/$(DESIGN).def scripts/layout_pictu
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/final/$(DESIGN).def PNR_PICTURE=$@ PNR_PICTURE_ROUTED=1 \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
 
-.PHONY: pnr-floorplan pnr-place pnr-check pnr-loop-slack
+.PHONY: pnr-floorplan pnr-place pnr-check pnr-loop-slack pnr-broadcast-nets
