@@ -120,6 +120,49 @@ mean, and the SRAM clock pins 17 to 47 ps early. ``signoff run --only
 slack,electrical`` on F4-3 (21 min at 4 threads) passed 42 of 42 slack and 19
 of 19 electrical items, with setup +20.7 ps and hold +7.3 ps.
 
+Broadcast nets at placement
+---------------------------
+
+``make pnr-broadcast-nets DESIGN=eukelade4`` (``scripts/broadcast_nets.tcl``)
+reads the stitched placement before the copies (``4_2_stitch``) and the
+placement after them (``5_clone``) of F4-3. It counts each register's sinks
+through buffers and inverters, splits them by lane (a cell that synthesis named
+takes the lane of the named cells it drives), and gives the box around them:
+
+=====================  ========  ===============  =======================  ==========  ===============
+net                    drivers   sinks each       lanes                    box (hp)    copies
+=====================  ========  ===============  =======================  ==========  ===============
+configuration bit      146       5 (4 in lanes)   one gate in each lane    22 to 38    0
+                                                  (142 bits)
+``g_slice[5]`` bits    4 of 146  12               3, 3, 3, 2               120 to 126  0
+11 to 14
+lane reset leaf        4         221 to 226       its own lane             102 to 193  9 each
+other lane leaves      12        16 to 27         its own lane             4 to 72     1 for 26 or 27
+shared leaves          8         11 to 25         none (merge, register    10 to 28    1 for 25
+                                                  file, synchronizers)
+reset branch           1         25               24 leaves                204         4 (two passes)
+stall register         4         30 to 33         its own lane             102 to 147  1 each
+``scan_en``            port      26,383           6,392 in each lane       369         none (a port)
+=====================  ========  ===============  =======================  ==========  ===============
+
+The configuration registers sit in the middle of the core (x 64 to 110 um, y 33
+to 64 um), and each bit reaches the gate in front of one active configuration
+register in each lane, five sinks with its scan input, so the copy stage
+leaves them alone. Each lane's large reset leaf serves its stage registers and
+is split into ten drivers of 23 or 24 sinks, most of them serving a box under
+50 um. The branch then drives 75 sinks (24 leaves, 46 leaf copies and five
+chain inputs) and is copied in two passes into five drivers. Each stall
+register stays in its lane with 30 to 33 sinks over 100 to 150 um and is split
+into two drivers of 15 to 17. ``scan_en`` is a port and is not copied. Global
+placement has already buffered it (2,124 buffers), and the clock tree stage
+buffers it as a tree of at most 24 loads a net (14 levels).
+
+Against the three-lane layout of release 1.0 each configuration bit gains one
+sink, the mean box of a bit grows from 22.8 to 33.3 um, the reset copies grow
+from 39 to 50, and ``scan_en`` reaches 26,383 sinks through 2,124 buffers where
+it reached 19,975 through 1,505. Both designs end with a largest register
+fanout of 24.
+
 Loop lane
 ---------
 
