@@ -35,7 +35,7 @@ I0-R1    eukelade  fan-out stage, rtl check only  n/a        n/a      n/a       
 L4-3     eukelade  views, H3 flow committed       +13.3 (c)  0        +8.4      0        0     62,173     11,794.8   signoff_6.rst
 S6       eukelade  sign-off of L4-3, record       +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
 S7       eukelade  clean 58bef74 build, 017a93c   +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
-S8       eukelade  release run of S7's build     +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
+S8       eukelade  release run of S7's build      +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_6.rst
 F4-1     eukelade4 global route, congested edge   -35.7 (f)  -1,692.8 +3.3 (f)  1 edge   n/a   83,282     15,593.8   eukelade4_layout.rst
 F4-2     eukelade4 global route, congested edge   -35.7 (f)  -1,692.8 +3.3 (f)  1 edge   n/a   83,282     15,593.8   eukelade4_layout.rst
 F4-2a    eukelade4 ECO, routes aimed at 0.8       +6.5 (c)   0        +7.4      0        0     84,201     15,684.1   eukelade4_layout.rst
