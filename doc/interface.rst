@@ -446,7 +446,7 @@ Requests that meet
    * - stall while a reconstruction is due
      - ``rec_valid`` is 0 during the stall, and the value follows once the lane advances.
    * - beats of several lanes waiting
-     - The order between lanes is free. Each lane's beats keep their order.
+     - The merge takes one beat a cycle, from the lanes in turn as Compressed stream gives. Each lane's beats keep their order.
    * - tag errors in several lanes
      - Independent. The order in which the TAGERR bits are set is free.
    * - sample offered while the core is in reset

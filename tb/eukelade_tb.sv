@@ -24,6 +24,12 @@ module eukelade_tb;
   localparam int SWEEP_POINTS = 7;
   localparam int SWEEP_FIRST = 0;
   localparam int RESET_OFFSETS = 5;
+  // A stalled lane holds at least 15 beats (Eukelade-RFC specification, Stall and beat FIFO), and at most two of
+  // them can have left for the merge's output buffer without reaching cmp_*. After ARB_TRUST
+  // more transfers of its own the lane is no longer known to have beats waiting.
+  localparam int ARB_TRUST = 10;
+  localparam int ARB_NONE = 1000000;
+  localparam int ARB_SHOWN = 12;
   localparam real NEVER = 1.0e12;
   localparam logic [131:0] NUMBER_BITS = {4'h0, {8{16'h8000}}};
   localparam logic [31:0] ID_BASE = 32'h4552_4600;
@@ -74,8 +80,13 @@ module eukelade_tb;
   wire [15:0] scan_out;
 
   // the lane count is not known here, so the lane buses are five lanes wide and the
-  // count is taken from the smp_ready bits that rise after reset
+  // count is taken from the smp_ready bits that rise after reset. DUT_EUKELADE4 selects
+  // the four-lane derivative, whose top instantiates eukelade with LANES = 4.
+`ifdef DUT_EUKELADE4
+  eukelade4 dut (
+`else
   eukelade dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .smp_data(smp_data),
@@ -127,6 +138,7 @@ module eukelade_tb;
   bit check_idle_rec;
   bit check_idle_cmp;
   bit inject_tags;
+  bit reset_tags;
   bit hold_starts;
 
   // the lanes are identical, so lane i can code the case data of lane i + rotation
@@ -205,6 +217,9 @@ module eukelade_tb;
   real active_change [MAX_LANES];
   int ctu_first_cycle [MAX_LANES];
   int cycles_per_ctu;
+  int lane_ctu_cycles_min [MAX_LANES];
+  int lane_ctu_cycles_max [MAX_LANES];
+  int lane_ctus_timed [MAX_LANES];
   int stall_cycles [MAX_LANES];
   int stall_run [MAX_LANES];
   int stall_longest [MAX_LANES];
@@ -255,6 +270,22 @@ module eukelade_tb;
   int held_accepted;
   bit release_edge;
   bit cmp_force_low;
+  int cmp_force_high;
+
+  // merge arbitration: transfers of each lane since it was last seen stalled, and the order of
+  // the beats taken while every lane is known to have beats waiting
+  int arb_since [MAX_LANES];
+  bit arb_on;
+  int arb_skip;
+  int arb_len;
+  int arb_hist [MAX_LANES];
+  int arb_checked;
+  int arb_windows;
+  int arb_longest;
+  string arb_shown;
+  bit arb_trace;
+  string arb_traced;
+  int lane_beats [MAX_LANES];
   int force_cycles;
   bit cmp_last_reset;
   bit cmp_hold_prev;
@@ -880,7 +911,10 @@ module eukelade_tb;
       if (tag_count[i] % 8 != 0) tag_event[i] = $realtime + 5.0 * clk_period;
       tag_count[i] = 0;
       stall_run[i] = 0;
+      arb_since[i] = ARB_NONE;
     end
+    if (arb_on && arb_len > arb_longest) arb_longest = arb_len;
+    arb_on = 1'b0;
     cmp_hold_prev = 1'b0;
     cmp_idle_prev = 1'b0;
     core_cands = 1;
@@ -910,6 +944,10 @@ module eukelade_tb;
     logic [15:0] word;
     word = in_mem[lane][(lane_ctu[lane] % ctu_count) * CTU_SAMPLES + lane_pos[lane]];
     if (inject_tags && lane == 0 && lane_pos[lane] % 256 == 128) word[12:10] = word[12:10] ^ 3'b101;
+    // With four lanes, the core reset run gives lane i 2, 4 or 6 tag errors early in CTU 0, so
+    // that each core reset finds a Gray count that is not zero and must set TAGERR.
+    if (reset_tags && lane_ctu[lane] == 0 && lane_pos[lane] % 256 == 128 && lane_pos[lane] < 256 * (2 + 2 * (lane % 3)))
+      word[12:10] = word[12:10] ^ 3'b011;
     return word;
   endfunction
 
@@ -944,6 +982,10 @@ module eukelade_tb;
     lane_pos[lane]++;
     if (lane_pos[lane] == CTU_SAMPLES) begin
       if (cycle - ctu_first_cycle[lane] + 1 > cycles_per_ctu) cycles_per_ctu = cycle - ctu_first_cycle[lane] + 1;
+      if (lane_ctus_timed[lane] == 0 || cycle - ctu_first_cycle[lane] + 1 < lane_ctu_cycles_min[lane])
+        lane_ctu_cycles_min[lane] = cycle - ctu_first_cycle[lane] + 1;
+      if (cycle - ctu_first_cycle[lane] + 1 > lane_ctu_cycles_max[lane]) lane_ctu_cycles_max[lane] = cycle - ctu_first_cycle[lane] + 1;
+      lane_ctus_timed[lane]++;
       lane_pos[lane] = 0;
       lane_ctu[lane]++;
       in_ctu[lane] = 1'b0;
@@ -961,6 +1003,10 @@ module eukelade_tb;
       if (force_cycles > 0) force_cycles--;
       else cmp_force_low = 1'b0;
       return 1'b0;
+    end
+    if (cmp_force_high > 0) begin
+      cmp_force_high--;
+      return 1'b1;
     end
     case (ready_mode)
       0: return 1'b1;
@@ -1037,6 +1083,14 @@ module eukelade_tb;
             lane_bits = lanes > 4 ? 3 : 2;
             $display("%0d lanes seen at smp_ready, released %0d cycles after rst_n", lanes, release_cycles);
             if (lanes < 3) stop_run("fewer than three lanes");
+`ifdef DUT_EUKELADE4
+            if (lanes != 4) stop_run($sformatf("%0d lanes seen at smp_ready of eukelade4, which has four", lanes));
+`endif
+            // the four-lane end burst is also met by the next CTU's first samples
+            if (test_name == "endburst" && lanes >= 4 && ctu_count >= 3) begin
+              ctu_runs = 3;
+              cycle_limit = 8000 * (ctu_runs + 4) + 20000;
+            end
           end
           for (int i = 0; i < lanes; i++)
             if (smp_ready[i] !== 1'b1) fail($sformatf("lane %0d: smp_ready rose later than lane 0 after reset", i));
@@ -1065,6 +1119,7 @@ module eukelade_tb;
       else cmp_idle_cycles = 0;
 
       ready_now = next_ready();
+      if (core_phase == 4 && lanes > 0) arbitration_cycle();
       if (core_phase == 4 && lanes > 0) begin
         cmp_now = {cmp_lane & (lane_bits == 3 ? 3'b111 : 3'b011), cmp_last, cmp_unit, cmp_data};
         if (cmp_hold_prev) begin
@@ -1075,7 +1130,10 @@ module eukelade_tb;
           if ($isunknown(cmp_now)) fail("cmp_* unknown with cmp_valid");
           else if (ready_now) begin
             if (int'(cmp_now[134:132]) >= lanes) fail($sformatf("cmp_lane %0d is not a lane", cmp_now[134:132]));
-            else check_beat(int'(cmp_now[134:132]), cmp_now[131:0]);
+            else begin
+              arbitration_beat(int'(cmp_now[134:132]));
+              check_beat(int'(cmp_now[134:132]), cmp_now[131:0]);
+            end
           end
           cmp_idle_prev = 1'b0;
         end else if (cmp_valid !== 1'b0) begin
@@ -1141,6 +1199,58 @@ module eukelade_tb;
       end
     end
   end
+
+  // Merge arbitration. While every lane has beats waiting, the merge takes them in turn, one
+  // beat a cycle (Eukelade-RFC interface, Compressed stream), so any LANES beats
+  // in a row come from LANES different lanes and cmp_valid stays high. The bench knows that a
+  // lane has beats waiting from its stall: a stalled lane holds at least 15 beats. The first
+  // two beats after the condition starts can have been taken before it, from the output buffer.
+  function automatic void arbitration_cycle();
+    bit every;
+    every = 1'b1;
+    for (int i = 0; i < lanes; i++) begin
+      if (smp_ready[i] === 1'b0) arb_since[i] = 0;
+      if (arb_since[i] > ARB_TRUST) every = 1'b0;
+    end
+    if (!every) begin
+      if (arb_on && arb_len > arb_longest) arb_longest = arb_len;
+      arb_on = 1'b0;
+    end else if (!arb_on) begin
+      arb_on = 1'b1;
+      arb_skip = 2;
+      arb_len = 0;
+      arb_windows++;
+    end else if (cmp_valid !== 1'b1) begin
+      fail($sformatf("cmp_valid is %b while all %0d lanes have beats waiting", cmp_valid, lanes));
+    end
+  endfunction
+
+  function automatic void arbitration_beat(int lane);
+    arb_since[lane] = arb_since[lane] >= ARB_NONE ? ARB_NONE : arb_since[lane] + 1;
+    lane_beats[lane]++;
+    if (!arb_on) return;
+    if (arb_skip > 0) begin
+      arb_skip--;
+      return;
+    end
+    for (int k = 0; k < lanes - 1 && k < arb_len; k++)
+      if (arb_hist[k] == lane)
+        fail($sformatf("merge took lane %0d again after %0d beats while all %0d lanes had beats waiting (last beats from lanes%s)",
+                       lane, k + 1, lanes, arbitration_history()));
+    for (int k = MAX_LANES - 1; k > 0; k--) arb_hist[k] = arb_hist[k - 1];
+    arb_hist[0] = lane;
+    arb_len++;
+    if (arb_len >= lanes) arb_checked++;
+    if (arb_windows == 1 && arb_len <= ARB_SHOWN) arb_shown = $sformatf("%s %0d", arb_shown, lane);
+    if (arb_trace && arb_len <= 3 * lanes) arb_traced = $sformatf("%s %0d", arb_traced, lane);
+  endfunction
+
+  function automatic string arbitration_history();
+    string text;
+    text = "";
+    for (int k = lanes - 2; k >= 0; k--) if (k < arb_len) text = $sformatf("%s %0d", text, arb_hist[k]);
+    return text;
+  endfunction
 
   // A lane that restarts offers the first sample of a CTU (unit 0, Y) through the reset, and
   // the DUT must take it at the first edge with smp_ready high.
@@ -1835,6 +1945,23 @@ module eukelade_tb;
       reset_offset(offset, SWEEP_POINTS + 2 * offset, sweep_config(offset % 2 == 0));
   endtask
 
+  // Writes of ones to STATUS that are not taken (hsel 0, hready 0, IDLE, BUSY) clear nothing.
+  task automatic status_not_taken(logic [31:0] earlier);
+    logic [31:0] after;
+    op_clear();
+    for (int k = 0; k < 4; k++) op_add(1'b1, ADDR_STATUS + 12'(k), 32'hffff_ffff);
+    op_sel[0] = 1'b0;
+    op_ready[1] = 1'b0;
+    op_trans[2] = 2'b00;
+    op_trans[3] = 2'b01;
+    op_idle();
+    ahb_run();
+    ahb_read(ADDR_STATUS, after);
+    if (after[1] !== earlier[1] || after[31:16] !== earlier[31:16])
+      fail($sformatf("STATUS %08h after writes of ones that were not taken, %08h before them", after, earlier));
+    else $display("STATUS %08h after writes of ones to it that were not taken", after);
+  endtask
+
   task automatic status_poll();
     logic [31:0] data;
     ahb_read(ADDR_STATUS, data);
@@ -1888,6 +2015,7 @@ module eukelade_tb;
     end
     resets_checked = core_resets;
     progress_cycle = cycle;
+    reset_tags = test_name == "core_reset" && lanes >= 4;
     lanes_go = 1'b1;
 
     if (test_name == "ahb_reset") run_ahb_reset_test();
@@ -1905,7 +2033,7 @@ module eukelade_tb;
       end
       if (poll % 40 == 0) begin
         ahb_read(ADDR_STATUS, data);
-        if (inject_tags && data[31:16] != 0) ahb_write(ADDR_STATUS, data & 32'hffff_0000);
+        if ((inject_tags || reset_tags) && data[31:16] != 0) ahb_write(ADDR_STATUS, data & 32'hffff_0000);
       end
       if (poll % 400 == 0 && !apply_lock) check_staging("while coding");
     end
@@ -1915,6 +2043,7 @@ module eukelade_tb;
     check_staging("at the end");
     ahb_read(ADDR_STATUS, data);
     $display("STATUS %08h at the end", data);
+    if (lanes >= 4) status_not_taken(data);
     if (test_name == "tagerr")
       for (int i = 0; i < lanes; i++)
         if (tag_errors[i] > 0 && !data[16 + i]) fail($sformatf("TAGERR lane %0d not set after %0d tag errors", i, tag_errors[i]));
@@ -2001,6 +2130,50 @@ module eukelade_tb;
     end
   end
 
+  // With four lanes or more, the stall run holds cmp_ready low in the middle of a CTU until every
+  // lane stalls, then holds it high, so that the merge serves all lanes from full beat FIFOs.
+  function automatic bit lanes_mid_ctu();
+    for (int i = 0; i < lanes; i++)
+      if (lane_ctu[i] >= ctu_runs || lane_pos[i] < 300 || lane_pos[i] > 3500) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit every_lane_stalled();
+    for (int i = 0; i < lanes; i++) if (smp_ready[i] !== 1'b0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  initial begin : contention_side
+    int waited;
+    int checked;
+    wait (bench_ready);
+    wait (lanes > 0);
+    if ((test_name == "stall" || test_name == "stalls") && lanes >= 4) begin
+      while (!(lanes_go && core_phase == 4 && !cmp_force_low && lane_ctu[0] >= 1 && lanes_mid_ctu())) @(negedge clk);
+      cmp_force_low = 1'b1;
+      force_cycles = 1000000;
+      waited = 0;
+      while (!every_lane_stalled() && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!every_lane_stalled()) fail($sformatf("not every lane stalled after %0d cycles with cmp_ready low", waited));
+      repeat (3) @(negedge clk);
+      $display("%0.1f ns: every lane stalled %0d cycles after cmp_ready fell, cmp_ready held high for %0d cycles",
+               $realtime, waited, 8 * lanes + 16);
+      checked = arb_checked;
+      arb_trace = 1'b1;
+      cmp_force_high = 8 * lanes + 16;
+      cmp_force_low = 1'b0;
+      repeat (8 * lanes + 18) @(negedge clk);
+      arb_trace = 1'b0;
+      $display("merge with all %0d lanes contending: %0d beats taken in turn, lanes in order%s", lanes, arb_checked - checked, arb_traced);
+      if (arb_checked - checked < 4 * lanes)
+        fail($sformatf("only %0d beats taken in turn with all %0d lanes contending, expected at least %0d", arb_checked - checked,
+                       lanes, 4 * lanes));
+    end
+  end
+
   // end of run
 
   always @(negedge clk) begin
@@ -2071,14 +2244,51 @@ module eukelade_tb;
                stall_cycles[i], stall_longest[i], tag_errors[i]);
       stalls += stall_cycles[i];
     end
-    if (test_name == "endburst")
-      for (int j = 0; j < ctu_runs; j++)
-        for (int i = 0; i < lanes; i++)
+    if (test_name == "endburst") begin
+      for (int j = 0; j < ctu_runs; j++) begin
+        int stalled;
+        stalled = 0;
+        for (int i = 0; i < lanes; i++) begin
           if (j < sync_from) $display("end of CTU %0d, lane %0d ending alone: %0d stall cycles", j, i, ctu_stalls[i][j]);
           else $display("end of CTU %0d, lane %0d ending with all lanes: %0d stall cycles", j, i, ctu_stalls[i][j]);
+          if (ctu_stalls[i][j] > 0) stalled++;
+          // a lane that ends its 17-beat burst alone does not stall (Eukelade-RFC specification, FIFO depth)
+          if (j < sync_from && ctu_stalls[i][j] != 0)
+            fail($sformatf("lane %0d stalled %0d cycles at the end of CTU %0d, which it ended alone", i, ctu_stalls[i][j], j));
+          // four lanes ending a 17-beat burst together peak at 15 entries, which stalls each lane
+          if (j >= sync_from && lanes == 4 && ctu_stalls[i][j] == 0)
+            fail($sformatf("lane %0d did not stall at the end of CTU %0d, which all four lanes ended together", i, j));
+        end
+        if (j >= sync_from && lanes >= 4 && stalled == 0) fail($sformatf("no lane stalled at the end of CTU %0d", j));
+      end
+      // with cmp_ready held at 1 nothing but the end burst stalls (Eukelade-RFC specification, FIFO depth: outside it four lanes
+      // need at most 0.84 beats a cycle), and a stall of a lane with 15 or 16 beats clears once
+      // the merge has taken one or two of them, at least one every LANES cycles
+      for (int i = 0; i < lanes; i++) begin
+        if (mid_ctu_stalls[i] != 0) fail($sformatf("lane %0d stalled %0d cycles away from a CTU end with cmp_ready at 1", i, mid_ctu_stalls[i]));
+        if (stall_longest[i] > 2 * lanes + 2)
+          fail($sformatf("lane %0d stalled %0d cycles in a row with cmp_ready at 1, more than %0d", i, stall_longest[i], 2 * lanes + 2));
+      end
+    end
+    for (int i = 0; i < lanes; i++) begin
+      if (lane_beats[i] == 0) fail($sformatf("no beat carried cmp_lane %0d", i));
+      $display("lane %0d: %0d beats with cmp_lane %0d (%0d bits)", i, lane_beats[i], i, lane_bits);
+    end
+    if (arb_on && arb_len > arb_longest) arb_longest = arb_len;
+    if (arb_shown == "")
+      $display("merge: %0d beats taken in turn while all %0d lanes had beats waiting, in %0d windows", arb_checked, lanes, arb_windows);
+    else
+      $display("merge: %0d beats taken in turn while all %0d lanes had beats waiting, in %0d windows (longest %0d beats), first window in lane order%s",
+               arb_checked, lanes, arb_windows, arb_longest, arb_shown);
     $display("%0d samples accepted, %0d reconstructed, %0d beats, latency %0d advancing cycles (longest %0d cycles)",
              accepted_total, recs_total, beats_total, latency_seen, latency_raw_max);
     if (test_name == "workload") begin
+      for (int i = 0; i < lanes; i++) begin
+        $display("lane %0d: %0d CTUs timed, %0d to %0d cycles a CTU", i, lane_ctus_timed[i], lane_ctu_cycles_min[i], lane_ctu_cycles_max[i]);
+        if (lane_ctus_timed[i] != ctu_runs || lane_ctu_cycles_min[i] != CTU_SAMPLES || lane_ctu_cycles_max[i] != CTU_SAMPLES)
+          fail($sformatf("lane %0d: %0d of %0d CTUs timed, %0d to %0d cycles a CTU, expected %0d", i, lane_ctus_timed[i], ctu_runs,
+                         lane_ctu_cycles_min[i], lane_ctu_cycles_max[i], CTU_SAMPLES));
+      end
       $display("FIGURE cycles_per_ctu %0d", cycles_per_ctu);
       $display("FIGURE latency_cycles %0d", latency_seen);
       if (stalls > 0 || cycles_per_ctu != CTU_SAMPLES)
@@ -2120,7 +2330,17 @@ module eukelade_tb;
     held_accepted = 0;
     release_edge = 1'b0;
     cmp_force_low = 1'b0;
+    cmp_force_high = 0;
     force_cycles = 0;
+    arb_on = 1'b0;
+    arb_skip = 0;
+    arb_len = 0;
+    arb_checked = 0;
+    arb_windows = 0;
+    arb_longest = 0;
+    arb_shown = "";
+    arb_trace = 1'b0;
+    arb_traced = "";
     cmp_last_reset = 1'b0;
     cmp_hold_prev = 1'b0;
     cmp_idle_prev = 1'b0;
@@ -2179,6 +2399,12 @@ module eukelade_tb;
       rec_last[i] = '0;
       ready_before[i] = 1'b0;
       mid_ctu_stalls[i] = 0;
+      lane_ctu_cycles_min[i] = 0;
+      lane_ctu_cycles_max[i] = 0;
+      lane_ctus_timed[i] = 0;
+      arb_since[i] = ARB_NONE;
+      arb_hist[i] = -1;
+      lane_beats[i] = 0;
       for (int j = 0; j < MAX_CTUS + 4; j++) ctu_stalls[i][j] = 0;
       tag_errors[i] = 0;
       tag_count[i] = 0;
@@ -2206,6 +2432,7 @@ module eukelade_tb;
     check_idle_rec = 1'b1;
     check_idle_cmp = 1'b1;
     inject_tags = 1'b0;
+    reset_tags = 1'b0;
     hold_starts = 1'b0;
     rotation = 0;
     ctu_runs = 0;
