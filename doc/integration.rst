@@ -1,8 +1,11 @@
 Eukelade-RFC integration
 ========================
 
-Eukelade-RFC is one flat hard macro in the ASAP7 PDK, and the chip places it as
-a black box from its abstract and timing views. Its core logic runs on ``clk``
+Eukelade-RFC is a flat hard macro in the ASAP7 PDK, and the chip places it as
+a black box from its abstract and timing views. It comes in two builds from the
+same RTL: ``eukelade``, the three-lane block of release 1.0, which most of this
+document describes, and ``eukelade4``, the four-lane derivative, whose views,
+pins, power and clocks are given in Four-lane derivative. Its core logic runs on ``clk``
 at 850 MHz and its AHB-Lite register file on ``hclk`` at 400 MHz, and the two
 clocks are asynchronous. The block has 344 signal pins on its west, east and
 south edges and takes its supply on M9 straps. It routes its own signals on M2
@@ -18,11 +21,11 @@ taken from S6, the whole sign-off run on L4-3, and says so. Every check of S6
 that gives such a figure passed. S6 did not sign the block off, for two reasons
 that do not touch these figures. Its faults check failed because its
 configuration did not yet name the final chain list among the files that a
-planted fault needs, and the faults check alone passed on the committed
-configuration. Its rtl check was left open (see Not checked). Runs S7
-(``make signoff`` on a clean checkout of the release commit, with the same
-design, scripts and layout) and S8 (the release bars on the same build) are
-the release runs of version 1.0.
+planted fault needs, and its rtl check ran before the copied registers were
+listed for it. Release 1.0 lists them, and run S7 (``make signoff`` at
+017a93c, on a build of the same design, scripts and layout that a fresh clone
+of 58bef74 had made) and run S8 (the release bars on the same build) passed
+every check, the rtl check and the faults check included.
 
 
 Views
@@ -342,21 +345,85 @@ following limits, and every figure that rests on it is an estimate.
   merged GDS must be checked again.
 
 
+Four-lane derivative
+--------------------
+
+The derivative ``eukelade4`` is a second macro built from the same RTL with
+four lanes and eight SRAMs (*Eukelade-RFC specification*, Four-lane
+derivative). Its clocks, modes, port budgets, drivers and loads, resets,
+configuration sequence and scan rules are those of the three-lane block given
+above, and the lane buses are four lanes wide (*Eukelade-RFC interface*,
+Ports). Its figures come from layout run F4-3 unless another run is named. The
+die is 227.664 x 151.200 um and the core 223.344 x 146.880 um, 2.16 um inside
+the die on every side.
+
+==================  ================================================  ===========================================
+view                file                                              made by
+==================  ================================================  ===========================================
+layout              ``build/pnr4/final/eukelade4.gds``                ``make pnr-final DESIGN=eukelade4``
+abstract            ``build/pnr4/views/eukelade4.lef``                ``make pnr-views DESIGN=eukelade4``
+timing, SS TT FF    ``build/pnr4/views/eukelade4_{ss,tt,ff}.lib``     ``make pnr-views DESIGN=eukelade4``
+parasitics          ``build/pnr4/views/eukelade4_{ss,tt,ff}.spef``    ``make pnr-views DESIGN=eukelade4``
+constraints         ``build/pnr4/views/eukelade4.sdc``                ``make pnr-views DESIGN=eukelade4``
+netlist             ``build/pnr4/views/eukelade4.v``                  ``make pnr-views DESIGN=eukelade4``
+==================  ================================================  ===========================================
+
+``make views DESIGN=eukelade4`` copies the abstract and the three timing views
+into ``views/``. The GDS top cell, the LEF macro and the Liberty cell are all
+named ``eukelade4``, so the two macros can stand in one library. The views are
+made exactly as those of the three-lane block.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's band is a quarter of the core height (36.72 um), lane 0 to the
+north. The ``cmp_*`` pins take the middle third of the east edge, so the
+``rec_*`` pins of lanes 1 and 2 lie in the parts of their bands outside it. The
+south edge is laid out as in the three-lane block.
+
+.. include:: pin_table_eukelade4.rst
+
+Reserved tracks and power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserved M7 tracks follow the rule above, 1,186 of them over the
+derivative's die, and the routed-layout check of F4-3 found no shape of the
+block on any of them in the DEF, the GDS or the abstract. The die width is not
+a whole number of M7 pitches either, so the same placement rule for the
+instance holds. The grid has the layers and pitches of the three-lane block.
+Its strap counts follow the larger core: fourteen M8 straps (seven on each
+rail), their centres 4.60 to 145.00 um from the die's south edge, and the M9
+supply pins listed in the pin table above.
+
+@IR4@
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report of the derivative, as for the three-lane block:
+
+.. include:: clock_table_eukelade4.rst
+
+The derivative's scan chains hold 1,727 or 1,728 flops each on ``clk`` (chains
+0 to 14) and 359 on ``hclk`` (chain 15), so one load of the longest chain
+takes 1,728 cycles, 17.28 us, in shift.
+
+
 Not checked
 -----------
 
-* The loop stage slack table covers lane 0 only. Lanes 1 and 2 have the same
-  RTL but are placed elsewhere.
+* The loop stage slack table covers one lane of each design, lane 0 of
+  ``eukelade`` and lane 2 of ``eukelade4``. The other lanes have the same RTL
+  but are placed elsewhere.
 * Sign-off's register-by-register comparison of the final netlist with the RTL
-  does not follow the register copies of the fan-out stage. The sign-off
-  configuration therefore lists the 151 copied registers under ``[[retimed]]``,
-  and with that list the rtl check passed 7 of 7 items on the final layout of
-  L4-3 (run R1, *Register copies and the rtl check*, Other settings of the
-  check). 546 of its 60,541 compare points rest on 20,000 random cycles, not
-  on a proof. S6 ran before the list was added and left the check open. The
-  equivalence checker proves the stitched netlist equal to the RTL and the
-  final netlist equal to the stitched one (*Eukelade-RFC specification*,
-  Register copies).
+  does not pair all the register copies of the fan-out stage at once. The
+  sign-off configuration of each design therefore lists its copied registers
+  under ``[[retimed]]`` (151 in ``eukelade``, 200 in ``eukelade4``), and with
+  that list the rtl check passed 7 of 7 items in runs S7 and S8. What the
+  listed registers feed rests on the check's 20,000 random cycles, not on a
+  proof (546 of 60,541 compare points on L4-3). The equivalence checker proves
+  the stitched netlist equal to the RTL and the final netlist equal to the
+  stitched one (*Eukelade-RFC specification*, Register copies).
 * The DRC deck of S6 ran on 56 of the die's 280 windows, and did not judge
   27,332 markers in 12 rules that stock blocks break as well. The kit has no
   LVS deck, so S6 traced the GDS's metal and vias to the cells' pins and

@@ -1168,9 +1168,11 @@ beats in the nine cycles of the burst, two from each lane, so every lane peaks
 at 15 entries, one more than the stall rule allows, and stalls. The stalls
 last 1, 2, 3 and 4 cycles in the order in which the merge serves the lanes,
 and the lane served last stalls before its trailer, which then arrives one
-cycle late. The usual 9-beat burst peaks at 7 entries at most and never
-stalls. The depth of 16 entries was derived for this case (see FIFO depth),
-so the beat FIFO is unchanged.
+cycle late. The ``endburst`` run of sign-off run S9 measured 2, 3, 4 and 1
+stall cycles in lanes 0 to 3 where the four lanes ended a burst together, and
+none where a lane ended alone. The usual 9-beat burst peaks at 7 entries at
+most and never stalls. The depth of 16 entries was derived for this case (see
+FIFO depth), so the beat FIFO is unchanged.
 
 Floorplan
 ~~~~~~~~~
