@@ -918,8 +918,13 @@ under ``[[retimed]]`` in the sign-off configuration, so that what they feed is
 compared over the check's random runs instead of by proof. The list holds the
 151 registers of layout L4-3, and the derivative's list the 200 registers of
 its layout F4-3. ``scripts/retimed_list.py`` writes a list from the layout's
-``clones.txt``, and ``make check-retimed`` fails when the configuration's list
-and the copy list differ. The proofs above stand beside it.
+``clones.txt``, and ``make check-retimed`` fails when the configuration's
+first ``[[retimed]]`` entry and the copy list differ. At four lanes the copies
+alone were not enough: the look-ahead's packing registers and the packers'
+octet registers of every lane, copied or reading copies, still had no partner
+(run S9). The derivative's configuration lists these register families in a
+second entry, with which the check passed (run E2, 6,636 of 79,383 compare
+points on random cycles). The proofs above stand beside it.
 
 .. include:: cloning_results.rst
 

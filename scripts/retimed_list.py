@@ -55,9 +55,13 @@ def main():
     except (OSError, tomllib.TOMLDecodeError) as error:
         print(f"retimed FAIL: {error}")
         return 1
-    listed = set()
-    for entry in config.get("retimed", []):
-        listed.update(entry.get("registers", []))
+    # The first [[retimed]] entry is the copy list; later entries list other
+    # registers with reasons of their own.
+    entries = config.get("retimed", [])
+    if not entries:
+        print(f"retimed FAIL: {args.check} has no [[retimed]] entry")
+        return 1
+    listed = set(entries[0].get("registers", []))
     missing = sorted(registers - listed, key=natural)
     extra = sorted(listed - registers, key=natural)
     if missing or extra:
@@ -65,7 +69,9 @@ def main():
               f"not listed {len(missing)} ({', '.join(missing[:3])}), listed but not copied {len(extra)} "
               f"({', '.join(extra[:3])})")
         return 1
-    print(f"retimed PASS: the {len(listed)} registers of [[retimed]] in {args.check} are those copied in {args.clones}")
+    others = sum(len(entry.get("registers", [])) for entry in entries[1:])
+    print(f"retimed PASS: the {len(listed)} registers of the first [[retimed]] entry in {args.check} are those copied "
+          f"in {args.clones}" + (f", and {others} more names are listed with their own reasons" if others else ""))
     return 0
 
 

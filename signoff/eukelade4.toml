@@ -294,6 +294,20 @@ registers = [
 ]
 reason = "the layout's fan-out stage copies these registers after scan stitching, to keep every register within 24 sinks; the rtl check does not pair every copy at once (runs I6 to I19), and the equivalence checker proves the final netlist equal to the stitched one and that one equal to the RTL"
 
+# With only the copies listed, the rtl check of run S9 left the look-ahead's
+# packing registers and the packers' octet registers of every lane without a
+# partner, copies and the registers that read them alike. Run E2 listed these
+# register families in all four lanes and passed 7 of 7 items, with 6,636 of
+# 79,383 compare points on random cycles; run E1, which listed the two modules
+# whole, passed with 14,252 of 46,607.
+[[retimed]]
+registers = [
+  "u_core.g_lane*.u_lane.u_front.lookahead.pack_*",
+  "u_core.g_lane*.u_lane.u_front.lookahead.queue_count*",
+  "u_core.g_lane*.u_lane.u_back.u_packer.octet_*",
+]
+reason = "these registers read copies of the fan-out stage or are copied themselves, and the rtl check does not pair them at four lanes with the copies alone listed (run S9); the equivalence checker proves the final netlist equal to the stitched one and that one equal to the RTL"
+
 [files]
 synth = "build/synth4/eukelade4.v"
 def = "$pnr/final/eukelade4.def"
