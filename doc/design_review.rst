@@ -111,7 +111,7 @@ cases that held are listed after the table.
      - The reset tree's branch register drives 16 lane leaves and 8 shared ones at four lanes, 25 sinks with its scan input, so it is copied in the first pass and not only in the second as the three-lane text says. ``scan_en``, a port, has no distribution in the section, and the rtl check's list of copied registers held the three-lane layout's 151 registers, without lane 3 and without the ``u_core.`` prefix, so the derivative's copies would be left unpaired.
      - minor
      - The section tabulates the broadcast nets with their loads at four lanes, the clock tree stage buffers ``scan_en`` as a tree of at most 24 loads a net, and the derivative's sign-off configuration lists its own copied registers, written from its own copy list by ``scripts/retimed_list.py``.
-     - ``check-retimed``, which fails unless the ``[[retimed]]`` list equals the registers of the layout's copy list (seen to fail with the three-lane list against the four-lane copy list). The fanout check on the final layout of each design.
+     - ``check-retimed``, which fails unless the first ``[[retimed]]`` entry equals the registers of the layout's copy list (seen to fail with the three-lane list against the four-lane copy list, and with one register's copies taken off the list as a planted fault). The fanout check on the final layout of each design. The rtl check of the derivative needed a second entry as well (runs S9 and E2).
 
 Cases of the four-lane review that held: 68 ``smp_*`` pins take 2.2 um of each
 36.72 um band, the 136 ``cmp_*`` pins 17.4 um of the 48.96 um middle third, and

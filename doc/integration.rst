@@ -395,7 +395,14 @@ Its strap counts follow the larger core: fourteen M8 straps (seven on each
 rail), their centres 4.60 to 145.00 um from the die's south edge, and the M9
 supply pins listed in the pin table above.
 
-@IR4@
+The static IR drop of the derivative, with every SRAM counted at 2 mW and
+ideal supplies at its M9 pins, is given by sign-off's figures below. In run S10b (as in S9)
+it is 1.89% (13.2 mV) on VDD, at one of lane 2's SRAMs, and 2.25% (15.8 mV) on
+VSS, at the clock buffer of one of lane 1's SRAMs, for 58.67 mW in the
+workload. The drop that the top's grid adds comes on top of these, and the
+figures are estimates for the reasons given in SRAMs.
+
+.. include:: signoff_figures_eukelade4.rst
 
 Clocks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~

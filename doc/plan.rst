@@ -1274,8 +1274,13 @@ it. The clock tree stage buffers it as a tree of at most 24 loads a net (14
 levels in run F4-1). The fan-out stage copies every register that still
 drives more than 24 sinks after placement and gives each copy the sinks
 nearest to it (see Register copies). Its result for the derivative is the
-derivative's register-copy table, and the copied registers of the derivative
-are listed for sign-off's rtl check from the derivative's own copy list.
+derivative's register-copy table below, and the copied registers of the
+derivative are listed for sign-off's rtl check from the derivative's own copy
+list. Where each of these nets goes at placement, before and after the copies,
+is reported by ``make pnr-broadcast-nets DESIGN=eukelade4`` (run record
+*Layout of the four-lane derivative*).
+
+.. include:: cloning_results_eukelade4.rst
 
 Power grid
 ~~~~~~~~~~
@@ -1287,4 +1292,8 @@ gets 14 M8 straps where the three-lane core gets 12, and the M9 straps, which
 are the supply pins, follow the core width at their pitch. With eight SRAMs
 at 2 mW and four lanes the block draws about a third more than the three-lane
 block, which draws 44.0 mW in the workload (run S7), and the static IR drop
-must stay within 3% per rail. The figure of each rail is taken from the derivative's sign-off run.
+must stay within 3% per rail. Sign-off run S10b gives 1.89% (13.2 mV) on VDD
+and 2.25% (15.8 mV) on VSS at 58.7 mW in the workload, below the three-lane
+block's 2.13% and 2.40% (run S7), since the taller and wider core carries 14
+M8 and 21 M9 straps where the three-lane core carries 12 and 18. Both figures
+are estimates, because the SRAM has a typical-only view and is counted at 2 mW.

@@ -41,6 +41,11 @@ F4-2     eukelade4 global route, congested edge   -35.7 (f)  -1,692.8 +3.3 (f)  
 F4-2a    eukelade4 ECO, routes aimed at 0.8       +6.5 (c)   0        +7.4      0        0     84,201     15,684.1   eukelade4_layout.rst
 F4-2b    eukelade4 ECO, density 0.60              +12.4 (c)  0        +6.4      0        0     84,554     15,733.9   eukelade4_layout.rst
 F4-3     eukelade4 views, F4-2a flow committed    +6.5 (c)   0        +7.4      0        0     84,201     15,684.1   eukelade4_layout.rst
+S9       eukelade4 sign-off of F4-3, rtl fails    +20.7 (a)  0        +7.3 (a)  0        0     79,946 (e) 15,560 (e) signoff_9.rst
+E1       eukelade4 rtl check, modules listed      n/a        n/a      n/a       n/a      n/a   n/a        n/a        signoff_9.rst
+E2       eukelade4 rtl check, families listed     n/a        n/a      n/a       n/a      n/a   n/a        n/a        signoff_9.rst
+S10a     eukelade  clean 0e133bd, signoff-design  +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_9.rst
+S10b     eukelade4 clean 9d3a912, signoff-design  +20.7 (a)  0        +7.3 (a)  0        0     79,946 (e) 15,560 (e) signoff_9.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
