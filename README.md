@@ -202,15 +202,17 @@ Both builds:
   listed as well (`runs/signoff_9.rst`). Why the check pairs them at three
   lanes and not at four was not looked into.
 - Three mutants of the four-lane draw survive (29 of 30, 18 of 20): a FIFO
-  entry written only when the FIFO is full at one pointer position, a reset of
-  a capture that is overwritten before use, and a reload of unchanged holding
-  registers. The testbench's arbitration check holds any four beats taken while
+  entry written in every cycle, which shows only when the FIFO is full with
+  both pointers on that entry, a reset of a capture that is overwritten before
+  use, and a reload of unchanged holding registers. The testbench's arbitration check holds any four beats taken while
   every lane waits to four lanes, but not to the ascending order that the
   interface gives.
 - Its placement makes room where the estimated routes exceed 0.8 of their
   capacity, a setting of the derivative alone (`runs/eukelade4_layout.rst`).
-- The loop stage table covers lane 2 only; lane 1's loop is farther from its
-  SRAMs.
+- The loop stage table covers lane 2 only, and lane 1's loop stands farther
+  from its SRAMs.
+- The release bars (`--release`) were not run on the derivative, so its three
+  faults planted only at a release have not been tried.
 - Its hold margin is smaller than the three-lane block's (+7.3 ps at FF on a
   scan input inside the block, +9.1 ps at SS from `scan_in[4]`).
 
