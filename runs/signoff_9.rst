@@ -107,7 +107,8 @@ runs E1 and E2 were also running, passed 17 of 17 steps (10 for ``eukelade``,
 three-lane ones cost about a minute over the 20-minute aim under that load.
 The same run in a fresh clone of 9d3a912, beside the locked limits' folder and
 while S10b ran, passed 17 of 17 steps in 20 min 23 s, with the lock check
-passing in each bench step.
+passing in each bench step. In a fresh clone of 4f4564c, with nothing else
+running, it passed 17 of 17 steps in 17 min 27 s.
 
 Release runs S10a and S10b
 --------------------------
