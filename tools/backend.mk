@@ -6,7 +6,7 @@ TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 
 PNR_FINAL_DIR = $(PNR_DIR)/final
 PNR_VIEWS_DIR = $(PNR_DIR)/views
-PNR_TOP = $(DESIGN)
+PNR_TOP = $(TOP)
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it
 PNR_CTS_OPTIONS = -max_skew 40
@@ -37,8 +37,30 @@ $(PNR_DIR)/7_cts.odb: flow/cts.tcl flow/chains.tcl $(PNR_FLOW) $(PNR_DIR)/6_2_pl
 $(PNR_DIR)/8_route.odb: flow/route.tcl $(PNR_DIR)/7_cts.odb
 	$(call backend_stage,flow/route.tcl,$(PNR_DIR)/7_cts.odb,$@)
 
+# An ECO configuration starts from its base design's final database and changes
+# only what flow/eco_ready.tcl connects. The base is built by its own make call.
+ECO_BASES = eukelade4_eco:eukelade4
+ECO_BASE = $(patsubst $(DESIGN):%,%,$(filter $(DESIGN):%,$(ECO_BASES)))
+ECO_BASE_DIR = build/pnr$(ECO_BASE:eukelade%=%)
+
+ifeq ($(ECO_BASE),)
 $(PNR_DIR)/9_eco.odb: flow/eco.tcl $(PNR_DIR)/8_route.odb
 	$(call backend_stage,flow/eco.tcl,$(PNR_DIR)/8_route.odb,$@)
+else
+$(PNR_DIR)/9_eco.odb: flow/eco_ready.tcl flow/chains.tcl $(PNR_FLOW) $(ECO_BASE_DIR)/final/$(TOP).odb
+	$(call backend_stage,flow/eco_ready.tcl,$(ECO_BASE_DIR)/final/$(TOP).odb,$@)
+
+$(ECO_BASE_DIR)/final/$(TOP).odb: eco-base ;
+
+eco-base:
+	@$(MAKE) --no-print-directory DESIGN=$(ECO_BASE) $(ECO_BASE_DIR)/final/$(TOP).odb
+
+# the base's start of placement and register copies stand for the ECO's
+CHECK_START_DEF = $(ECO_BASE_DIR)/3_scan.def
+CLONES_FILE = $(ECO_BASE_DIR)/clones.txt
+
+.PHONY: eco-base
+endif
 
 $(PNR_FINAL_DIR)/$(PNR_TOP).odb: flow/finish.tcl $(PNR_DIR)/9_eco.odb
 	@mkdir -p $(PNR_FINAL_DIR)

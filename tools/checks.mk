@@ -7,7 +7,7 @@ CHECK_CHAINS ?= $(PNR_DIR)/chains.txt
 CHECK_DEF ?= $(PNR_DIR)/6_2_place.def
 CHECK_START_DEF ?= $(PNR_DIR)/3_scan.def
 CHECK_FINAL_DIR ?= $(PNR_DIR)/final
-CHECK_TOP ?= $(DESIGN)
+CHECK_TOP ?= $(TOP)
 
 CHECK_LEFS = $(PNR_LEFS)
 CHECK_LIBS = $(SLOW_LIBS)

@@ -33,8 +33,8 @@ $(LEC_DIR)/stitched/verdict.txt: $(LEC_REF) $(SYNTH_NETLIST) $(LEC_DIR)/netlists
 $(LEC_DIR)/copies/verdict.txt: $(LEC_DIR)/netlists/placed.v $(LEC_DIR)/netlists/stitched.v
 	$(call lec_job,copies,$(LEC_DIR)/netlists/placed.v,$(LEC_DIR)/netlists/stitched.v,netlist)
 
-$(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/$(DESIGN).v $(LEC_DIR)/netlists/stitched.v
-	$(call lec_job,final,$(PNR_DIR)/final/$(DESIGN).v,$(LEC_DIR)/netlists/stitched.v,netlist)
+$(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/$(TOP).v $(LEC_DIR)/netlists/stitched.v
+	$(call lec_job,final,$(PNR_DIR)/final/$(TOP).v,$(LEC_DIR)/netlists/stitched.v,netlist)
 
 $(LEC_DIR)/netlists/placed.v: $(LEC_PLACED_DB)
 	$(call write_netlist,$<,$@)
@@ -66,8 +66,8 @@ if [ "$(4)" = rtl ] && grep -qE '^(x|undriven|full_case|parallel_case) ' $(LEC_F
 { echo "input_paths:"; \
   echo "  - ['in/golden.v', 'in/boxes.v']"; \
   echo "  - ['in/candidate.v', 'in/boxes.v']"; \
-  echo "verilog_design1_top: '$(DESIGN)'"; \
-  echo "verilog_design2_top: '$(DESIGN)'"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: $$golden_x"; \
@@ -85,7 +85,7 @@ if [ "$(4)" = rtl ] && grep -qE '^(x|undriven|full_case|parallel_case) ' $(LEC_F
 endef
 
 define strip_scan_out
-perl -0pe 's/(module\s+$(DESIGN)\s*\()([^;]*?)\);/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(",", $$2)) . ");"/e; \
+perl -0pe 's/(module\s+$(TOP)\s*\()([^;]*?)\);/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(",", $$2)) . ");"/e; \
            s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' $(1)
 endef
 

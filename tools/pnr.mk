@@ -13,7 +13,7 @@ PNR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 PNR_LIBS ?= $(SLOW_LIBS)
 
-PNR_ENV = PNR_TOP=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEFS="$(PNR_LEFS)" PNR_LIBS="$(PNR_LIBS)" PNR_SDC=$(PNR_SDC)
+PNR_ENV = PNR_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEFS="$(PNR_LEFS)" PNR_LIBS="$(PNR_LIBS)" PNR_SDC=$(PNR_SDC)
 PNR_FLOW = flow/settings.tcl flow/setup.tcl tools/pnr.mk
 
 # one stage: script, input database, output database
@@ -37,8 +37,15 @@ $(PNR_DIR)/3_scan.odb: flow/scan_swap.tcl $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/4_1_place.odb: flow/place_global.tcl $(PNR_SDC_FILES) $(PNR_DIR)/3_scan.odb
 	$(call pnr_stage,flow/place_global.tcl,$(PNR_DIR)/3_scan.odb,$@)
 
-$(PNR_DIR)/4_2_stitch.odb: flow/scan_stitch.tcl flow/chains.tcl $(PNR_DIR)/4_1_place.odb
-	$(call pnr_stage,flow/scan_stitch.tcl,$(PNR_DIR)/4_1_place.odb,$@)
+# spare cells go in after global placement, ahead of the chains, in the derivative only
+SPARE_DESIGNS = eukelade4
+PNR_STITCH_INPUT = $(PNR_DIR)/$(if $(filter $(SPARE_DESIGNS),$(DESIGN)),4_1_spares,4_1_place).odb
+
+$(PNR_DIR)/4_1_spares.odb: flow/spares.tcl $(PNR_DIR)/4_1_place.odb
+	$(call pnr_stage,flow/spares.tcl,$(PNR_DIR)/4_1_place.odb,$@)
+
+$(PNR_DIR)/4_2_stitch.odb: flow/scan_stitch.tcl flow/chains.tcl $(PNR_STITCH_INPUT)
+	$(call pnr_stage,flow/scan_stitch.tcl,$(PNR_STITCH_INPUT),$@)
 
 $(PNR_DIR)/5_clone.odb: flow/clone.tcl flow/chains.tcl $(PNR_DIR)/4_2_stitch.odb
 	$(call pnr_stage,flow/clone.tcl,$(PNR_DIR)/4_2_stitch.odb,$@)
@@ -82,8 +89,8 @@ $(PNR_DIR)/reports/placed.png: $(PNR_DIR)/6_2_place.odb scripts/layout_picture.t
 	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/6_2_place.def PNR_PICTURE=$@ \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
 
-doc/layout$(DOC_SUFFIX).png: $(PNR_DIR)/final/$(DESIGN).def scripts/layout_picture.tcl
-	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/final/$(DESIGN).def PNR_PICTURE=$@ PNR_PICTURE_ROUTED=1 \
+doc/layout$(DOC_SUFFIX).png: $(PNR_DIR)/final/$(TOP).def scripts/layout_picture.tcl
+	$(PNR_VIEW_ENV) PNR_DEF=$(PNR_DIR)/final/$(TOP).def PNR_PICTURE=$@ PNR_PICTURE_ROUTED=1 \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl
 
 .PHONY: pnr-floorplan pnr-place pnr-check pnr-loop-slack pnr-broadcast-nets

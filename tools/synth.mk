@@ -1,5 +1,5 @@
 SYNTH_DIR = build/synth$(BUILD_TAG)
-SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_DIR)/summary.txt
 

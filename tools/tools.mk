@@ -19,10 +19,10 @@ SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard
 
 # synthesis
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
-SYNTH_ENV = SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_FILES="$(RTL_FILES)"
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_FILES="$(RTL_FILES)"
 
 # reference for the equivalence checker
-REF_CMD = $(GATESYN) ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
+REF_CMD = $(GATESYN) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
 
 # equivalence
 LEC_CMD = $(EQCHECK) --config
