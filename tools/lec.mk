@@ -12,7 +12,11 @@ lec-synth: $(LEC_DIR)/synth/verdict.txt
 lec: lec-synth $(LEC_DIR)/stitched/verdict.txt $(LEC_DIR)/copies/verdict.txt
 
 # the final netlist after the clock tree, routing and the ECO, proved like the placed one
+ifeq ($(ECO_BASE),)
 lec-final: lec-synth $(LEC_DIR)/stitched/verdict.txt $(LEC_DIR)/final/verdict.txt
+else
+lec-final: lec-synth $(LEC_DIR)/final/verdict.txt
+endif
 
 $(LEC_REF): $(RTL_FILES) $(DESIGN_JSON) tools/lec.mk
 	@mkdir -p $(LEC_DIR)/ref
@@ -33,8 +37,16 @@ $(LEC_DIR)/stitched/verdict.txt: $(LEC_REF) $(SYNTH_NETLIST) $(LEC_DIR)/netlists
 $(LEC_DIR)/copies/verdict.txt: $(LEC_DIR)/netlists/placed.v $(LEC_DIR)/netlists/stitched.v
 	$(call lec_job,copies,$(LEC_DIR)/netlists/placed.v,$(LEC_DIR)/netlists/stitched.v,netlist)
 
+ifeq ($(ECO_BASE),)
 $(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/$(TOP).v $(LEC_DIR)/netlists/stitched.v
 	$(call lec_job,final,$(PNR_DIR)/final/$(TOP).v,$(LEC_DIR)/netlists/stitched.v,netlist)
+else
+# An ECO's final netlist holds its base's register copies, so it is the golden
+# side against the resynthesized patched RTL, which lec-synth proves equal to
+# the patched RTL.
+$(LEC_DIR)/final/verdict.txt: $(PNR_DIR)/final/$(TOP).v $(SYNTH_NETLIST)
+	$(call lec_job,final,$(PNR_DIR)/final/$(TOP).v,$(SYNTH_NETLIST),netlist)
+endif
 
 $(LEC_DIR)/netlists/placed.v: $(LEC_PLACED_DB)
 	$(call write_netlist,$<,$@)
