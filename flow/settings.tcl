@@ -31,9 +31,10 @@ set macro_grid 0.432
 # lane and bank of an SRAM, and the loop stages of one lane, from instance names
 set lane_pattern {lane[^0-9]*([0-9]+)}
 set sram_pattern {memory[^0-9]*([0-9]+)}
-# The derivative tables lane 2, whose SRAM pair stands in lane 3's band and
-# whose SRAM nets are the longest at placement.
-set loop_lane [dict get {eukelade 0 eukelade4 2} $top]
+# The loop check judges every lane and tables one of them stage by stage. The
+# derivative tables lane 1, whose loop stage registers stand farthest from
+# their SRAM pair (sram_nets.py --loop, placed DEF of F4-3).
+set loop_lane [dict get {eukelade 0 eukelade4 1} $top]
 set loop_pattern {loop[./]stage([1-8])_}
 
 # routing layers and the reserved M7 tracks

@@ -7,13 +7,22 @@ from pathlib import Path
 
 # SRAM pins lie on the west edge in R0 (DEF N) and on the east edge when mirrored (FN)
 SRAM_WIDTH = 8.36
+SRAM_HEIGHT = 42.0
 SRAM_PIN_HEIGHT = 21.0
+LOOP_REGISTER = re.compile(r"g_lane\[(\d+)\]\..*loop[./]stage[1-8]_")
+
+
+def edge_distance(point, edge):
+    x, y = point
+    edge_x, bottom = edge
+    return abs(x - edge_x) + max(bottom - y, 0, y - bottom - SRAM_HEIGHT)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--max-pins", type=int, default=6)
+    parser.add_argument("--loop", action="store_true")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -26,6 +35,8 @@ def main():
 
     places = {}
     lanes = {}
+    edges = collections.defaultdict(list)
+    loop_registers = collections.defaultdict(list)
     pattern = r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)"
     for match in re.finditer(pattern, components):
         name = match.group(1).replace("\\", "")
@@ -37,7 +48,12 @@ def main():
                 return 1
             lanes[name] = int(lane.group(1))
             x += 0 if match.group(5) == "N" else SRAM_WIDTH
+            edges[lanes[name]].append((x, y))
             y += SRAM_PIN_HEIGHT
+        elif match.group(2).startswith(("SDF", "DFF")):
+            loop = LOOP_REGISTER.search(name)
+            if loop:
+                loop_registers[int(loop.group(1))].append((x, y))
         places[name] = (x, y)
     if not lanes:
         print(f"sram_nets: FAIL: no SRAM in {args.def_file}")
@@ -60,6 +76,23 @@ def main():
     for lane in sorted(lengths):
         values = sorted(lengths[lane])
         print(f"{lane:<5} {len(values):>4}  {sum(values) / len(values):7.1f}  {values[len(values) // 2]:9.1f}  {values[-1]:10.1f}")
+
+    # each loop stage register: the distance to the nearer pin edge of its lane's SRAM pair
+    if args.loop:
+        print()
+        print("lane  registers  mean_um  worst_um  centres_um")
+        for lane in sorted(edges):
+            points = loop_registers.get(lane)
+            if not points:
+                print(f"sram_nets: FAIL: no loop stage register in lane {lane}")
+                return 1
+            values = [min(edge_distance(point, edge) for edge in edges[lane]) for point in points]
+            loop_x = sum(x for x, _ in points) / len(points)
+            loop_y = sum(y for _, y in points) / len(points)
+            pair_x = sum(x for x, _ in edges[lane]) / len(edges[lane])
+            pair_y = sum(y for _, y in edges[lane]) / len(edges[lane]) + SRAM_HEIGHT / 2
+            centres = abs(loop_x - pair_x) + abs(loop_y - pair_y)
+            print(f"{lane:<5} {len(values):>9}  {sum(values) / len(values):7.1f}  {max(values):8.1f}  {centres:10.1f}")
     return 0
 
 
