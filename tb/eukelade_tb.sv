@@ -30,6 +30,11 @@ module eukelade_tb;
   localparam int ARB_TRUST = 10;
   localparam int ARB_NONE = 1000000;
   localparam int ARB_SHOWN = 12;
+  localparam int FIFO_ENTRIES = 16;
+  localparam int HELD_TURNS = 2;
+  localparam int HELD_SAMPLE = 4096;
+  localparam int HELD_SETTLE = 4;
+  localparam int HELD_QUIET = 30;
   localparam real NEVER = 1.0e12;
   localparam logic [131:0] NUMBER_BITS = {4'h0, {8{16'h8000}}};
   localparam logic [31:0] ID_BASE = 32'h4552_4600;
@@ -141,8 +146,10 @@ module eukelade_tb;
   bit reset_tags;
   bit hold_starts;
 
-  // the lanes are identical, so lane i can code the case data of lane i + rotation
+  // the lanes are identical, so lane i can code the case data of lane i + rotation, and the
+  // held-burst part of the endburst run lets a lane code the data of another case lane
   int rotation;
+  int lane_source [MAX_LANES];
 
   int errors = 0;
   bit bench_ready = 1'b0;
@@ -170,6 +177,7 @@ module eukelade_tb;
   int rec_job [MAX_LANES];
   int beat_job [MAX_LANES];
   int job_ctu [MAX_LANES][JOB_SLOTS];
+  int job_source [MAX_LANES][JOB_SLOTS];
   int job_group [MAX_LANES][JOB_SLOTS];
   int job_cands [MAX_LANES][JOB_SLOTS];
   config_t job_cfg [MAX_LANES][JOB_SLOTS][2];
@@ -286,6 +294,15 @@ module eukelade_tb;
   bit arb_trace;
   string arb_traced;
   int lane_beats [MAX_LANES];
+  int reset_beats [MAX_LANES];
+
+  // the search order: the lane of the last beat since the core reset (-1 before the first), and
+  // which lanes were known to have beats waiting when each of the last two beats was transferred
+  int order_last;
+  int order_beats;
+  bit [MAX_LANES-1:0] order_known [2];
+  int order_checked;
+  int order_every;
   int force_cycles;
   bit cmp_last_reset;
   bit cmp_hold_prev;
@@ -297,6 +314,20 @@ module eukelade_tb;
   int cycle;
   bit ready_before [MAX_LANES];
   int cmp_idle_cycles;
+
+  // held bursts: one lane at a time codes a CTU while cmp_ready is held low and released for
+  // one beat whenever the lane stalls, so that each pair of end-burst beats fills its FIFO
+  int held_from;
+  bit held_on;
+  int held_lane;
+  int held_limit;
+  bit held_step;
+  int held_wait;
+  int held_releases;
+  int held_pointer;
+  int held_full [MAX_LANES];
+  bit [FIFO_ENTRIES-1:0] held_entries [MAX_LANES];
+  int held_stalls [MAX_LANES];
   int progress_cycle;
   int cycle_limit;
   bit traffic_done;
@@ -415,7 +446,7 @@ module eukelade_tb;
   int model_rec [8][8][64];
 
   // bench coder, same rules as the reference model
-  function automatic void model_ctu(int lane, int src, config_t cfg, int slot, int cand);
+  function automatic void model_ctu(int lane, int from, int src, config_t cfg, int slot, int cand);
     int total [8];
     int count [8];
     logic [127:0] pack [8];
@@ -461,7 +492,7 @@ module eukelade_tb;
       sum = weight_of(cfg, comp, 0) * (west - reference) + weight_of(cfg, comp, 1) * (north - reference)
           + weight_of(cfg, comp, 2) * (north_west - reference) + 4096;
       prediction = clip10(reference + (sum >>> 13));
-      sample = int'(in_mem[lane][src * CTU_SAMPLES + number][9:0]);
+      sample = int'(in_mem[from][src * CTU_SAMPLES + number][9:0]);
       bound = int'(cfg.bound[comp]);
       error = sample - prediction;
       magnitude = error < 0 ? -error : error;
@@ -508,21 +539,21 @@ module eukelade_tb;
     job_beats[lane][slot][cand] = beats + 1;
   endfunction
 
-  function automatic void case_ctu(int lane, int src, int slot, int cand);
+  function automatic void case_ctu(int lane, int from, int src, int slot, int cand);
     int first;
     int last;
     for (int number = 0; number < CTU_SAMPLES; number++) begin
-      job_rec[lane][slot][cand][number] = rec_mem[lane][src * CTU_SAMPLES + number][9:0];
-      job_index[lane][slot][cand][number] = index_mem[lane][src * CTU_SAMPLES + number][10:0];
+      job_rec[lane][slot][cand][number] = rec_mem[from][src * CTU_SAMPLES + number][9:0];
+      job_index[lane][slot][cand][number] = index_mem[from][src * CTU_SAMPLES + number][10:0];
     end
-    first = ctu_beat_start[lane][src];
-    last = ctu_beat_start[lane][src + 1];
-    for (int b = first; b < last; b++) job_beat[lane][slot][cand][b - first] = beat_mem[lane][b];
+    first = ctu_beat_start[from][src];
+    last = ctu_beat_start[from][src + 1];
+    for (int b = first; b < last; b++) job_beat[lane][slot][cand][b - first] = beat_mem[from][b];
     job_beats[lane][slot][cand] = last - first;
   endfunction
 
   function automatic config_t case_config(int lane, int ctu);
-    return cfg_table[ctu_cfg[lane][ctu % ctu_count]];
+    return cfg_table[ctu_cfg[lane_source[lane]][ctu % ctu_count]];
   endfunction
 
   function automatic string config_text(config_t cfg);
@@ -630,7 +661,7 @@ module eukelade_tb;
       for (int ctu = 0; ctu < ctu_count; ctu++) begin
         int first;
         first = ctu_beat_start[lane][ctu];
-        model_ctu(lane, ctu, case_config(lane, ctu), slot, 0);
+        model_ctu(lane, lane, ctu, case_config(lane, ctu), slot, 0);
         for (int number = 0; number < CTU_SAMPLES; number++)
           if (job_rec[lane][slot][0][number] != rec_mem[lane][ctu * CTU_SAMPLES + number][9:0] ||
               job_index[lane][slot][0][number] != index_mem[lane][ctu * CTU_SAMPLES + number][10:0]) begin
@@ -664,6 +695,7 @@ module eukelade_tb;
     src = lane_ctu[lane] % ctu_count;
     wanted = case_config(lane, lane_ctu[lane]);
     job_ctu[lane][slot] = lane_ctu[lane];
+    job_source[lane][slot] = lane_source[lane];
     job_cands[lane][slot] = core_cands;
     job_group[lane][slot] = lane_group[lane];
     lane_group[lane] = -1;
@@ -679,8 +711,8 @@ module eukelade_tb;
       job_cfg[lane][slot][cand] = core_cfg[cand];
       job_num[lane][slot][cand] = core_num[cand];
       job_match[lane][slot][cand] = 1'b1;
-      if (core_cfg[cand] == wanted) case_ctu(lane, src, slot, cand);
-      else model_ctu(lane, src, core_cfg[cand], slot, cand);
+      if (core_cfg[cand] == wanted) case_ctu(lane, lane_source[lane], src, slot, cand);
+      else model_ctu(lane, lane_source[lane], src, core_cfg[cand], slot, cand);
     end
     job_match[lane][slot][1] = core_cands > 1;
     next_job[lane]++;
@@ -738,7 +770,7 @@ module eukelade_tb;
           if (text == "") text = $sformatf("rec_data of sample %0d is %0d, expected %0d", ptr, data, job_rec[lane][slot][cand][ptr]);
         end
       job_mismatch(lane, slot, text);
-      sample = int'(in_mem[lane][(job_ctu[lane][slot] % ctu_count) * CTU_SAMPLES + ptr][9:0]);
+      sample = int'(in_mem[job_source[lane][slot]][(job_ctu[lane][slot] % ctu_count) * CTU_SAMPLES + ptr][9:0]);
       bound = int'(job_cfg[lane][slot][job_match[lane][slot][0] ? 0 : (job_match[lane][slot][1] ? 1 : 0)].bound[sample_comp(ptr)]);
       if (int'(data) > sample + bound || int'(data) < sample - bound)
         fail($sformatf("lane %0d CTU %0d sample %0d: rec_data %0d is more than m = %0d from the input %0d",
@@ -915,6 +947,11 @@ module eukelade_tb;
     end
     if (arb_on && arb_len > arb_longest) arb_longest = arb_len;
     arb_on = 1'b0;
+    order_last = -1;
+    order_beats = 0;
+    order_known[0] = '0;
+    order_known[1] = '0;
+    for (int i = 0; i < MAX_LANES; i++) reset_beats[i] = 0;
     cmp_hold_prev = 1'b0;
     cmp_idle_prev = 1'b0;
     core_cands = 1;
@@ -933,6 +970,8 @@ module eukelade_tb;
   function automatic bit may_start(int lane);
     if (!lanes_go || lane_ctu[lane] >= ctu_runs || lane_delay[lane] > 0 || apply_lock) return 1'b0;
     if (core_cands == 0 || $realtime < lane_start_time[lane]) return 1'b0;
+    if (lane_ctu[lane] >= held_from)
+      return held_lane == lane && lane_ctu[lane] < held_limit && core_cands == 1 && core_cfg[0] == case_config(lane, lane_ctu[lane]);
     if (lane_ctu[lane] >= sync_from && !all_reached(lane_ctu[lane])) return 1'b0;
     if (lane_take_any[lane] || hold_starts) return 1'b1;
     return core_cands == 1 && core_cfg[0] == case_config(lane, lane_ctu[lane]);
@@ -942,7 +981,7 @@ module eukelade_tb;
   // Gray count of tag errors wraps. Tags do not change the coding.
   function automatic logic [15:0] driven_word(int lane);
     logic [15:0] word;
-    word = in_mem[lane][(lane_ctu[lane] % ctu_count) * CTU_SAMPLES + lane_pos[lane]];
+    word = in_mem[lane_source[lane]][(lane_ctu[lane] % ctu_count) * CTU_SAMPLES + lane_pos[lane]];
     if (inject_tags && lane == 0 && lane_pos[lane] % 256 == 128) word[12:10] = word[12:10] ^ 3'b101;
     // With four lanes, the core reset run gives lane i 2, 4 or 6 tag errors early in CTU 0, so
     // that each core reset finds a Gray count that is not zero and must set TAGERR.
@@ -998,7 +1037,32 @@ module eukelade_tb;
     end
   endfunction
 
+  // A stalled lane holds 15 or 16 beats. One beat released from 15 clears the stall, two are
+  // needed from 16, and then both FIFO pointers were on the entry the merge takes next, which
+  // is the lane's beat count since the core reset plus the two in the output buffer.
+  function automatic bit held_ready();
+    bit stalled;
+    stalled = smp_ready[held_lane] === 1'b0;
+    if (!stalled && held_releases > 0) begin
+      if (held_releases == 2) begin
+        held_full[held_lane]++;
+        held_entries[held_lane][held_pointer] = 1'b1;
+      end
+      held_releases = 0;
+    end
+    if (held_wait < HELD_SETTLE) begin
+      held_wait++;
+      return 1'b0;
+    end
+    if (!stalled || cmp_valid !== 1'b1) return 1'b0;
+    if (held_releases == 0) held_pointer = (reset_beats[held_lane] + 2) % FIFO_ENTRIES;
+    held_releases++;
+    held_wait = 0;
+    return 1'b1;
+  endfunction
+
   function automatic bit next_ready();
+    if (held_step) return held_ready();
     if (cmp_force_low) begin
       if (force_cycles > 0) force_cycles--;
       else cmp_force_low = 1'b0;
@@ -1090,6 +1154,11 @@ module eukelade_tb;
             if (test_name == "endburst" && lanes >= 4 && ctu_count >= 3) begin
               ctu_runs = 3;
               cycle_limit = 8000 * (ctu_runs + 4) + 20000;
+            end
+            if (test_name == "endburst") begin
+              held_from = ctu_runs;
+              ctu_runs += HELD_TURNS;
+              cycle_limit += 8000 * HELD_TURNS * lanes;
             end
           end
           for (int i = 0; i < lanes; i++)
@@ -1183,6 +1252,9 @@ module eukelade_tb;
           if (smp_ready[i] === 1'b1) begin
             advance_count[i]++;
             stall_run[i] = 0;
+          end else if (lanes_go && held_on) begin
+            stall_cycles[i]++;
+            held_stalls[i]++;
           end else if (lanes_go) begin
             stall_cycles[i]++;
             if (lane_pos[i] < 200 && lane_ctu[i] > 0 && lane_ctu[i] <= MAX_CTUS + 4) ctu_stalls[i][lane_ctu[i] - 1]++;
@@ -1228,6 +1300,8 @@ module eukelade_tb;
   function automatic void arbitration_beat(int lane);
     arb_since[lane] = arb_since[lane] >= ARB_NONE ? ARB_NONE : arb_since[lane] + 1;
     lane_beats[lane]++;
+    reset_beats[lane]++;
+    search_order(lane);
     if (!arb_on) return;
     if (arb_skip > 0) begin
       arb_skip--;
@@ -1243,6 +1317,32 @@ module eukelade_tb;
     if (arb_len >= lanes) arb_checked++;
     if (arb_windows == 1 && arb_len <= ARB_SHOWN) arb_shown = $sformatf("%s %0d", arb_shown, lane);
     if (arb_trace && arb_len <= 3 * lanes) arb_traced = $sformatf("%s %0d", arb_traced, lane);
+  endfunction
+
+  // The merge takes the first lane with a beat waiting, upwards from the lane after the one it
+  // took last. A beat is taken only after the beat two before it has left the output buffer, so
+  // a lane known to have beats waiting when that beat was transferred still has at least
+  // 15 - ARB_TRUST of them, and the search may not pass over it.
+  function automatic void search_order(int lane);
+    int previous;
+    bit [MAX_LANES-1:0] known;
+    previous = order_last < 0 ? lanes - 1 : order_last;
+    if (order_beats >= 2) begin
+      order_checked++;
+      if (order_known[1] == MAX_LANES'((1 << lanes) - 1)) order_every++;
+      for (int k = (previous + 1) % lanes; k != lane; k = (k + 1) % lanes)
+        if (order_known[1][k]) begin
+          fail($sformatf("merge took lane %0d after lane %0d and passed over lane %0d, which had beats waiting", lane,
+                         previous, k));
+          break;
+        end
+    end
+    known = '0;
+    for (int i = 0; i < lanes; i++) known[i] = arb_since[i] <= ARB_TRUST;
+    order_known[1] = order_known[0];
+    order_known[0] = known;
+    order_last = lane;
+    order_beats++;
   endfunction
 
   function automatic string arbitration_history();
@@ -2146,6 +2246,7 @@ module eukelade_tb;
   initial begin : contention_side
     int waited;
     int checked;
+    int ordered;
     wait (bench_ready);
     wait (lanes > 0);
     if ((test_name == "stall" || test_name == "stalls") && lanes >= 4) begin
@@ -2162,6 +2263,7 @@ module eukelade_tb;
       $display("%0.1f ns: every lane stalled %0d cycles after cmp_ready fell, cmp_ready held high for %0d cycles",
                $realtime, waited, 8 * lanes + 16);
       checked = arb_checked;
+      ordered = order_every;
       arb_trace = 1'b1;
       cmp_force_high = 8 * lanes + 16;
       cmp_force_low = 1'b0;
@@ -2171,6 +2273,73 @@ module eukelade_tb;
       if (arb_checked - checked < 4 * lanes)
         fail($sformatf("only %0d beats taken in turn with all %0d lanes contending, expected at least %0d", arb_checked - checked,
                        lanes, 4 * lanes));
+      $display("merge with all %0d lanes contending: %0d beats checked against the search order", lanes, order_every - ordered);
+      if (order_every - ordered < 4 * lanes)
+        fail($sformatf("only %0d beats checked against the search order with all %0d lanes contending, expected at least %0d",
+                       order_every - ordered, lanes, 4 * lanes));
+    end
+  end
+
+  function automatic bit lanes_drained();
+    if (cmp_valid !== 1'b0) return 1'b0;
+    for (int i = 0; i < lanes; i++)
+      if (lane_pos[i] != 0 || rec_job[i] != next_job[i] || beat_job[i] != next_job[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The case lane whose next CTU puts the most end-burst pairs on entries not yet held full. Every
+  // endburst CTU ends in eight pairs of a full and a partial beat and the trailer, so with B beats
+  // the pairs end at B - 17 + 2j, j = 1 to 8, counted from the lane's beats since the core reset.
+  function automatic int held_source(int lane);
+    int best;
+    int best_new;
+    int ctu;
+    int fresh;
+    int pair_end;
+    best = lane;
+    best_new = -1;
+    ctu = lane_ctu[lane] % ctu_count;
+    for (int from = 0; from < MAX_LANES; from++) begin
+      fresh = 0;
+      for (int j = 1; j <= 8; j++) begin
+        pair_end = reset_beats[lane] + ctu_beat_start[from][ctu + 1] - ctu_beat_start[from][ctu] - 17 + 2 * j;
+        if (!held_entries[lane][pair_end % FIFO_ENTRIES]) fresh++;
+      end
+      if (fresh > best_new) begin
+        best = from;
+        best_new = fresh;
+      end
+    end
+    return best;
+  endfunction
+
+  initial begin : held_side
+    int quiet;
+    wait (bench_ready);
+    wait (lanes > 0);
+    if (test_name == "endburst") begin
+      while (!(all_reached(held_from) && lanes_drained())) @(negedge clk);
+      held_on = 1'b1;
+      for (int turn = 0; turn < HELD_TURNS; turn++)
+        for (int lane = 0; lane < lanes; lane++) begin
+          lane_source[lane] = held_source(lane);
+          held_limit = held_from + turn + 1;
+          held_lane = lane;
+          while (!(lane_ctu[lane] == held_limit - 1 && lane_pos[lane] >= HELD_SAMPLE)) @(negedge clk);
+          held_wait = HELD_SETTLE;
+          held_releases = 0;
+          held_step = 1'b1;
+          quiet = 0;
+          while (!(lane_ctu[lane] == held_limit && quiet >= HELD_QUIET)) begin
+            @(negedge clk);
+            quiet = lane_ctu[lane] == held_limit && smp_ready[lane] === 1'b1 ? quiet + 1 : 0;
+          end
+          held_step = 1'b0;
+          while (!lanes_drained()) @(negedge clk);
+          $display("held burst of lane %0d, CTU %0d coded with case lane %0d: FIFO held full %0d times so far, entries %b",
+                   lane, held_limit - 1, lane_source[lane], held_full[lane], held_entries[lane]);
+        end
+      held_lane = -1;
     end
   end
 
@@ -2245,7 +2414,7 @@ module eukelade_tb;
       stalls += stall_cycles[i];
     end
     if (test_name == "endburst") begin
-      for (int j = 0; j < ctu_runs; j++) begin
+      for (int j = 0; j < held_from; j++) begin
         int stalled;
         stalled = 0;
         for (int i = 0; i < lanes; i++) begin
@@ -2269,6 +2438,15 @@ module eukelade_tb;
         if (stall_longest[i] > 2 * lanes + 2)
           fail($sformatf("lane %0d stalled %0d cycles in a row with cmp_ready at 1, more than %0d", i, stall_longest[i], 2 * lanes + 2));
       end
+
+      // each entry of every beat FIFO held full with both pointers on it
+      for (int i = 0; i < lanes; i++) begin
+        $display("lane %0d: beat FIFO held full %0d times in %0d held stall cycles, entries 15 to 0: %b", i, held_full[i],
+                 held_stalls[i], held_entries[i]);
+        if (held_entries[i] != '1)
+          fail($sformatf("lane %0d: beat FIFO never held full with both pointers on the entries marked 0 in %b", i,
+                         held_entries[i]));
+      end
     end
     for (int i = 0; i < lanes; i++) begin
       if (lane_beats[i] == 0) fail($sformatf("no beat carried cmp_lane %0d", i));
@@ -2280,6 +2458,8 @@ module eukelade_tb;
     else
       $display("merge: %0d beats taken in turn while all %0d lanes had beats waiting, in %0d windows (longest %0d beats), first window in lane order%s",
                arb_checked, lanes, arb_windows, arb_longest, arb_shown);
+    $display("merge search order checked on %0d beats, %0d of them taken while every lane had beats waiting", order_checked,
+             order_every);
     $display("%0d samples accepted, %0d reconstructed, %0d beats, latency %0d advancing cycles (longest %0d cycles)",
              accepted_total, recs_total, beats_total, latency_seen, latency_raw_max);
     if (test_name == "workload") begin
@@ -2332,6 +2512,14 @@ module eukelade_tb;
     cmp_force_low = 1'b0;
     cmp_force_high = 0;
     force_cycles = 0;
+    held_from = 1000;
+    held_on = 1'b0;
+    held_lane = -1;
+    held_limit = 0;
+    held_step = 1'b0;
+    held_wait = 0;
+    held_releases = 0;
+    held_pointer = 0;
     arb_on = 1'b0;
     arb_skip = 0;
     arb_len = 0;
@@ -2341,6 +2529,12 @@ module eukelade_tb;
     arb_shown = "";
     arb_trace = 1'b0;
     arb_traced = "";
+    order_last = -1;
+    order_beats = 0;
+    order_known[0] = '0;
+    order_known[1] = '0;
+    order_checked = 0;
+    order_every = 0;
     cmp_last_reset = 1'b0;
     cmp_hold_prev = 1'b0;
     cmp_idle_prev = 1'b0;
@@ -2381,6 +2575,7 @@ module eukelade_tb;
       beat_job[i] = 0;
       lane_ctu[i] = 0;
       lane_pos[i] = 0;
+      lane_source[i] = i;
       lane_delay[i] = 0;
       lane_group[i] = -1;
       lane_take_any[i] = 1'b0;
@@ -2405,6 +2600,10 @@ module eukelade_tb;
       arb_since[i] = ARB_NONE;
       arb_hist[i] = -1;
       lane_beats[i] = 0;
+      reset_beats[i] = 0;
+      held_full[i] = 0;
+      held_entries[i] = '0;
+      held_stalls[i] = 0;
       for (int j = 0; j < MAX_CTUS + 4; j++) ctu_stalls[i][j] = 0;
       tag_errors[i] = 0;
       tag_count[i] = 0;
