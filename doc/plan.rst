@@ -1297,3 +1297,61 @@ and 2.25% (15.8 mV) on VSS at 58.7 mW in the workload, below the three-lane
 block's 2.13% and 2.40% (run S7), since the taller and wider core carries 14
 M8 and 21 M9 straps where the three-lane core carries 12 and 18. Both figures
 are estimates, because the SRAM has a typical-only view and is counted at 2 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's base layout carries spare cells, so that a late fix can be
+made in the metal layers alone. A small fix needs a register, a gate or two
+in front of it, an inverter or buffer, a constant, and sometimes a delay cell
+for hold. The set below gives every cluster those kinds, about one spare for
+every hundred placed cells in all.
+
+=============  ==========================  ===========  =====================================================
+kind           cell                        per cluster  use
+=============  ==========================  ===========  =====================================================
+register       SDFHx1                      2            a new register, scanned and on the clock tree
+NAND2, NOR2    NAND2x1, NOR2x1             2 each       any small function in two levels
+inverter       INVx2                       2            a polarity, since the flops have only QN
+buffer         BUFx2                       2            a long wire or a split load
+AND2, OR2      AND2x2, OR2x2               1 each       a term in front of a taken flop without an inverter
+AOI21, OAI21   AOI21x1, OAI21x1            1 each       a set or clear term
+multiplexer    AO22x1                      1            with an inverter, since the library has no multiplexer
+XOR2           XOR2x1                      1            a compare bit or a polarity flip
+hold delay     HB1xp67                     2            a hold fix on a changed path
+tie            TIEHIx1, TIELOx1            1 each       a constant
+holding tie    TIELOx1                     2            holds the cluster's 32 inputs low, 16 each
+=============  ==========================  ===========  =====================================================
+
+A cluster holds 20 spares and its two holding ties. The clusters stand on a
+regular grid of pitch at most 35 um, so that no point of a grid cell lies
+more than 35 / sqrt(2) = 24.7 um from the cluster at its centre. The core of
+223.344 by 146.880 um gets 7 columns of 31.9 um and 5 rows of 29.4 um, and no
+placed cell lies more than 21.7 um from a cluster. A grid point that falls
+inside an SRAM or its 2 um halo moves to the nearest point 2 um outside it.
+Four more clusters stand at the centre of each lane front's input stage,
+where the sample interface is made, and two more 12 um north and south of the
+merge's centre, where the four beat FIFOs meet. That gives 41 clusters and
+902 cells, 1.2% of the placed cells, with 96.2 um2 of area (run F4-4).
+
+``flow/spares.tcl`` places the clusters after global placement, by query of
+the core, the SRAMs and the registers of the lane fronts and the merge. Each
+cell takes the nearest free site in the rows around its cluster's point, is
+named ``spare_CLUSTER_KIND_N`` and is fixed. Every input is tied low by the
+cluster's holding ties and every output stays open. The spare gates and the
+holding ties are dont_touch, so that the repairs neither remove nor size them
+and the tie repair does not split their ties. The placer then spreads the
+cells around the fixed clusters again with the same aims, since the first
+pass could not see them.
+
+The spare flops are clocked by ``clk`` from the start, so the clock tree
+stage balances them with the other 26,000 flops. An ECO in the metal layers
+cannot add clock buffers, and hooking a flop onto the tree afterwards would
+change the skew of the leaf it joins. Their scan enable is ``scan_en`` and
+the scan stitching places them in the ``clk`` chains by location, so that a
+register that an ECO takes stays on its chain and scanned. The flops are left
+free of dont_touch, which would stop the tree builder.
+
+The start utilization that the floorplan check measures is taken before
+global placement, so the spares do not count in it. With them it would rise
+by 96.2 / 32,804.8 um2, 0.29 points.

@@ -85,6 +85,30 @@ set place_density 0.62
 set place_route_aim [expr {$top eq "eukelade4" ? 0.8 : ""}]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
 
+# Spare cells of the derivative, in clusters on a grid of at most this pitch
+# so that every cell lies within about 25 um of one. The library has no
+# multiplexer, so an AO22 with an inverter stands in. The flops have only QN,
+# so AND2 and OR2 save an inverter in front of a taken flop.
+set spare_pitch 35.0
+set spare_merge_offset 12.0
+set spare_cells {
+  SDFHx1_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  INVx2_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1
+  OR2x2_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  HB1xp67_ASAP7_75t_L 2
+  TIEHIx1_ASAP7_75t_L 1
+  TIELOx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # register cloning
 set max_register_sinks 24
 set clone_spread_um 60.0
