@@ -1,12 +1,13 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# the released three-lane block and its four-lane derivative; build folders of
-# the derivative end in its lane count (build/synth4, build/pnr4)
-DESIGNS = eukelade eukelade4
+# the released three-lane block, its four-lane derivative and the derivative's
+# ECO; build folders end in what follows the name (build/synth4, build/pnr4_eco)
+DESIGNS = eukelade eukelade4 eukelade4_eco
 DESIGN ?= eukelade
 DESIGN_JSON = $(if $(filter eukelade,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD_TAG = $(DESIGN:eukelade%=%)
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 DOC_SUFFIX = $(if $(BUILD_TAG),_$(DESIGN))
 CORE_SCOPE = $(if $(BUILD_TAG),u_core.)
 CONFIG = signoff/$(DESIGN).toml
@@ -23,6 +24,7 @@ include tools/backend.mk
 include tools/lec.mk
 include tools/checks.mk
 include docs.mk
+include eco/eco.mk
 
 # layout flow interface, set in tools/pnr.mk
 PNR_PLACE_TARGET ?= place
@@ -30,6 +32,13 @@ PNR_FINAL_TARGET ?= final
 PNR_PLACED_DEF ?=
 FLOORPLAN_CHECK ?=
 PROJECT_CHECKS += checks-final lec-final check-retimed
+CLONES_FILE ?= $(PNR_DIR)/clones.txt
+
+# An ECO keeps its base's placement, so the checks of the placed design are the
+# base's; the ECO adds the check of its ready registers.
+ifneq ($(ECO_BASE),)
+PROJECT_CHECKS = pnr-check-routed pnr-clock-report pnr-loop-slack-routed checks-final lec-final check-retimed check-ready
+endif
 
 # model and test cases
 cases:
@@ -56,7 +65,11 @@ early: $(EARLY_INPUT)
 
 # the registers listed for the rtl check are those that the fan-out stage copied
 check-retimed:
-	$(PYTHON) scripts/retimed_list.py --clones $(PNR_DIR)/clones.txt $(if $(CORE_SCOPE),--scope $(CORE_SCOPE)) --check $(CONFIG)
+	$(PYTHON) scripts/retimed_list.py --clones $(CLONES_FILE) $(if $(CORE_SCOPE),--scope $(CORE_SCOPE)) --check $(CONFIG)
+
+# an ECO's ready outputs come from registers through their port buffers alone
+check-ready:
+	$(PYTHON) checks/ready_register.py $(PNR_DIR)/final/$(TOP).v --top $(TOP)
 
 check-floorplan: $(PNR_PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check: tools/pnr.mk sets none in FLOORPLAN_CHECK"; exit 1; }
@@ -90,7 +103,7 @@ ci-design:
 	done; \
 	echo "ci-design: $$passed passed, $$failed failed"
 
-# the whole sign-off run of both designs, from a clean checkout to GDS; it
+# the whole sign-off run of every design, from a clean checkout to GDS; it
 # passes when each design's run and project checks pass
 signoff:
 	@status=0; \
@@ -99,9 +112,10 @@ signoff:
 	done; \
 	exit $$status
 
+# SIGNOFF_RECORD names the designs whose figures the run records anew
 signoff-design: synth lec-synth $(PNR_FINAL_TARGET)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) $(if $(filter $(DESIGN),$(SIGNOFF_RECORD)),--record) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -109,4 +123,4 @@ clean:
 	rm -rf $(foreach tag,$(DESIGNS:eukelade%=%),build/synth$(tag) build/lec$(tag) build/bench$(tag) \
 	  build/mutants$(tag) build/coverage$(tag) build/early$(tag) build/checks$(tag)) build/signoff
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed ci ci-design signoff signoff-design clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ci ci-design signoff signoff-design clean

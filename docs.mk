@@ -26,7 +26,7 @@ doc/loop_slack$(DOC_SUFFIX).rst: scripts/loop_table.py
 	  --constraint constraints/loop_balance.sdc $(DOC_ARGS) --out $@
 
 doc/pin_table$(DOC_SUFFIX).rst: scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py --def $(DOC_PNR_DIR)/final/$(DESIGN).def $(DOC_ARGS) --out $@
+	$(PYTHON) scripts/pin_table.py --def $(DOC_PNR_DIR)/final/$(TOP).def $(DOC_ARGS) --out $@
 
 doc/clock_table$(DOC_SUFFIX).rst: scripts/clock_table.py
 	$(PYTHON) scripts/clock_table.py --reports $(DOC_PNR_DIR)/reports $(DOC_ARGS) --out $@

@@ -53,19 +53,25 @@ name            width       dir    clock    reset    meaning
 At three lanes the block has 344 signal ports. The four-lane derivative
 ``eukelade4`` has the same ports at L = 4 (``smp_data`` and ``rec_data`` 40
 bits, ``smp_unit`` 12, ``smp_comp`` 8, ``smp_valid``, ``smp_ready`` and
-``rec_valid`` 4, ``cmp_lane`` 2) and 372 signal ports. The reset column gives the
-value while the logic behind the port is in reset and after it releases, until
-the first transfer. "none" marks a data output that has no reset and is
-meaningful only while its valid is 1. ``cmp_last`` is a control output and is
-0 from the core reset until the first beat. ``hrdata`` is meaningful only in
-the data phase of a read.
+``rec_valid`` 4, ``cmp_lane`` 2) and 372 signal ports, and so has its ECO build
+``eukelade4_eco``. The reset column gives the value while the logic behind the
+port is in reset and after it releases, until the first transfer. "none" marks
+a data output that has no reset and is meaningful only while its valid is 1.
+``cmp_last`` is a control output and is 0 from the core reset until the first
+beat. ``hrdata`` is meaningful only in the data phase of a read.
 
-Every output comes from registers. ``smp_ready`` is the NOR of two registers,
-the lane's stall register and its leaf of the core reset, and ``hrdata`` is a
-multiplexer of registers selected by the registered address. The other outputs
-are register outputs or constants. No input reaches an output through logic
-alone, and ``cmp_ready`` and the AHB inputs drive register inputs and clock
-gate enables only.
+Every output comes from registers. In ``eukelade`` and ``eukelade4``,
+``smp_ready`` is the NOR of two registers, the lane's stall register and its
+leaf of the core reset. The ECO build ``eukelade4_eco`` of the four-lane
+derivative drives each ``smp_ready`` from a register of its own, which loads
+the NOR of the values that the stall register and the leaf load at the same
+edge. The port therefore shows the same value in every cycle as in
+``eukelade4``, during and after a core reset as well, and its output delay is
+the clock-to-output delay of that register. ``hrdata`` is a multiplexer of
+registers selected by the registered address. The other outputs are register
+outputs or constants. No input reaches an output through logic alone, and
+``cmp_ready`` and the AHB inputs drive register inputs and clock gate enables
+only.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. Scan chains 0 to 14 shift on
 ``clk`` and chain 15 on ``hclk``.
@@ -328,9 +334,10 @@ first sample can be accepted                      fifth edge (or the sixth)
 ================================================  =====================================
 
 The figure in parentheses applies when ``rst_n`` rises within the recovery and
-removal window of the first synchronizer flop. ``smp_ready`` follows the
-reset leaf of the lane front through one gate, so it falls and rises in the
-same cycles as the leaf. Every leaf of the core reset, and every copy of a
+removal window of the first synchronizer flop. ``smp_ready`` falls and rises
+in the same cycles as the reset leaf of the lane front. It follows the leaf
+through one gate, or in ``eukelade4_eco`` through its own register, which loads
+the leaf's next state. Every leaf of the core reset, and every copy of a
 leaf, is the same two registers from the synchronizer, so all core logic
 leaves reset at the same edge as ``smp_ready`` rises. A sample that the sender
 holds valid across the release is accepted at the first edge after it and is

@@ -678,7 +678,9 @@ releases after the fourth rising edge after ``rst_n`` rises (the fifth when
 reaches only the two synchronizer flops, and it is bounded to one ``clk``
 period in place of a recovery and removal check.
 
-``smp_ready`` is not a register of its own. It is the NOR of the lane's stall
+In ``eukelade`` and ``eukelade4``, ``smp_ready`` is not a register of its own
+(the ECO build gives it one with the same value in every cycle, see ECO
+build). It is the NOR of the lane's stall
 register and the lane front's leaf reset, so it is 0 in every cycle in which
 the leaf reset is asserted, from the second edge after ``rst_n`` falls, and no
 sample is accepted at an edge that resets the input register. The stall
@@ -1216,9 +1218,13 @@ routing estimate and makes room where the estimated routes exceed 0.8 of the
 capacity. The tightest gcell then reaches 93%, and no edge is over its
 capacity (run F4-3).
 
-The loop stage table of the derivative covers lane 2. Its SRAM pair stands in
-lane 3's band, and its nets on SRAM pins are the longest of the four lanes at
-placement (21.5 um on average against 17.5 to 21.0 um, run F4-3).
+The loop check judges the stages of every lane, and the loop stage table of
+the derivative gives lane 1 stage by stage. Its 619 loop stage registers
+stand 55.9 um on average and 75.3 um at worst from the pin edge of their SRAM
+pair, against 40.6 to 48.3 um and 60.5 to 67.8 um in the other lanes (placed
+layout of run F4-3, ``scripts/sram_nets.py --loop``). Lane 2's nets on SRAM
+pins are the longest at placement (21.5 um on average against 17.5 to 21.0
+um), but its loop stands nearest its pair.
 
 Outline
 ~~~~~~~
@@ -1355,3 +1361,67 @@ free of dont_touch, which would stop the tree builder.
 The start utilization that the floorplan check measures is taken before
 global placement, so the spares do not count in it. With them it would rise
 by 96.2 / 32,804.8 um2, 0.29 points.
+
+ECO build
+---------
+
+The ECO build ``eukelade4_eco`` is the four-lane derivative with one change at
+the sample port. Each lane's ``smp_ready`` is driven by a register of its own
+in place of the NOR of the lane's stall register and the lane front's leaf of
+the core reset (see Resets). The register is a plain flip-flop on ``clk`` with
+no clock gate and no reset. At every edge it loads the NOR of the values that
+the stall register and the leaf load at the same edge. Neither of the two
+stands behind a clock gate, so these values are their D inputs.
+
+====================  ============================================  ==========================================================
+register of lane i    value loaded at every edge of ``clk``         RTL name
+====================  ============================================  ==========================================================
+stall                 0 while the beat FIFO's leaf reset is 1,      ``u_core.g_lane[i].u_lane.u_back.u_fifo.stall``
+                      otherwise 1 when the FIFO would have fewer
+                      than two free entries in the next cycle
+front leaf reset      the reset tree's branch                       ``u_core.u_reset_tree.rst[4i]``
+``smp_ready``         NOR of the two values above                   ``u_core.g_lane[i].u_lane.u_front.input_stage.smp_ready``
+====================  ============================================  ==========================================================
+
+``smp_ready`` therefore shows the same value as in ``eukelade4`` in every
+cycle, during and after a core reset as well, and the edges that Resets gives
+for it are unchanged. The port is now the output of a register. Its output
+delay is the clock-to-output delay of that register and the route to the pin,
+within the unchanged ``smp_*`` output budget. The NOR moves in front of the
+register, so the path into the new register is one gate longer than the path
+into the stall register, and the reset tree's branch register drives one more
+gate a lane. The ports, the cycle behaviour of every port and every other
+register are those of ``eukelade4``. The layout builds the register and its
+NOR from a spare flip-flop and spare gates with changes in the metal layers
+only, which is why the RTL keeps exactly this logic.
+
+In scan shift the stall register and the leaf load chain data, so
+``smp_ready`` can differ from their NOR until the first capture edge, after
+which the three registers agree again.
+
+The RTL of the build is the frozen RTL with the ECO's patches applied.
+``make eco-rtl`` copies rtl/ to build/eco/rtl, applies the patches of eco/ in
+name order and stops when one does not apply, and designs/eukelade4_eco.json
+names the patched copies. The patch smp_ready_register.patch carries the two
+next states to the lane input through new ports. The stall register and each
+leaf load the same signals, so the ready register cannot drift from them.
+
+==============================  =========================  =====  ======================================================
+module                          port                       dir    value
+==============================  =========================  =====  ======================================================
+``reset_tree``                  ``rst_next[LEAVES-1:0]``   out    what each leaf loads at the next edge
+``beat_fifo``, ``lane_back``    ``stall_next``             out    what the stall register loads at the next edge
+``lane``                        ``rst_front_next``         in     ``rst_next[4i]`` of the reset tree
+``lane_front``, ``lane_input``  ``rst_next``               in     the front leaf's next state
+``lane_front``, ``lane_input``  ``stall_next``             in     the stall register's next state, from the lane back
+==============================  =========================  =====  ======================================================
+
+The testbench, unchanged, passes its twelve runs at four lanes on the patched
+RTL, with 30 of 30 and 18 of 20 mutants killed and every line and branch
+covered (runs P1 to P3 of the run record *ECO of the ready outputs*).
+Synthesis of the patched RTL gives 69,846 cells and 25,927 flip-flops, and the
+equivalence checker proves the netlist equal to the patched RTL (run P4).
+
+Synthesis of ``eukelade4`` (run F4-1) gave 25,923 flip-flops, four fewer. In
+the netlist of run P4 the D input of each lane's ready register is a
+NOR2 of the D inputs of that lane's stall register and of ``rst[4i]``.

@@ -316,14 +316,8 @@ gds = "$pnr/final/eukelade4.gds"
 [power]
 workload = "test=workload"
 
-# committed views against the build
-[[rebuilt]]
-committed = "views/eukelade4.lef"
-built = "$pnr/views/eukelade4.lef"
-
-[[rebuilt]]
-committed = "views/eukelade4_*.lib"
-built = "$pnr/views/eukelade4_*.lib"
+# The released views of eukelade4 are the ECO's since release 1.2, and
+# signoff/eukelade4_eco.toml compares them with its build.
 
 # The project's checks, each with a fault planted in a copy (tests/cases/faults).
 # The make commands keep the layout databases as built (-o), since a copy holds

@@ -1,0 +1,61 @@
+{
+  "top": "eukelade4",
+  "files": [
+    "build/eco/rtl/sync_2ff.sv",
+    "build/eco/rtl/reset_sync.sv",
+    "build/eco/rtl/reset_tree.sv",
+    "build/eco/rtl/clock_gate.sv",
+    "build/eco/rtl/sram_256x32.sv",
+    "build/eco/rtl/lane_input.sv",
+    "build/eco/rtl/lane_lookahead.sv",
+    "build/eco/rtl/lane_loop.sv",
+    "build/eco/rtl/lane_front.sv",
+    "build/eco/rtl/gr_coder.sv",
+    "build/eco/rtl/beat_packer.sv",
+    "build/eco/rtl/beat_fifo.sv",
+    "build/eco/rtl/lane_back.sv",
+    "build/eco/rtl/lane.sv",
+    "build/eco/rtl/merge.sv",
+    "build/eco/rtl/ahb_regfile.sv",
+    "build/eco/rtl/cfg_sync.sv",
+    "build/eco/rtl/status_sync.sv",
+    "build/eco/rtl/eukelade.sv",
+    "build/eco/rtl/eukelade4.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "eukelade_tb",
+    "files": ["tb/eukelade_tb.sv"],
+    "defines": ["DUT_EUKELADE4"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=stall +seed=2",
+      "+test=endburst",
+      "+test=bounds",
+      "+test=longest",
+      "+test=apply",
+      "+test=tagerr",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=numbers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/eukelade_model.py",
+  "macros": ["fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc", "constraints/func.sdc", "constraints/loop_balance.sdc"]},
+  "goal": {"figure": "bench_cycles_per_ctu", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
