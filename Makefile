@@ -76,21 +76,26 @@ check-floorplan: $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # steps of every landing, counted in the last line: the released block in full,
-# and beside it the derivative through placement with its early sign-off run
+# beside it the derivative through placement with its early sign-off run, and
+# the ECO's lock, design and bench checks on the patched RTL
 CI_STEPS = model-test bench mutants coverage synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
 CI_DERIVATIVE_STEPS = bench synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
+CI_ECO_STEPS = eco-rtl bench
 
-# The two designs' steps run side by side, each into its own log, which is
-# printed when both are done.
+# The designs' steps run side by side, each into its own log, which is printed
+# when all are done.
 ci:
 	@mkdir -p build/ci
 	@$(MAKE) --no-print-directory ci-design DESIGN=eukelade4 CI_LIST="$(CI_DERIVATIVE_STEPS)" > build/ci/eukelade4.log 2>&1 & \
 	derivative=$$!; \
+	$(MAKE) --no-print-directory ci-design DESIGN=eukelade4_eco CI_LIST="$(CI_ECO_STEPS)" > build/ci/eukelade4_eco.log 2>&1 & \
+	eco=$$!; \
 	$(MAKE) --no-print-directory ci-design DESIGN=eukelade CI_LIST="$(CI_STEPS)" > build/ci/eukelade.log 2>&1; \
-	wait $$derivative; \
-	cat build/ci/eukelade.log build/ci/eukelade4.log; \
-	passed=$$(cat build/ci/eukelade.log build/ci/eukelade4.log | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$2 } END { print sum + 0 }'); \
-	failed=$$(cat build/ci/eukelade.log build/ci/eukelade4.log | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$4; seen++ } END { print (seen == 2 ? sum : sum + 1) }'); \
+	wait $$derivative; wait $$eco; \
+	logs="build/ci/eukelade.log build/ci/eukelade4.log build/ci/eukelade4_eco.log"; \
+	cat $$logs; \
+	passed=$$(cat $$logs | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$2 } END { print sum + 0 }'); \
+	failed=$$(cat $$logs | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$4; seen++ } END { print (seen == 3 ? sum : sum + 1) }'); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
