@@ -2,15 +2,18 @@ Eukelade-RFC integration
 ========================
 
 Eukelade-RFC is a flat hard macro in the ASAP7 PDK, and the chip places it as
-a black box from its abstract and timing views. It comes in two builds from the
-same RTL: ``eukelade``, the three-lane block of release 1.0, which most of this
-document describes, and ``eukelade4``, the four-lane derivative, whose views,
-pins, power and clocks are given in Four-lane derivative. Its core logic runs on ``clk``
-at 850 MHz and its AHB-Lite register file on ``hclk`` at 400 MHz, and the two
-clocks are asynchronous. The block has 344 signal pins on its west, east and
-south edges and takes its supply on M9 straps. It routes its own signals on M2
-to M7 and leaves every third M7 track free for the reference-fetch bus of the
-top, which crosses the block from north to south.
+a black box from its abstract and timing views. It comes as two macros from
+the same RTL: ``eukelade``, the three-lane block of release 1.0, which most of
+this document describes, and ``eukelade4``, the four-lane derivative, whose
+views, pins, power and clocks are given in Four-lane derivative. Since release
+1.2 the released views of ``eukelade4`` are those of its ECO build
+``eukelade4_eco``, a change in the metal layers alone (see ECO build and spare
+cells). The core logic runs on ``clk`` at 850 MHz and the AHB-Lite register
+file on ``hclk`` at 400 MHz, and the two clocks are asynchronous. The block has
+344 signal pins on its west, east and south edges and takes its supply on M9
+straps. It routes its own signals on M2 to M7 and leaves every third M7 track
+free for the reference-fetch bus of the top, which crosses the block from north
+to south.
 
 The figures below come from layout run L4-3 unless another run is named. L4-3
 has a die of 198.288 x 131.760 um and a core of 193.968 x 127.440 um, with the
@@ -193,9 +196,12 @@ scan chain 15                                     in and out  ``hclk``  235 ps  
 
 Every input is timed with a BUFx2_ASAP7_75t_L as its driver, and every output
 with a load of 5 fF, in both modes. A weaker driver or a larger load at the top
-is outside what the block was timed for. Every output comes from a register
-(``smp_ready`` is the NOR of two registers and ``hrdata`` a multiplexer of
-registers), so no input reaches an output through logic alone.
+is outside what the block was timed for. Every output comes from registers,
+so no input reaches an output through logic alone. In ``eukelade`` and in the
+base layout of ``eukelade4``, ``smp_ready`` is the NOR of two registers, the
+lane's stall register and its leaf of the core reset. In the released views of
+``eukelade4`` it is driven from a register of its own (see ECO build and spare
+cells). ``hrdata`` is a multiplexer of registers.
 
 ``rst_n`` is asynchronous. It reaches only the two flops of the core reset
 synchronizer, and it is bounded to one ``clk`` period (1,176 ps) instead of a
@@ -353,25 +359,75 @@ four lanes and eight SRAMs (*Eukelade-RFC specification*, Four-lane
 derivative). Its clocks, modes, port budgets, drivers and loads, resets,
 configuration sequence and scan rules are those of the three-lane block given
 above, and the lane buses are four lanes wide (*Eukelade-RFC interface*,
-Ports). Its figures come from layout run F4-3 unless another run is named. The
-die is 227.664 x 151.200 um and the core 223.344 x 146.880 um, 2.16 um inside
-the die on every side.
+Ports). The die is 227.664 x 151.200 um and the core 223.344 x 146.880 um,
+2.16 um inside the die on every side.
 
-==================  ================================================  ===========================================
-view                file                                              made by
-==================  ================================================  ===========================================
-layout              ``build/pnr4/final/eukelade4.gds``                ``make pnr-final DESIGN=eukelade4``
-abstract            ``build/pnr4/views/eukelade4.lef``                ``make pnr-views DESIGN=eukelade4``
-timing, SS TT FF    ``build/pnr4/views/eukelade4_{ss,tt,ff}.lib``     ``make pnr-views DESIGN=eukelade4``
-parasitics          ``build/pnr4/views/eukelade4_{ss,tt,ff}.spef``    ``make pnr-views DESIGN=eukelade4``
-constraints         ``build/pnr4/views/eukelade4.sdc``                ``make pnr-views DESIGN=eukelade4``
-netlist             ``build/pnr4/views/eukelade4.v``                  ``make pnr-views DESIGN=eukelade4``
-==================  ================================================  ===========================================
+In release 1.2 the derivative is built in two steps. The base layout places
+spare cells among the logic (run F4-4), and the ECO build ``eukelade4_eco``
+changes that layout in the metal layers alone (run E4-1). The released views
+are those of E4-1. The ECO keeps the outline and the pins, so the abstract is
+byte-identical to that of release 1.1, while the timing views have changed.
+Figures of the derivative that come from sign-off, and the generated tables
+below, are still those of release 1.1 (layout run F4-3, sign-off run S10b)
+unless another run is named.
 
-``make views DESIGN=eukelade4`` copies the abstract and the three timing views
-into ``views/``. The GDS top cell, the LEF macro and the Liberty cell are all
-named ``eukelade4``, so the two macros can stand in one library. The views are
-made exactly as those of the three-lane block.
+==================  ====================================================  ===============================================
+view                file                                                  made by
+==================  ====================================================  ===============================================
+layout              ``build/pnr4_eco/final/eukelade4.gds``                ``make pnr-final DESIGN=eukelade4_eco``
+abstract            ``build/pnr4_eco/views/eukelade4.lef``                ``make pnr-views DESIGN=eukelade4_eco``
+timing, SS TT FF    ``build/pnr4_eco/views/eukelade4_{ss,tt,ff}.lib``     ``make pnr-views DESIGN=eukelade4_eco``
+parasitics          ``build/pnr4_eco/views/eukelade4_{ss,tt,ff}.spef``    ``make pnr-views DESIGN=eukelade4_eco``
+constraints         ``build/pnr4_eco/views/eukelade4.sdc``                ``make pnr-views DESIGN=eukelade4_eco``
+netlist             ``build/pnr4_eco/views/eukelade4.v``                  ``make pnr-views DESIGN=eukelade4_eco``
+==================  ====================================================  ===============================================
+
+``make views DESIGN=eukelade4_eco`` copies the abstract and the three timing
+views into ``views/``. The ECO build starts from the final database of the
+base layout in ``build/pnr4``, which the same make call brings up to date
+first. The GDS top cell, the LEF macro and the Liberty cell are all named
+``eukelade4``, in the ECO build as well, so the two macros can stand in one
+library. The views are made as those of the three-lane block.
+
+ECO build and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layout carries 902 spare cells in 41 clusters, on a grid over the
+core with more beside each lane front and the merge (run F4-4), so that a
+later fix can be made in the metal layers alone (*Eukelade-RFC
+specification*, Spare cells). Their instances are named ``spare_*``. The spare
+gates have their inputs tied low and their outputs open. The 82 spare flops
+(SDFHx1) are clocked by ``clk`` on its tree and stitched into the ``clk`` scan
+chains. Each has its D input tied low, and its QN drives only the scan input
+of the next flop on the chain, so it shifts chain data like any other flop and
+makes its chain a few flops longer.
+
+The ECO build takes four spare flops and four spare OR2 gates, one of each
+beside each lane front, and adds, moves or removes no cell (run E4-1,
+*Eukelade-RFC specification*, ECO build). Each lane's ``smp_ready`` is driven
+from the flop's QN through the existing port buffer. The flop loads the NOR of
+the next states of the lane's stall register and of the lane front's leaf of
+the core reset, so the port shows the same value as in the base layout in
+every cycle, during and after a core reset as well. The other ports and every
+other register are unchanged, and the taken flops stay on their scan chains.
+
+The ECO stage reports the slack into the ``smp_ready`` ports on the flow's
+extraction with the ``func`` constraints, before and after the change (run
+E4-1):
+
+==========  =====================  =====================
+slack       before the ECO (ps)    after the ECO (ps)
+==========  =====================  =====================
+SS setup    +389.9 to +427.0       +492.1 to +507.2
+SS hold     +79.6 to +86.6         +30.4 to +42.5
+FF hold     +41.0 to +43.5         +12.4 to +19.7
+==========  =====================  =====================
+
+The NOR now stands in front of the register, so the path from the clock to the
+port is one gate shorter. Setup gains, and the hold margin left to the top
+shrinks. The least is +12.4 ps at FF on ``smp_ready[1]``, and flat timing at
+the top can read it 4 to 6 ps worse (see Hold margin at the ports). These
+figures are the flow's, not sign-off's.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -396,10 +452,10 @@ rail), their centres 4.60 to 145.00 um from the die's south edge, and the M9
 supply pins listed in the pin table above.
 
 The static IR drop of the derivative, with every SRAM counted at 2 mW and
-ideal supplies at its M9 pins, is given by sign-off's figures below. In run S10b (as in S9)
-it is 1.89% (13.2 mV) on VDD, at one of lane 2's SRAMs, and 2.25% (15.8 mV) on
-VSS, at the clock buffer of one of lane 1's SRAMs, for 58.67 mW in the
-workload. The drop that the top's grid adds comes on top of these, and the
+ideal supplies at its M9 pins, is given by sign-off's figures below. In run
+S10b of release 1.1 (as in S9) it is 1.89% (13.2 mV) on VDD, at one of lane
+2's SRAMs, and 2.25% (15.8 mV) on VSS, at the clock buffer of one of lane 1's
+SRAMs, for 58.67 mW in the workload. The drop that the top's grid adds comes on top of these, and the
 figures are estimates for the reasons given in SRAMs.
 
 .. include:: signoff_figures_eukelade4.rst
@@ -407,21 +463,26 @@ figures are estimates for the reasons given in SRAMs.
 Clocks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of the derivative, as for the three-lane block:
+The clock report of the derivative, as for the three-lane block, from
+release 1.1:
 
 .. include:: clock_table_eukelade4.rst
 
-The derivative's scan chains hold 1,727 or 1,728 flops each on ``clk`` (chains
-0 to 14) and 359 on ``hclk`` (chain 15), so one load of the longest chain
-takes 1,728 cycles, 17.28 us, in shift.
+In the final chain list of run E4-1 (``build/pnr4_eco/chains_final.txt``),
+the derivative's scan chains hold 1,732 or 1,733 flops each on ``clk`` (chains
+0 to 14), the spare flops included, and 359 on ``hclk`` (chain 15). One load of
+the longest chain takes 1,733 cycles, 17.33 us, in shift.
 
 
 Not checked
 -----------
 
-* The loop stage slack table covers one lane of each design, lane 0 of
-  ``eukelade`` and lane 2 of ``eukelade4``. The other lanes have the same RTL
-  but are placed elsewhere.
+* The loop stage slack tables give the worst stage slack and the spread
+  between stages for every lane, but only one lane stage by stage, lane 0 of
+  ``eukelade`` and lane 1 of ``eukelade4``.
+* The sign-off figures of the released ``eukelade4`` layout, run E4-1, are
+  not given yet. The derivative's sign-off figures in this document are those
+  of release 1.1 (run S10b).
 * Sign-off's register-by-register comparison of the final netlist with the RTL
   does not pair all the register copies of the fan-out stage at once. The
   sign-off configuration of each design therefore lists its copied registers

@@ -1387,10 +1387,13 @@ front leaf reset      the reset tree's branch                       ``u_core.u_r
 cycle, during and after a core reset as well, and the edges that Resets gives
 for it are unchanged. The port is now the output of a register. Its output
 delay is the clock-to-output delay of that register and the route to the pin,
-within the unchanged ``smp_*`` output budget. The NOR moves in front of the
-register, so the path into the new register is one gate longer than the path
-into the stall register, and the reset tree's branch register drives one more
-gate a lane. The ports, the cycle behaviour of every port and every other
+within the unchanged ``smp_*`` output budget. The NOR of the next states stands
+in front of the register, so the path into the new register is one gate longer
+than the path into the stall register, and the reset tree's branch register
+drives one more gate a lane. Inside the lane, the input stage still accepts a
+sample by the NOR of the stall register and the leaf themselves, as before, so
+that the layout's ECO leaves that logic as it is and every other register keeps
+its next-state function. The ports, the cycle behaviour of every port and every other
 register are those of ``eukelade4``. The layout builds the register and its
 NOR from a spare flip-flop and spare gates with changes in the metal layers
 only, which is why the RTL keeps exactly this logic.
@@ -1419,7 +1422,7 @@ module                          port                       dir    value
 The testbench, unchanged, passes its twelve runs at four lanes on the patched
 RTL, with 30 of 30 and 18 of 20 mutants killed and every line and branch
 covered (runs P1 to P3 of the run record *ECO of the ready outputs*).
-Synthesis of the patched RTL gives 69,846 cells and 25,927 flip-flops, and the
+Synthesis of the patched RTL gives 70,059 cells and 25,927 flip-flops, and the
 equivalence checker proves the netlist equal to the patched RTL (run P4).
 
 Synthesis of ``eukelade4`` (run F4-1) gave 25,923 flip-flops, four fewer. In

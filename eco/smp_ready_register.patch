@@ -213,21 +213,25 @@
    input  logic [125:0] cfg_weights,
    input  logic [11:0]  cfg_bound,
    input  logic [7:0]   cfg_number,
-@@ -41,8 +43,12 @@
+@@ -41,9 +43,15 @@
    logic        last_position;
    logic [3:0]  bound;
  
 -  // both terms are registers, the lane back's stall and the leaf reset
 -  assign smp_ready = ~(stall | rst);
+-  assign accept = smp_valid & smp_ready;
 +  // smp_ready is a register of its own. It loads the next states of the stall
 +  // register and of the leaf reset, so it equals ~(stall | rst) in every cycle.
++  // The lane still accepts by the two registers themselves, as the layout's
++  // ECO leaves that logic as it was.
 +  always_ff @(posedge clk) begin
 +    smp_ready <= ~(stall_next | rst_next);
 +  end
 +
-   assign accept = smp_valid & smp_ready;
++  assign accept = smp_valid & ~(stall | rst);
  
    assign ctu_start = (comp == 2'd0) & (row == 3'd0) & (column == 6'd0) & (unit == 3'd0);
+   assign last_column = (comp == 2'd0) ? (column == 6'd63) : (column == 6'd31);
 --- a/rtl/reset_tree.sv
 +++ b/rtl/reset_tree.sv
 @@ -4,7 +4,8 @@
