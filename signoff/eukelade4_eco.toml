@@ -351,8 +351,10 @@ figure = "cells_resized"
 max = 0
 
 # The project's checks on the ECO's layout, each with a fault planted in a copy
-# (tests/cases/faults). The placement checks are the base's, since the ECO keeps
-# its placement, and stay in signoff/eukelade4.toml.
+# (tests/cases/faults). The placement checks and the proofs of the final netlist
+# against the stitched one are the base's, since the ECO keeps its placement and
+# its final netlist is proved by the equiv check, and stay in
+# signoff/eukelade4.toml.
 [[fault]]
 name = "ready_not_register"
 build = "cp build/pnr4/final/eukelade4.v build/pnr4_eco/final/eukelade4.v"
@@ -386,13 +388,6 @@ build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4_eco fa
 command = "make DESIGN=eukelade4_eco checks-final CHECKS=check-slvt-share"
 says = "slvt_share FAIL:"
 needs = ["build/pnr4_eco/final/eukelade4.def"]
-
-[[fault]]
-name = "output_inverted"
-build = "make -f Makefile -f tests/cases/faults/plant.mk DESIGN=eukelade4_eco fault-output-inverted"
-command = "make DESIGN=eukelade4_eco lec-final -o build/synth4_eco/eukelade4.v -o build/lec4_eco/synth/verdict.txt THREADS=2"
-says = "exit 1, not proved"
-needs = ["build/synth4_eco/eukelade4.v", "build/pnr4_eco/final/eukelade4.v", "build/lec4_eco/ref/ref.v", "build/lec4_eco/synth/verdict.txt"]
 
 [[fault]]
 name = "reserved_track"
