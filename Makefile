@@ -71,6 +71,18 @@ check-retimed:
 check-ready:
 	$(PYTHON) checks/ready_register.py $(PNR_DIR)/final/$(TOP).v --top $(TOP)
 
+# setup and hold into the ready outputs at SS and FF, from the final layout and its views' parasitics
+ready-slack:
+	@for corner in ss ff; do \
+	  case $$corner in ss) libs="$(SLOW_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+	  PNR_LEFS="$(PNR_LEFS)" READY_LIBS="$$libs" READY_CORNER=$$corner READY_DEF=$(PNR_FINAL_DIR)/$(TOP).def \
+	    READY_SDC=$(VIEW_SOURCE_SDC) READY_SPEF=$(PNR_VIEWS_DIR)/$(TOP)_$$corner.spef \
+	    READY_REPORT=$(PNR_DIR)/reports/ready_slack_$$corner.rpt \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/ready_slack.tcl > $(PNR_DIR)/logs/ready_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/logs/ready_slack_$$corner.log; exit 1; }; \
+	  cat $(PNR_DIR)/reports/ready_slack_$$corner.rpt; \
+	done
+
 check-floorplan: $(PNR_PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check: tools/pnr.mk sets none in FLOORPLAN_CHECK"; exit 1; }
 	$(FLOORPLAN_CHECK)
@@ -128,4 +140,4 @@ clean:
 	rm -rf $(foreach tag,$(DESIGNS:eukelade%=%),build/synth$(tag) build/lec$(tag) build/bench$(tag) \
 	  build/mutants$(tag) build/coverage$(tag) build/early$(tag) build/checks$(tag)) build/signoff
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ci ci-design signoff signoff-design clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ready-slack ci ci-design signoff signoff-design clean
