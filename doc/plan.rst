@@ -1333,7 +1333,7 @@ A cluster holds 20 spares and its two holding ties. The clusters stand on a
 regular grid of pitch at most 35 um, so that no point of a grid cell lies
 more than 35 / sqrt(2) = 24.7 um from the cluster at its centre. The core of
 223.344 by 146.880 um gets 7 columns of 31.9 um and 5 rows of 29.4 um, and no
-placed cell lies more than 21.7 um from a cluster. A grid point that falls
+placed cell lies more than 21.6 um from a cluster. A grid point that falls
 inside an SRAM or its 2 um halo moves to the nearest point 2 um outside it.
 Four more clusters stand at the centre of each lane front's input stage,
 where the sample interface is made, and two more 12 um north and south of the
@@ -1421,7 +1421,7 @@ module                          port                       dir    value
 
 The testbench, unchanged, passes its twelve runs at four lanes on the patched
 RTL, with 30 of 30 and 18 of 20 mutants killed and every line and branch
-covered (runs P1 to P3 of the run record *ECO of the ready outputs*).
+covered (runs P1 to P3 of the run record *Spare cells and the ECO of the ready outputs*).
 Synthesis of the patched RTL gives 70,059 cells and 25,927 flip-flops, and the
 equivalence checker proves the netlist equal to the patched RTL (run P4).
 

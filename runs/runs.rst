@@ -46,6 +46,11 @@ E1       eukelade4 rtl check, modules listed      n/a        n/a      n/a       
 E2       eukelade4 rtl check, families listed     n/a        n/a      n/a       n/a      n/a   n/a        n/a        signoff_9.rst
 S10a     eukelade  clean 0e133bd, signoff-design  +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_9.rst
 S10b     eukelade4 clean 9d3a912, signoff-design  +20.7 (a)  0        +7.3 (a)  0        0     79,946 (e) 15,560 (e) signoff_9.rst
+F4-4     eukelade4 views, spare cells             +0.4 (c)   0        +6.7      0        0     85,158     15,839.0   spares_eco.rst
+B1       eukelade4 sign-off of F4-4, some checks  +15.2 (a)  0        +5.6 (a)  n/a      n/a   n/a        n/a        spares_eco.rst
+E4-1     eukelade4 ECO of smp_ready on F4-4       +0.4 (c)   0        +6.7      0        0     85,158 (g) 15,839.0   spares_eco.rst
+B4-B6    eukelade4 sign-off of E4-1, some checks  n/a        n/a      n/a       n/a      n/a   n/a        n/a        spares_eco.rst
+M1-M7    both      bench, mutants, coverage       n/a        n/a      n/a       n/a      n/a   n/a        n/a        mutants_four_lanes.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -54,6 +59,7 @@ S10b     eukelade4 clean 9d3a912, signoff-design  +20.7 (a)  0        +7.3 (a)  
 (d) sign-off's DRC markers (V7.M7.EN.1), not the router's.
 (e) sign-off's placed cells and cell area, which count port, clock and hold buffers.
 (f) the flow's own after the clock tree, against the loop's 450 ps bound; the run stopped at global route.
+(g) the base's cells, all kept: the ECO connects spare cells and adds none.
 
 Runs R1 to R5 were made with four lanes, before the lane count was set from the
 first synthesis, and set the back-end scripts (port buffers, hold margins,
@@ -77,3 +83,10 @@ four-lane derivative*). Runs R1 to R5 also had four lanes, but under the top
 Synthesis areas in the table are without the SRAMs. Cells count every standard
 cell but fill and taps; at synthesis they are the synthesized netlist's, after
 the layout they include port buffers, clock buffers and hold buffers.
+
+Run F4-4 is the base layout of release 1.2, F4-3's flow with the spare cells,
+and run E4-1 the metal-only ECO on it that gives ``smp_ready`` its own register
+(configuration ``eukelade4_eco``, record *Spare cells and the ECO of the ready
+outputs*). Runs B1 to B6 are sign-off runs limited to some checks on those
+layouts, and M1 to M7 the bench, mutant and coverage runs of the strengthened
+testbench (record *Mutants of the four-lane build*).
