@@ -28,6 +28,12 @@ with eight SRAMs, the merge and the output stall with four lanes, and the
 outline. It gave DR13 to DR15, which were fixed in the specification. The
 cases that held are listed after the table.
 
+The ECO build of the four-lane derivative, which drives each ``smp_ready``
+from a register of its own, was reviewed by the same method before the
+sign-off of release 1.2, against the specification and the patched RTL. No
+case showed a fault, so the table has no entry for it. The cases that held are
+listed after the table.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -125,3 +131,31 @@ any layout. The outline arithmetic, the core nearest 53% and the die within
 33,400 to 35,400 um2 were recomputed. The review did not check the routing
 capacity of the merge's north-south gathering with a third of M7 reserved, the
 look-ahead's fit in each 14 um channel, or timing.
+
+In the ECO review the following cases held. The ready register, the stall
+register and the front leaf are registers on the ungated ``clk``, and the ready
+register loads the NOR of what the other two load at the same edge, so from
+the first edge after power-up it equals the NOR of the two in every cycle.
+Worked edge by edge for a fall of ``rst_n`` during a stall and for its rise,
+the port is 0 after the second edge and 1 after the fourth, as Resets gives.
+Before the first edge the new register holds a power-up value, as the stall
+register and the leaf do, and Resets defines ``smp_ready`` only from the
+second edge. A stall that starts or ends while a sample is offered changes the
+port and the lane's accept term in the same cycle. In scan shift with
+``test_mode`` held the port shows the new register's chain data, and the three
+registers agree after a capture edge, as the ECO build section states. Each
+copy of the stall register and of a leaf sits on its register's data net, and
+all copies of the branch load the root, so the D net of any copy gives the
+same value from the first edge. The three-lane build compiles the unpatched
+RTL, and at three lanes the patch would only leave bits of ``rst_next``
+unused. The port is now a clock-to-output path, without the gate of the old
+path, and the new register's data path starts at registers of the
+FIFO and the merge, not at ``cmp_ready``, so no port budget applies to it. In
+run S10b every ``clk`` register lay within 46.5 ps of the mean at SS, inside
+the 58.8 ps window of the port registers, and the clock report of the ECO
+build's sign-off checks the spare register itself. A co-simulation of the
+frozen and the patched four-lane RTL, with random samples, long low phases of
+``cmp_ready``, core resets released at random points of the cycle and
+scan-mode phases, gave the same value on every output in every cycle after the
+first edge, and the four-state reset simulation of the patched RTL passed. The
+review did not check the layout's change or the new register's setup slack.

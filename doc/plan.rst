@@ -1384,8 +1384,9 @@ front leaf reset      the reset tree's branch                       ``u_core.u_r
 ====================  ============================================  ==========================================================
 
 ``smp_ready`` therefore shows the same value as in ``eukelade4`` in every
-cycle, during and after a core reset as well, and the edges that Resets gives
-for it are unchanged. The port is now the output of a register. Its output
+cycle from the first edge of ``clk`` on, during and after a core reset as
+well, and the edges that Resets gives for it are unchanged. Before that first
+edge both forms show what their registers powered up with, which is undefined. The port is now the output of a register. Its output
 delay is the clock-to-output delay of that register and the route to the pin,
 within the unchanged ``smp_*`` output budget. The NOR of the next states stands
 in front of the register, so the path into the new register is one gate longer
