@@ -49,7 +49,12 @@ $(PNR_DIR)/9_eco.odb: flow/eco.tcl $(PNR_DIR)/8_route.odb
 else
 $(PNR_DIR)/9_eco.odb: flow/eco_ready.tcl flow/chains.tcl $(PNR_FLOW) $(ECO_BASE_DIR)/final/$(TOP).odb
 	$(call backend_stage,flow/eco_ready.tcl,$(ECO_BASE_DIR)/final/$(TOP).odb,$@)
-	cp $(ECO_BASE_DIR)/clones.txt $(PNR_DIR)/clones.txt
+
+# the base's chain and copy lists, which the checks read beside the final layout
+$(PNR_DIR)/chains.txt $(PNR_DIR)/clones.txt: $(PNR_DIR)/%: $(ECO_BASE_DIR)/%
+	cp $< $@
+
+pnr-final: $(PNR_DIR)/chains.txt $(PNR_DIR)/clones.txt
 
 $(ECO_BASE_DIR)/final/$(TOP).odb: eco-base ;
 
