@@ -43,6 +43,10 @@ testbench with its strengthened end-burst run on F4-4 and on L4-3 (runs B2
 and B3). The copy stage copied the same 200 registers as in F4-3, so the
 ``[[retimed]]`` list stands (``make check-retimed``).
 
+Sign-off's power check of run S12, at TT in the workload, puts the 902 spares
+at 0.86 uW of leakage, 0.07% of the block's 1.234 mW, and 88.3 uW in all,
+nearly all of it the 82 spare flops' clock pins (208 nW of their leakage).
+
 =============================  ==========  ==========  ===============================
 figure                         F4-3        F4-4        note
 =============================  ==========  ==========  ===============================
@@ -55,6 +59,8 @@ flow hold, final               +7.4 ps     +6.7 ps
 sign-off setup, SS             +20.7 ps    +15.2 ps    S10b and B1
 sign-off hold                  +7.3 ps     +5.6 ps     S10b and B1
 overflow, DRC                  0, 0        0, 0
+placed cells (sign-off)        79,946      80,904      S10b and S12
+power in the workload          58.67 mW    58.85 mW    S10b and S12, estimates
 =============================  ==========  ==========  ===============================
 
 The ECO of the ready outputs, run E4-1
@@ -84,7 +90,8 @@ A comparison of the NETS sections of the two final DEFs found wiring changed
 on exactly the 24 existing nets in ``reports/eco_ready_nets.txt`` and on the
 four new nets ``eco_ready_next_*``, and on no other net of the 83,438. The
 router moved no neighbour. Sign-off's frozen check passed 7 of 7 items (run
-B4), and ``make check-ready`` finds every ``smp_ready`` bit driven by a spare
+B4) and counted 0 cells added, moved, resized or removed and 28 nets rerouted
+(run S13), and ``make check-ready`` finds every ``smp_ready`` bit driven by a spare
 flop's QN through its port buffer alone. On the base netlist it fails, since
 there the buffers are driven by the old gates.
 
