@@ -368,8 +368,8 @@ changes that layout in the metal layers alone (run E4-1). The released views
 are those of E4-1. The ECO keeps the outline and the pins, so the abstract is
 byte-identical to that of release 1.1, while the timing views have changed.
 Figures of the derivative that come from sign-off, and the generated tables
-below, are still those of release 1.1 (layout run F4-3, sign-off run S10b)
-unless another run is named.
+below, are those of the ECO's sign-off run S14 on the build of run S11 unless
+another run is named.
 
 ==================  ====================================================  ===============================================
 view                file                                                  made by
@@ -411,23 +411,23 @@ the core reset, so the port shows the same value as in the base layout in
 every cycle, during and after a core reset as well. The other ports and every
 other register are unchanged, and the taken flops stay on their scan chains.
 
-The ECO stage reports the slack into the ``smp_ready`` ports on the flow's
-extraction with the ``func`` constraints, before and after the change (run
-E4-1):
+The slack into the ``smp_ready`` ports, timed by ``make ready-slack`` with the
+``func`` constraints and each corner's extracted parasitics of the views, is
+the range over the four lanes (layouts F4-4 and E4-1, the builds of run S11):
 
 ==========  =====================  =====================
 slack       before the ECO (ps)    after the ECO (ps)
 ==========  =====================  =====================
-SS setup    +389.9 to +427.0       +492.1 to +507.2
-SS hold     +79.6 to +86.6         +30.4 to +42.5
-FF hold     +41.0 to +43.5         +12.4 to +19.7
+SS setup    +339.2 to +424.3       +428.7 to +458.6
+SS hold     +125.8 to +182.9       +126.3 to +152.1
+FF setup    +470.5 to +513.9       +513.7 to +533.5
+FF hold     +64.2 to +92.5         +60.5 to +77.5
 ==========  =====================  =====================
 
-The NOR now stands in front of the register, so the path from the clock to the
-port is one gate shorter. Setup gains, and the hold margin left to the top
-shrinks. The least is +12.4 ps at FF on ``smp_ready[1]``, and flat timing at
-the top can read it 4 to 6 ps worse (see Hold margin at the ports). These
-figures are the flow's, not sign-off's.
+The path to the port now starts at a register beside the lane front, so setup
+gains. The hold margin left to the top shrinks at most by 3.7 ps, to +60.5 ps
+at FF, and flat timing at the top can read it 4 to 6 ps worse (see Hold margin
+at the ports).
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -437,13 +437,13 @@ north. The ``cmp_*`` pins take the middle third of the east edge, so the
 ``rec_*`` pins of lanes 1 and 2 lie in the parts of their bands outside it. The
 south edge is laid out as in the three-lane block.
 
-.. include:: pin_table_eukelade4.rst
+.. include:: pin_table_eukelade4_eco.rst
 
 Reserved tracks and power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reserved M7 tracks follow the rule above, 1,186 of them over the
-derivative's die, and the routed-layout check of F4-3 found no shape of the
+derivative's die, and the routed-layout check of E4-1 (run S11) found no shape of the
 block on any of them in the DEF, the GDS or the abstract. The die width is not
 a whole number of M7 pitches either, so the same placement rule for the
 instance holds. The grid has the layers and pitches of the three-lane block.
@@ -453,20 +453,20 @@ supply pins listed in the pin table above.
 
 The static IR drop of the derivative, with every SRAM counted at 2 mW and
 ideal supplies at its M9 pins, is given by sign-off's figures below. In run
-S10b of release 1.1 (as in S9) it is 1.89% (13.2 mV) on VDD, at one of lane
-2's SRAMs, and 2.25% (15.8 mV) on VSS, at the clock buffer of one of lane 1's
-SRAMs, for 58.67 mW in the workload. The drop that the top's grid adds comes on top of these, and the
-figures are estimates for the reasons given in SRAMs.
+S14 it is 1.89% (13.2 mV) on VDD, at one of lane 2's SRAMs, and 2.26% (15.8 mV) on VSS, for 58.85 mW in the workload, nearly
+what release 1.1 gave (1.89% and 2.25%, run S10b). The drop that the top's
+grid adds comes on top of these, and the figures are estimates for the reasons
+given in SRAMs.
 
-.. include:: signoff_figures_eukelade4.rst
+.. include:: signoff_figures_eukelade4_eco.rst
 
 Clocks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of the derivative, as for the three-lane block, from
-release 1.1:
+The clock report of the derivative, as for the three-lane block, from the
+final layout of E4-1 (run S11):
 
-.. include:: clock_table_eukelade4.rst
+.. include:: clock_table_eukelade4_eco.rst
 
 In the final chain list of run E4-1 (``build/pnr4_eco/chains_final.txt``),
 the derivative's scan chains hold 1,732 or 1,733 flops each on ``clk`` (chains
@@ -480,9 +480,6 @@ Not checked
 * The loop stage slack tables give the worst stage slack and the spread
   between stages for every lane, but only one lane stage by stage, lane 0 of
   ``eukelade`` and lane 1 of ``eukelade4``.
-* The sign-off figures of the released ``eukelade4`` layout, run E4-1, are
-  not given yet. The derivative's sign-off figures in this document are those
-  of release 1.1 (run S10b).
 * Sign-off's register-by-register comparison of the final netlist with the RTL
   does not pair all the register copies of the fan-out stage at once. The
   sign-off configuration of each design therefore lists its copied registers

@@ -1420,9 +1420,10 @@ module                          port                       dir    value
 ``lane_front``, ``lane_input``  ``stall_next``             in     the stall register's next state, from the lane back
 ==============================  =========================  =====  ======================================================
 
-The testbench, unchanged, passes its twelve runs at four lanes on the patched
-RTL, with 30 of 30 and 18 of 20 mutants killed and every line and branch
-covered (runs P1 to P3 of the run record *Spare cells and the ECO of the ready outputs*).
+The testbench passes its twelve runs at four lanes on the patched RTL (run P1
+of the run record *Spare cells and the ECO of the ready outputs*), and in the
+ECO's sign-off run S14 it kills 30 of 30 and 18 of 20 mutants of the patched
+RTL and covers every line and branch.
 Synthesis of the patched RTL gives 70,059 cells and 25,927 flip-flops, and the
 equivalence checker proves the netlist equal to the patched RTL (run P4).
 
