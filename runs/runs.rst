@@ -51,6 +51,11 @@ B1       eukelade4 sign-off of F4-4, some checks  +15.2 (a)  0        +5.6 (a)  
 E4-1     eukelade4 ECO of smp_ready on F4-4       +0.4 (c)   0        +6.7      0        0     85,158 (g) 15,839.0   spares_eco.rst
 B4-B6    eukelade4 sign-off of E4-1, some checks  n/a        n/a      n/a       n/a      n/a   n/a        n/a        spares_eco.rst
 M1-M7    both      bench, mutants, coverage       n/a        n/a      n/a       n/a      n/a   n/a        n/a        mutants_four_lanes.rst
+S11      all three make signoff, clean, 133d7b1   +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_11.rst
+S12      eukelade4 record of F4-4, some checks    +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
+S13      eukelade4 record of E4-1, some checks    +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
+S14      eukelade4 release run of F4-4, 9500422   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
+S14      eco       release run of E4-1, 9500422   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -90,3 +95,8 @@ and run E4-1 the metal-only ECO on it that gives ``smp_ready`` its own register
 outputs*). Runs B1 to B6 are sign-off runs limited to some checks on those
 layouts, and M1 to M7 the bench, mutant and coverage runs of the strengthened
 testbench (record *Mutants of the four-lane build*).
+
+Run S11 made ``make signoff`` of all three configurations from a clean
+checkout; its row gives the three-lane figures, the only configuration it
+judged. Runs S12 to S14 used S11's build (record *Sign-off of release 1.2*).
+Design ``eco`` is ``eukelade4_eco``.
