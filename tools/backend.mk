@@ -52,6 +52,7 @@ $(PNR_DIR)/9_eco.odb: flow/eco_ready.tcl flow/chains.tcl $(PNR_FLOW) $(ECO_BASE_
 
 # the base's chain and copy lists, which the checks read beside the final layout
 $(PNR_DIR)/chains.txt $(PNR_DIR)/clones.txt: $(PNR_DIR)/%: $(ECO_BASE_DIR)/%
+	@mkdir -p $(dir $@)
 	cp $< $@
 
 pnr-final: $(PNR_DIR)/chains.txt $(PNR_DIR)/clones.txt
