@@ -56,6 +56,12 @@ S12      eukelade4 record of F4-4, some checks    +15.2 (a)  0        +5.6 (a)  
 S13      eukelade4 record of E4-1, some checks    +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
 S14      eukelade4 release run of F4-4, 9500422   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
 S14      eco       release run of E4-1, 9500422   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_11.rst
+Q1-Q2    eco       proof of E4-1's final netlist  n/a        n/a      n/a       n/a      n/a   n/a        n/a        spares_eco.rst
+S15      eukelade  make signoff, clean, 0ee5b23   +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_15.rst
+S15      eukelade4 make signoff, clean, 0ee5b23   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_15.rst
+S16      eukelade  make signoff, clean, 7b5ca1f   +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_15.rst
+S16      eukelade4 make signoff, clean, 7b5ca1f   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_15.rst
+S16      eco       make signoff, clean, 7b5ca1f   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_15.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -99,4 +105,8 @@ testbench (record *Mutants of the four-lane build*).
 Run S11 made ``make signoff`` of all three configurations from a clean
 checkout; its row gives the three-lane figures, the only configuration it
 judged. Runs S12 to S14 used S11's build (record *Sign-off of release 1.2*).
-Design ``eco`` is ``eukelade4_eco``.
+Runs S15 and S16 are single ``make signoff`` calls from a clean checkout under
+the release bars; S15 stopped before the ECO's layout, and S16 signed off all
+three configurations (record *One-call sign-off of release 1.2*). Runs Q1 and
+Q2 are the equivalence checker's own proofs of the ECO's final netlist, which
+were inconclusive. Design ``eco`` is ``eukelade4_eco``.

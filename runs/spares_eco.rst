@@ -118,6 +118,16 @@ from different synthesis runs. A proof against the base's final netlist with
 ``smp_ready`` taken off both sides stopped on the taken spare flops, which
 differ in their D inputs though nothing observes them (``INCONCLUSIVE ...
 spare_front_0_sdfhx1_0@1 differs under a pairing that names do not give``).
+Two later attempts with an hour's budget and four threads, on run E4-1's
+final netlist as the golden and the resynthesized patched netlist as the
+candidate, ended ``INCONCLUSIVE`` as well: the first (run Q1) after its search
+share of 797 s, the second (run Q2, with ``rst_n`` and ``hresetn`` named as
+resets and held for 8 cycles) after 555 s. They left 421 and 429 registers
+without a partner; the first names printed were the layout's register copies
+(``*_clone1``) in Q1 and the taken spare flops (``spare_front_*_sdfhx1_*``,
+names the patched RTL does not have) in Q2. The job files were written by hand from the
+ECO's own ``lec-synth`` job, with the inputs, the budget and the reset changed
+and the RTL hints left out, and are not part of the make rules.
 The ECO's final netlist therefore rests on sign-off's equiv check, a full proof
 against the resynthesized netlist, which the checker proves equal to the
 patched RTL (``make lec-final DESIGN=eukelade4_eco``).

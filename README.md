@@ -18,19 +18,19 @@ every run, and `runs/releases.rst` holds the history of earlier releases.
 
 <img src="doc/layout_eukelade4_eco.png" alt="routed layout of eukelade4 after the ECO" width="340">
 
-`eukelade4` after the ECO (run E4-1, rebuilt in S11): SRAM pairs in the west
+`eukelade4` after the ECO (run E4-1, rebuilt in S16): SRAM pairs in the west
 third, sample pins on the west edge, outputs on the east edge, AHB, clock,
 reset and scan pins on the south edge.
 
 ## Targets and results
 
-All figures are from run S11, one `make signoff SIGNOFF_ARGS=--release` call
+All figures are from run S16, one `make signoff SIGNOFF_ARGS=--release` call
 from a clean checkout, unless the row names another run. "checks" are the project's own
 checks that `make signoff` runs after the sign-off command.
 
 | Target | Specification | `eukelade` | `eukelade4` base | `eukelade4_eco` |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, release bars | PASS (S11) | PASS (S14) | PASS (S14) |
+| Sign-off verdict | SIGNOFF PASS, release bars | PASS | PASS | PASS |
 | Setup, SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +32.2 ps | +15.2 ps (S12) | +15.2 ps (S13) |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.3 / +20.9 ps | +5.6 / +11.2 ps (S12) | +5.6 / +12.1 ps (S13) |
 | Scan shift at 100 MHz, setup at SS | slack >= 0 | +1,016.7 ps | +1,002.3 ps (S12) | +1,000.4 ps (S13) |
@@ -53,26 +53,21 @@ checks that `make signoff` runs after the sign-off command.
 
 ## Status
 
-Closed: under the release bars `eukelade` passed in run S11, one `make
-signoff` call from a clean checkout, and `eukelade4` and `eukelade4_eco`
-passed in run S14 on S11's build, after their figures were recorded (S12,
-S13). The project's checks passed for all three (S11, and S14 for the
-ECO's utilization check). `runs/signoff_11.rst` has the verdict lines.
+Closed: `eukelade`, `eukelade4` and `eukelade4_eco` each passed under the
+release bars, with their project checks, in run S16, one `make signoff` call
+from a clean checkout with an empty build folder. `runs/signoff_15.rst` has
+the verdict lines; the figures equal those recorded in S7, S12 and S13.
 
 Open or listed:
 
-- S11 did not judge the two four-lane configurations: it asked for `--record`
-  with `--release`, which the sign-off command refuses. They were recorded and
-  signed off by a second call on the same build (S12 to S14). No single fresh
-  call has yet passed all three.
 - The SRAM has a typical-only view and no layout, so power, IR drop and its
   paths are estimates. The scan ports' functional budget (235 ps) is the
   project's own.
 - The copied registers rest on the rtl check's random cycles, not its proof:
   546 of 60,541 compare points at three lanes and 6,644 of 79,429 in the ECO.
 - The ECO's final netlist is proved equal to the resynthesized patched RTL by
-  sign-off's equiv check only. The equivalence checker's own proof of it had
-  not ended after six minutes (`runs/spares_eco.rst`).
+  sign-off's equiv check only. The equivalence checker's own proofs of it were
+  inconclusive (runs Q1 and Q2, `runs/spares_eco.rst`).
 - Two control mutants survive at four lanes and change no output
   (`runs/mutants_four_lanes.rst`). The merge order check knows a lane is
   waiting only from a stall.
@@ -83,8 +78,9 @@ Open or listed:
 
 ## Releases
 
-- 1.2, commit 9500422: spare cells in the base of `eukelade4` and the ECO
-  `eukelade4_eco`, whose views are now the released views of `eukelade4`.
+- 1.2, commit 7b5ca1f (run S16): spare cells in the base of `eukelade4` and
+  the ECO `eukelade4_eco`, whose views are now the released views of
+  `eukelade4`. Its layouts and views are those of 9500422 (runs S11 to S14).
 - 1.1, commit 9d3a912: the four-lane derivative `eukelade4` (runs S10a, S10b).
 - 1.0, commit 2e264a9: the three-lane block `eukelade` (runs S7, S8).
 
