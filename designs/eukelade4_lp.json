@@ -1,0 +1,61 @@
+{
+  "top": "eukelade4",
+  "files": [
+    "build/lowpower/rtl/sync_2ff.sv",
+    "build/lowpower/rtl/reset_sync.sv",
+    "build/lowpower/rtl/reset_tree.sv",
+    "build/lowpower/rtl/clock_gate.sv",
+    "build/lowpower/rtl/sram_256x32.sv",
+    "build/lowpower/rtl/lane_input.sv",
+    "build/lowpower/rtl/lane_lookahead.sv",
+    "build/lowpower/rtl/lane_loop.sv",
+    "build/lowpower/rtl/lane_front.sv",
+    "build/lowpower/rtl/gr_coder.sv",
+    "build/lowpower/rtl/beat_packer.sv",
+    "build/lowpower/rtl/beat_fifo.sv",
+    "build/lowpower/rtl/lane_back.sv",
+    "build/lowpower/rtl/lane.sv",
+    "build/lowpower/rtl/merge.sv",
+    "build/lowpower/rtl/ahb_regfile.sv",
+    "build/lowpower/rtl/cfg_sync.sv",
+    "build/lowpower/rtl/status_sync.sv",
+    "build/lowpower/rtl/eukelade.sv",
+    "build/lowpower/rtl/eukelade4.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "eukelade_tb",
+    "files": ["tb/eukelade_tb.sv"],
+    "defines": ["DUT_EUKELADE4"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=stall +seed=2",
+      "+test=endburst",
+      "+test=bounds",
+      "+test=longest",
+      "+test=apply",
+      "+test=tagerr",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=numbers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/eukelade_model.py",
+  "macros": ["fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc", "constraints/func.sdc", "constraints/loop_balance.sdc"]},
+  "goal": {"figure": "bench_cycles_per_ctu", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
