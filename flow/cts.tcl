@@ -39,16 +39,37 @@ puts "cts: [llength $port_buffers] port buffers"
 
 # The tree builder would put the SRAMs on a macro tree of their own, which
 # clocks them well ahead of the registers that feed them. Their clock pins are
-# taken off the net here and hung on the register tree once it stands.
+# taken off the net here and hung on the register tree once it stands. Where a
+# clock gate drives an SRAM alone, the gate's clock pin is taken off instead,
+# and the gate stays the SRAM's only driver.
+proc sram_gate {pin} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  set loads [lmap iterm [[$pin getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![regexp $::clock_gate_pattern [[$gate getMaster] getName]] || [llength $loads] != 1} {
+    return ""
+  }
+  return $gate
+}
+
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
     set pin [$inst findITerm clk]
+    set gate [sram_gate $pin]
+    if {$gate ne ""} {
+      set pin [$gate findITerm $clock_gate_clock_pin]
+      dict set sram_gates $inst $gate
+    }
     dict set sram_clocks $inst [[$pin getNet] getName]
     $pin disconnect
   }
 }
-puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree, [dict size $sram_gates] of them behind a clock gate"
 
 # trees
 # The platform prices clock wires at 51 ohm/um, which suits none of the layers
@@ -106,11 +127,16 @@ proc leaf_drivers {net} {
   return $found
 }
 
-# worst hold and setup slack over the data inputs of an SRAM
-proc input_slacks {inst} {
+# worst hold and setup slack over the data inputs of an SRAM, and over the
+# enable of its clock gate if it has one
+proc input_slacks {inst {gate ""}} {
   set hold {}
   set setup {}
-  foreach iterm [$inst getITerms] {
+  set iterms [$inst getITerms]
+  if {$gate ne ""} {
+    lappend iterms [$gate findITerm $::clock_gate_enable_pin]
+  }
+  foreach iterm $iterms {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
       continue
     }
@@ -133,6 +159,12 @@ foreach net_name [lsort -unique [dict values $sram_clocks]] {
 }
 dict for {inst net_name} $sram_clocks {
   set pin [$inst findITerm clk]
+  set gate ""
+  set entry $pin
+  if {[dict exists $sram_gates $inst]} {
+    set gate [dict get $sram_gates $inst]
+    set entry [$gate findITerm $clock_gate_clock_pin]
+  }
   set root [$block findNet $net_name]
   set target [center $pin]
   set best ""
@@ -144,12 +176,12 @@ dict for {inst net_name} $sram_clocks {
     }
   }
   if {$best eq ""} {
-    $pin connect $root
+    $entry connect $root
     puts "cts: [$inst getName] clock on $net_name, which has no tree"
     continue
   }
   lassign $best gap leaf parent
-  $pin connect $parent
+  $entry connect $parent
 
   # beside the pin, outside the halo
   set box [$inst getBBox]
@@ -159,12 +191,19 @@ dict for {inst net_name} $sram_clocks {
   } else {
     set x [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo + 1.0}]
   }
-  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
-  insert_buffer -buffer_cell $sram_buffer -load_pins [sta::db_to_sta_pin $pin] \
-    -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock
-  set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+  if {$gate eq ""} {
+    set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+    insert_buffer -buffer_cell $sram_buffer -load_pins [sta::db_to_sta_pin $pin] \
+      -location [list $x $y] -buffer_name ${name}_clock -net_name ${name}_clock
+    set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+  } else {
+    # the gate itself takes the buffer's place by the pin
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+    set input $entry
+  }
   estimate_parasitics -placement
-  lassign [input_slacks $inst] hold setup
+  lassign [input_slacks $inst $gate] hold setup
 
   set levels 0
   while {$hold < $sram_hold_goal} {
@@ -176,7 +215,7 @@ dict for {inst net_name} $sram_clocks {
     $input disconnect
     $input connect [[[$driver getInst] findITerm A] getNet]
     estimate_parasitics -placement
-    lassign [input_slacks $inst] next_hold next_setup
+    lassign [input_slacks $inst $gate] next_hold next_setup
     if {$next_setup < 0} {
       $input disconnect
       $input connect $feed

@@ -114,6 +114,11 @@ set max_register_sinks 24
 set clone_spread_um 60.0
 set clone_inverter INVx2_ASAP7_75t_L
 
+# clock gates, as the clock_gate wrapper instantiates them
+set clock_gate_pattern {^ICG}
+set clock_gate_clock_pin CLK
+set clock_gate_enable_pin ENA
+
 # cell kinds that a fanout count passes through
 set buffer_pattern {^(BUF|HB)}
 set inverter_pattern {^(INV|CKINV)}
