@@ -165,14 +165,16 @@ pnr-hold-census: scripts/hold_census.tcl $(PNR_FINAL_DIR)/$(PNR_TOP).def
 pnr-final: $(PNR_FINAL_DIR)/$(PNR_TOP).gds
 pnr-views: $(VIEW_FILES)
 
-# released abstracts, committed in views/ as exact copies of the hand-off views
+# released abstracts, committed in views/ as exact copies of the hand-off views;
+# the low-power revision's go in a folder of their own beside release 1.2's
 RELEASED_VIEWS = $(PNR_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_TOP)_$(corner).lib)
+RELEASED_VIEWS_DIR = views$(if $(filter eukelade4_lp,$(DESIGN)),/eukelade4_lp)
 
 views: pnr-final pnr-views
-	@mkdir -p views
+	@mkdir -p $(RELEASED_VIEWS_DIR)
 	@for view in $(RELEASED_VIEWS); do \
-	  if cmp -s $(PNR_VIEWS_DIR)/$$view views/$$view; then echo "views: views/$$view unchanged"; \
-	  else cp $(PNR_VIEWS_DIR)/$$view views/$$view && echo "views: views/$$view from $(PNR_VIEWS_DIR)/$$view"; fi; \
+	  if cmp -s $(PNR_VIEWS_DIR)/$$view $(RELEASED_VIEWS_DIR)/$$view; then echo "views: $(RELEASED_VIEWS_DIR)/$$view unchanged"; \
+	  else cp $(PNR_VIEWS_DIR)/$$view $(RELEASED_VIEWS_DIR)/$$view && echo "views: $(RELEASED_VIEWS_DIR)/$$view from $(PNR_VIEWS_DIR)/$$view"; fi; \
 	done
 
 pnr-cts: $(PNR_DIR)/7_cts.odb

@@ -38,7 +38,7 @@ $(PNR_DIR)/4_1_place.odb: flow/place_global.tcl $(PNR_SDC_FILES) $(PNR_DIR)/3_sc
 	$(call pnr_stage,flow/place_global.tcl,$(PNR_DIR)/3_scan.odb,$@)
 
 # spare cells go in after global placement, ahead of the chains, in the derivative only
-SPARE_DESIGNS = eukelade4
+SPARE_DESIGNS = eukelade4 eukelade4_lp
 PNR_STITCH_INPUT = $(PNR_DIR)/$(if $(filter $(SPARE_DESIGNS),$(DESIGN)),4_1_spares,4_1_place).odb
 
 $(PNR_DIR)/4_1_spares.odb: flow/spares.tcl $(PNR_DIR)/4_1_place.odb
