@@ -1,9 +1,10 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# the released three-lane block, its four-lane derivative and the derivative's
-# ECO; build folders end in what follows the name (build/synth4, build/pnr4_eco)
-DESIGNS = eukelade eukelade4 eukelade4_eco
+# the released three-lane block, its four-lane derivative, the derivative's ECO
+# and its low-power revision; build folders end in what follows the name
+# (build/synth4, build/pnr4_eco)
+DESIGNS = eukelade eukelade4 eukelade4_eco eukelade4_lp
 DESIGN ?= eukelade
 DESIGN_JSON = $(if $(filter eukelade,$(DESIGN)),design.json,designs/$(DESIGN).json)
 BUILD_TAG = $(DESIGN:eukelade%=%)
@@ -25,6 +26,7 @@ include tools/lec.mk
 include tools/checks.mk
 include docs.mk
 include eco/eco.mk
+include lowpower/lowpower.mk
 
 # layout flow interface, set in tools/pnr.mk
 PNR_PLACE_TARGET ?= place
@@ -38,6 +40,12 @@ CLONES_FILE ?= $(PNR_DIR)/clones.txt
 # base's; the ECO adds the check of its ready registers.
 ifneq ($(ECO_BASE),)
 PROJECT_CHECKS = pnr-check-routed pnr-clock-report pnr-loop-slack-routed checks-final lec-final check-retimed check-ready
+endif
+
+# The low-power revision takes the ECO's ready register into its RTL, so its
+# ready outputs are checked as the ECO's are.
+ifeq ($(DESIGN),eukelade4_lp)
+PROJECT_CHECKS += check-ready
 endif
 
 # model and test cases
@@ -83,16 +91,30 @@ ready-slack:
 	  cat $(PNR_DIR)/reports/ready_slack_$$corner.rpt; \
 	done
 
+# setup and hold into the SRAMs and their clock gates' enables at SS and FF, from the final layout
+sram-slack:
+	@for corner in ss ff; do \
+	  case $$corner in ss) libs="$(SLOW_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+	  PNR_LEFS="$(PNR_LEFS)" SRAM_LIBS="$$libs" SRAM_CORNER=$$corner SRAM_DEF=$(PNR_FINAL_DIR)/$(TOP).def \
+	    SRAM_SDC=$(VIEW_SOURCE_SDC) SRAM_SPEF=$(PNR_VIEWS_DIR)/$(TOP)_$$corner.spef \
+	    SRAM_REPORT=$(PNR_DIR)/reports/sram_slack_$$corner.rpt \
+	    $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/sram_slack.tcl > $(PNR_DIR)/logs/sram_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/logs/sram_slack_$$corner.log; exit 1; }; \
+	  cat $(PNR_DIR)/reports/sram_slack_$$corner.rpt; \
+	done
+
 check-floorplan: $(PNR_PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check: tools/pnr.mk sets none in FLOORPLAN_CHECK"; exit 1; }
 	$(FLOORPLAN_CHECK)
 
 # steps of every landing, counted in the last line: the released block in full,
-# beside it the derivative through placement with its early sign-off run, and
-# the ECO's lock, design and bench checks on the patched RTL
+# beside it the derivative through placement with its early sign-off run, the
+# ECO's lock, design and bench checks on the patched RTL, and the low-power
+# revision through placement on its own patched RTL
 CI_STEPS = model-test bench mutants coverage synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
 CI_DERIVATIVE_STEPS = bench synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
 CI_ECO_STEPS = eco-rtl bench
+CI_LOWPOWER_STEPS = lowpower-rtl bench synth lec-synth $(PNR_PLACE_TARGET) lec early check-floorplan
 
 # The designs' steps run side by side, each into its own log, which is printed
 # when all are done.
@@ -102,12 +124,14 @@ ci:
 	derivative=$$!; \
 	$(MAKE) --no-print-directory ci-design DESIGN=eukelade4_eco CI_LIST="$(CI_ECO_STEPS)" > build/ci/eukelade4_eco.log 2>&1 & \
 	eco=$$!; \
+	$(MAKE) --no-print-directory ci-design DESIGN=eukelade4_lp CI_LIST="$(CI_LOWPOWER_STEPS)" > build/ci/eukelade4_lp.log 2>&1 & \
+	lowpower=$$!; \
 	$(MAKE) --no-print-directory ci-design DESIGN=eukelade CI_LIST="$(CI_STEPS)" > build/ci/eukelade.log 2>&1; \
-	wait $$derivative; wait $$eco; \
-	logs="build/ci/eukelade.log build/ci/eukelade4.log build/ci/eukelade4_eco.log"; \
+	wait $$derivative; wait $$eco; wait $$lowpower; \
+	logs="build/ci/eukelade.log build/ci/eukelade4.log build/ci/eukelade4_eco.log build/ci/eukelade4_lp.log"; \
 	cat $$logs; \
 	passed=$$(cat $$logs | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$2 } END { print sum + 0 }'); \
-	failed=$$(cat $$logs | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$4; seen++ } END { print (seen == 3 ? sum : sum + 1) }'); \
+	failed=$$(cat $$logs | awk '/^ci-design: [0-9]+ passed, [0-9]+ failed$$/ { sum += $$4; seen++ } END { print (seen == 4 ? sum : sum + 1) }'); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -129,8 +153,17 @@ signoff:
 	done; \
 	exit $$status
 
+# The revision's pins and outline are held to the released derivative's
+# floorplan, which a make call of that design builds.
+ifeq ($(DESIGN),eukelade4_lp)
+FROZEN_START = build/pnr4/1_floorplan.odb
+
+$(FROZEN_START):
+	@$(MAKE) --no-print-directory DESIGN=eukelade4 $@
+endif
+
 # SIGNOFF_RECORD names the designs whose figures the run records anew
-signoff-design: synth lec-synth $(PNR_FINAL_TARGET)
+signoff-design: synth lec-synth $(PNR_FINAL_TARGET) $(FROZEN_START)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) $(if $(filter $(DESIGN),$(SIGNOFF_RECORD)),--record) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -140,4 +173,4 @@ clean:
 	rm -rf $(foreach tag,$(DESIGNS:eukelade%=%),build/synth$(tag) build/lec$(tag) build/bench$(tag) \
 	  build/mutants$(tag) build/coverage$(tag) build/early$(tag) build/checks$(tag)) build/signoff
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ready-slack ci ci-design signoff signoff-design clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ready-slack sram-slack ci ci-design signoff signoff-design clean
