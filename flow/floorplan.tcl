@@ -224,8 +224,15 @@ set_io_pin_constraint -pin_names [concat [port_names {h*}] [port_names {clk rst_
 set_io_pin_constraint -pin_names [concat [port_names {scan_in*}] [port_names {scan_out*}]] \
   -region [format "bottom:%.3f-%.3f" [expr {$macro_east + $macro_halo}] $core_urx]
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $core_margin
+# A layout that takes a released layout's slot copies its pins from that
+# layout's abstract (PNR_PIN_ABSTRACT) in place of placing them.
+if {[info exists ::env(PNR_PIN_ABSTRACT)] && $::env(PNR_PIN_ABSTRACT) ne ""} {
+  source [file join [file dirname [info script]] pins_from_abstract.tcl]
+  pins_from_abstract $::env(PNR_PIN_ABSTRACT)
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks -corner_avoidance $core_margin
+}
 
 write_db $::env(PNR_OUT)
 write_def [file rootname $::env(PNR_OUT)].def
