@@ -25,7 +25,14 @@ define pnr_stage
   || { tail -30 $(PNR_DIR)/logs/$(notdir $(basename $(3))).log; rm -f $(3); exit 1; }
 endef
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_FLOW) $(PNR_SOURCE)
+# The low-power revision takes release 1.2's slot: its pins are copied from the
+# released abstract of eukelade4.
+ifeq ($(DESIGN),eukelade4_lp)
+PNR_PIN_ABSTRACT = views/eukelade4.lef
+PNR_ENV += PNR_PIN_ABSTRACT=$(PNR_PIN_ABSTRACT)
+endif
+
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_FLOW) $(PNR_SOURCE) $(PNR_PIN_ABSTRACT) $(if $(PNR_PIN_ABSTRACT),flow/pins_from_abstract.tcl)
 	$(call pnr_stage,flow/floorplan.tcl,$(PNR_SOURCE),$@)
 
 $(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
