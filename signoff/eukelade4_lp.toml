@@ -83,12 +83,12 @@ reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1]
 
 # Registers that the fan-out stage copies after scan stitching, by their RTL
 # names, as scripts/retimed_list.py writes them from the copy list clones.txt of
-# layout F4-3; check-retimed fails when the two differ. The rtl check pairs each
+# the revision's layout LP-1; check-retimed fails when the two differ. The rtl check pairs each
 # kind of copy alone but not every copy at once, and leaves readers of an
 # unpaired copy unpaired as well (runs I0 to I19 on the three-lane block).
 # Listed here, what they feed rests on the check's random runs, and the
 # equivalence checker proves the final netlist equal to the stitched one, which
-# it proves equal to the RTL (make lec-final DESIGN=eukelade4).
+# it proves equal to the RTL (make lec-final DESIGN=eukelade4_lp).
 [[retimed]]
 registers = [
   "u_core.g_lane[0].u_lane.u_back.u_coder.halve_3",
@@ -101,11 +101,11 @@ registers = [
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
   "u_core.g_lane[0].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage2_first_column",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -134,6 +134,7 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.g_lane[1].u_lane.u_back.u_coder.halve_3",
   "u_core.g_lane[1].u_lane.u_back.u_fifo.stall",
   "u_core.g_lane[1].u_lane.u_back.u_packer.full_1",
@@ -144,12 +145,11 @@ registers = [
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[4]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[1].u_lane.u_front.lookahead.pack_slot[1]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[0]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -195,9 +195,6 @@ registers = [
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage2_first_column",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[4]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[5]",
@@ -274,7 +271,6 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[9]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.u_merge.skid_valid",
   "u_core.u_reset_tree.branch",
   "u_core.u_reset_tree.rst[0]",
