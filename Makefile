@@ -103,6 +103,23 @@ sram-slack:
 	  cat $(PNR_DIR)/reports/sram_slack_$$corner.rpt; \
 	done
 
+# power by group in the workload, from the routed layout with the parasitics and
+# activity of sign-off's power check in POWER_SIGNOFF_DIR; the table goes to
+# doc/ under POWER_NAME, and the total must lie within 2% of sign-off's power_mw
+POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+POWER_NAME ?= $(DESIGN)
+power-breakdown:
+	@mkdir -p $(PNR_DIR)/power $(PNR_DIR)/logs
+	@POWER_LEFS="$(PNR_LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(PNR_FINAL_DIR)/$(TOP).def \
+	  POWER_SPEF=$(POWER_SIGNOFF_DIR)/$(POWER_SPEF_FILE) POWER_SDC=$(VIEW_SOURCE_SDC) \
+	  POWER_ACTIVITY=$(POWER_SIGNOFF_DIR)/$(POWER_ACTIVITY_FILE) POWER_TABLE=$(PNR_DIR)/power/instances.tsv \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/power_breakdown.tcl > $(PNR_DIR)/logs/power_breakdown.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/power_breakdown.log; exit 1; }
+	@tail -1 $(PNR_DIR)/logs/power_breakdown.log
+	$(PYTHON) scripts/power_breakdown.py $(PNR_DIR)/power/instances.tsv --limits signoff/$(DESIGN).limits.toml \
+	  --signoff-mw $$($(PYTHON) -c 'import json; print(json.load(open("$(POWER_SIGNOFF_DIR)/report.json"))["figures"]["power_mw"])') \
+	  --out doc/power_breakdown_$(POWER_NAME).rst
+
 check-floorplan: $(PNR_PLACED_DEF)
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "no floorplan check: tools/pnr.mk sets none in FLOORPLAN_CHECK"; exit 1; }
 	$(FLOORPLAN_CHECK)
@@ -173,4 +190,4 @@ clean:
 	rm -rf $(foreach tag,$(DESIGNS:eukelade%=%),build/synth$(tag) build/lec$(tag) build/bench$(tag) \
 	  build/mutants$(tag) build/coverage$(tag) build/early$(tag) build/checks$(tag)) build/signoff
 
-.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ready-slack sram-slack ci ci-design signoff signoff-design clean
+.PHONY: all cases model-test bench mutants coverage early check-floorplan check-retimed check-ready ready-slack sram-slack power-breakdown ci ci-design signoff signoff-design clean
