@@ -152,6 +152,10 @@ proc input_slacks {inst {gate ""}} {
 }
 
 set sram_buffer BUFx4_ASAP7_75t_L
+# A gate that takes the buffer's place drives the SRAM's clock pin alone. The
+# smallest gate, which the repair leaves as it is, gave that pin 0.3201 ns of
+# slew at SS against the limit of 0.32 ns (run S17).
+set sram_gate_cell ICGx3_ASAP7_75t_L
 set sram_hold_goal 8
 set leaves {}
 foreach net_name [lsort -unique [dict values $sram_clocks]] {
@@ -198,6 +202,7 @@ dict for {inst net_name} $sram_clocks {
     set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
   } else {
     # the gate itself takes the buffer's place by the pin
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
     $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $gate setPlacementStatus PLACED
     set input $entry
