@@ -8,6 +8,7 @@ import verilog_netlist
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "H", "L"}
 REGISTER = re.compile(r"^(SDF|DFF)")
 BUFFER = re.compile(r"^BUF")
+REPEATER = re.compile(r"^(BUF|INV)")
 
 
 def fail(message):
@@ -16,7 +17,8 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="smp_ready of every lane comes from a register through its port buffer alone")
+    parser = argparse.ArgumentParser(description="smp_ready of every lane comes from a register through its port buffer, "
+                                     "and between the two through buffers and inverters alone")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="eukelade4")
     parser.add_argument("--port", default="smp_ready")
@@ -56,17 +58,27 @@ def main():
         if not BUFFER.match(cell) or len(inputs[buffer]) != 1:
             faults.append("%s is driven by %s (%s), not by a port buffer" % (port, buffer, cell))
             continue
+        # back from the port buffer through repeaters, which a register with
+        # only an inverted output and the repair put there, to the register;
+        # the polarity is the equivalence proofs' to judge
+        chain = []
         source = drivers.get(inputs[buffer][0], [])
+        while len(source) == 1 and REPEATER.match(source[0][1]) and len(inputs[source[0][0]]) == 1 \
+                and len(chain) < 16:
+            chain.append(source[0])
+            source = drivers.get(inputs[source[0][0]][0], [])
         if len(source) != 1 or not REGISTER.match(source[0][1]):
             names = ", ".join("%s (%s)" % (name, cell) for name, cell, _ in source) or "nothing"
-            faults.append("%s: its buffer %s is driven by %s, not by a register" % (port, buffer, names))
+            faults.append("%s: its buffer %s is driven by %s, not by a register%s"
+                          % (port, buffer, names, " or repeaters from one" if chain else ""))
             continue
         register, cell, pin = source[0]
-        print("ready: %s <- %s (%s) <- %s/%s (%s)" % (port, buffer, driven[0][1], register, pin, cell))
+        between = "".join(" <- %s (%s)" % (name, kind) for name, kind, _ in chain)
+        print("ready: %s <- %s (%s)%s <- %s/%s (%s)" % (port, buffer, driven[0][1], between, register, pin, cell))
     if faults:
         fail("; ".join(faults))
-    print("ready PASS: each of the %d bits of %s comes from a register through its port buffer alone, %s"
-          % (width, args.port, args.netlist))
+    print("ready PASS: each of the %d bits of %s comes from a register through its port buffer, "
+          "with only buffers and inverters between the two, %s" % (width, args.port, args.netlist))
 
 
 if __name__ == "__main__":
