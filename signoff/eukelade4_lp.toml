@@ -99,13 +99,12 @@ registers = [
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
-  "u_core.g_lane[0].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.stage2_first_column",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -113,8 +112,10 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[5]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[6]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -125,6 +126,7 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -143,31 +145,25 @@ registers = [
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[4]",
-  "u_core.g_lane[1].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[1].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[0]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[4]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[5]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[6]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[7]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[0]",
@@ -189,12 +185,14 @@ registers = [
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[4]",
-  "u_core.g_lane[2].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[2].u_lane.u_front.lookahead.pack_slot[1]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[0]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[4]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[5]",
@@ -213,6 +211,7 @@ registers = [
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[0]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -231,15 +230,12 @@ registers = [
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[4]",
-  "u_core.g_lane[3].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_slot[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[0]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[3].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -250,7 +246,6 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[10]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -271,6 +266,7 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.u_merge.skid_valid",
   "u_core.u_reset_tree.branch",
   "u_core.u_reset_tree.rst[0]",
