@@ -103,16 +103,16 @@ sram-slack:
 	  cat $(PNR_DIR)/reports/sram_slack_$$corner.rpt; \
 	done
 
-# power by group in the workload, from the routed layout with the parasitics and
-# activity of sign-off's power check in POWER_SIGNOFF_DIR; the table goes to
-# doc/ under POWER_NAME, and the total must lie within 2% of sign-off's power_mw
+# power by group in the workload, from the routed layout with the libraries,
+# parasitics, port constraints and activity of sign-off's power check, whose run
+# folder is POWER_SIGNOFF_DIR; the table goes to doc/ under POWER_NAME, and the
+# total must lie within 2% of sign-off's power_mw
 POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 POWER_NAME ?= $(DESIGN)
 power-breakdown:
 	@mkdir -p $(PNR_DIR)/power $(PNR_DIR)/logs
-	@POWER_LEFS="$(PNR_LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(PNR_FINAL_DIR)/$(TOP).def \
-	  POWER_SPEF=$(POWER_SIGNOFF_DIR)/$(POWER_SPEF_FILE) POWER_SDC=$(VIEW_SOURCE_SDC) \
-	  POWER_ACTIVITY=$(POWER_SIGNOFF_DIR)/$(POWER_ACTIVITY_FILE) POWER_TABLE=$(PNR_DIR)/power/instances.tsv \
+	@POWER_LEFS="$(PNR_LEFS)" POWER_DEF=$(PNR_FINAL_DIR)/$(TOP).def POWER_SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) \
+	  POWER_TABLE=$(PNR_DIR)/power/instances.tsv \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/power_breakdown.tcl > $(PNR_DIR)/logs/power_breakdown.log 2>&1 \
 	  || { tail -5 $(PNR_DIR)/logs/power_breakdown.log; exit 1; }
 	@tail -1 $(PNR_DIR)/logs/power_breakdown.log

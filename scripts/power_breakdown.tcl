@@ -7,15 +7,45 @@ proc elapsed {} {
 }
 
 # inputs
-foreach name {POWER_LEFS POWER_LIBS POWER_DEF POWER_SPEF POWER_SDC POWER_ACTIVITY POWER_TABLE} {
+# The layout is the routed DEF. Libraries, parasitics, port loads and drivers
+# and the workload's activity are those that sign-off's power check used, from
+# its run folder (POWER_SIGNOFF_DIR): its script's library list, which holds
+# its own copies of some views, its TT parasitics, its port constraints and its
+# activity file. Like that check, the breakdown defines no clock: every pin's
+# activity is the workload's.
+foreach name {POWER_LEFS POWER_DEF POWER_SIGNOFF_DIR POWER_TABLE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "power_breakdown: $name is not set"
   }
 }
-foreach file [concat $::env(POWER_LEFS) $::env(POWER_LIBS) $::env(POWER_DEF) $::env(POWER_SPEF) \
-                $::env(POWER_SDC) $::env(POWER_ACTIVITY)] {
+set signoff_dir $::env(POWER_SIGNOFF_DIR)
+set check_script [file join $signoff_dir power power.tcl]
+set ports_sdc [file join $signoff_dir power ports.sdc]
+set spef [file join $signoff_dir parasitics TT.spef]
+set activity_file [file join $signoff_dir activity activity.tcl]
+foreach file [concat $::env(POWER_LEFS) $::env(POWER_DEF) $check_script $ports_sdc $spef $activity_file] {
   if {![file readable $file]} {
     error "power_breakdown: cannot read $file"
+  }
+}
+
+# the library list, the one line of the check's script that sets it
+set libs {}
+set handle [open $check_script]
+foreach line [split [read $handle] "\n"] {
+  if {[string match {set ::so::libs *} $line]} {
+    set reader [interp create -safe]
+    set libs [$reader eval [string map {::so::libs libs} $line]]
+    interp delete $reader
+  }
+}
+close $handle
+if {[llength $libs] == 0} {
+  error "power_breakdown: $check_script sets no library list"
+}
+foreach lib $libs {
+  if {![file readable $lib]} {
+    error "power_breakdown: cannot read $lib, named in $check_script"
   }
 }
 
@@ -23,16 +53,18 @@ foreach file [concat $::env(POWER_LEFS) $::env(POWER_LIBS) $::env(POWER_DEF) $::
 foreach lef $::env(POWER_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(POWER_LIBS) {
+foreach lib $libs {
   read_liberty $lib
 }
 read_def $::env(POWER_DEF)
-read_spef $::env(POWER_SPEF)
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
 
-# The port loads and drivers are written in pF and ns, the libraries' units are fF and ps.
+# port loads and drivers, written in pF and ns
 set_cmd_units -time ns -capacitance pF -resistance kOhm
-read_sdc $::env(POWER_SDC)
-puts "power_breakdown: layout read, [elapsed]"
+source $ports_sdc
+puts "power_breakdown: layout read with [llength $libs] libraries, [elapsed]"
 
 # activity
 # The file is Tcl: a table ::so::activity(pin) {transitions/s duty}, then a loop
@@ -44,7 +76,7 @@ $reader eval {
   proc get_pins {args} {}
   proc get_ports {args} {}
 }
-$reader eval [list source $::env(POWER_ACTIVITY)]
+$reader eval [list source $activity_file]
 set activity [$reader eval {array get ::so::activity}]
 interp delete $reader
 
