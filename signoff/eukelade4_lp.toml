@@ -321,14 +321,24 @@ built = "$pnr/views/eukelade4_*.lib"
 # outline are those of the released derivative's floorplan, whose pins and
 # outline equal its final layout's (runs/lowpower.rst).
 [frozen]
-start = "build/pnr4_lp/1_floorplan.def"
+start = "build/pnr4/1_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a revision that drops into the slot of release 1.2: placement, clock tree and routing are its own"
 
-# the revision's own targets
+# The revision's own targets: 15% under release 1.2's 58.85 mW in the same
+# workload, and release 1.2's worst setup and hold slack kept (run S16: +15.2
+# ps at SS, +5.6 ps at FF), so that power is not bought with the margin.
 [[goal]]
 figure = "power_mw"
 max = 50.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0152
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0056
 
 
 # The project's checks, each with a fault planted in a copy (tests/cases/faults).
