@@ -83,7 +83,7 @@ reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1]
 
 # Registers that the fan-out stage copies after scan stitching, by their RTL
 # names, as scripts/retimed_list.py writes them from the copy list clones.txt of
-# the revision's layout LP-1; check-retimed fails when the two differ. The rtl check pairs each
+# the revision's layout LP-4; check-retimed fails when the two differ. The rtl check pairs each
 # kind of copy alone but not every copy at once, and leaves readers of an
 # unpaired copy unpaired as well (runs I0 to I19 on the three-lane block).
 # Listed here, what they feed rests on the check's random runs, and the
@@ -99,12 +99,13 @@ registers = [
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[0].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage2_first_column",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -112,10 +113,8 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[5]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[6]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[7]",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -126,7 +125,6 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -145,25 +143,31 @@ registers = [
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[1].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[1].u_lane.u_front.lookahead.pack_slot[1]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[0]",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[4]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[5]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[6]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[4]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[5]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[6]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[0]",
@@ -185,14 +189,12 @@ registers = [
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[2].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[2].u_lane.u_front.lookahead.pack_slot[1]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[0]",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[4]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[5]",
@@ -211,7 +213,6 @@ registers = [
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
-  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[0]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -230,12 +231,15 @@ registers = [
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[2]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[3]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[4]",
+  "u_core.g_lane[3].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_slot[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[0]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[3].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -246,6 +250,7 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -266,7 +271,6 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[9]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.u_merge.skid_valid",
   "u_core.u_reset_tree.branch",
   "u_core.u_reset_tree.rst[0]",
