@@ -94,7 +94,7 @@ def table(header, rows):
                  for index, (cell, width) in enumerate(zip(row, widths))]
         return "  ".join(cells).rstrip()
 
-    return [rule, line(header), rule] + [line(row) for row in rows[:-1]] + [rule, line(rows[-1]), rule]
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
 def main():
