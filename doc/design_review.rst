@@ -34,6 +34,18 @@ sign-off of release 1.2, against the specification and the patched RTL. No
 case showed a fault, so the table has no entry for it. The cases that held are
 listed after the table.
 
+The low-power revision ``eukelade4_lp`` changes the clock structure: a clock
+gate of its own in front of each SRAM. Its section of the specification (Low-power
+revision) was reviewed by the same method before the revision's sign-off, from
+the requirements and that section alone, by a review that had no part in
+writing it. It worked the enable of each gated clock across stalls, both
+resets and the first access after each, scan shift and capture, hold at the
+SRAM pins at FF, the gates' placement beside their SRAMs and IR drop at the
+SRAMs, and gave LP1 to LP4. LP1 was fixed in the specification and LP2 in its
+wording; LP3 and LP4 are covered as the table gives. The cases that held are
+listed after the table. The FIFO input isolation, tried after the review from
+the power breakdown of release 1.2 and left, was not part of it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -118,6 +130,26 @@ listed after the table.
      - minor
      - The section tabulates the broadcast nets with their loads at four lanes, the clock tree stage buffers ``scan_en`` as a tree of at most 24 loads a net, and the derivative's sign-off configuration lists its own copied registers, written from its own copy list by ``scripts/retimed_list.py``.
      - ``check-retimed``, which fails unless the first ``[[retimed]]`` entry equals the registers of the layout's copy list (seen to fail with the three-lane list against the four-lane copy list, and with one register's copies taken off the list as a planted fault). The fanout check on the final layout of each design. The rtl check of the derivative needed a second entry as well (runs S9 and E2).
+   * - LP1
+     - An SRAM input still misses 8 ps of hold at the top of the climb, or the worst setup slack falls below zero on the way up. The section named two rules for the climb (a hold target and a setup bound) without saying which wins or what follows a stop, and it treated the enable as unchanged although the gate captures it one gate delay ahead of the SRAM's clock pin and pays the clock gate's setup time in place of the SRAM's.
+     - serious
+     - One rule, stated as steps 1 to 4 of the section: the gate climbs while an SRAM input has less than 8 ps of hold slack, keeps a level only while the worst setup slack of the SRAM's inputs and the gate's enable stays at or above zero, and an input that still misses hold is mended by delay cells in the hold repair. The enable's setup slack at SS is reported beside that of ``ce_in`` in release 1.2.
+     - ``make sram-slack`` on the final layout, which gives each SRAM's worst setup and hold slack of its inputs, ``ce_in`` and the gate's enable at SS and FF (layout LP-3 against E4-1, record *Low-power revision eukelade4_lp, release 1.3*), and sign-off's ``slack`` check at every corner.
+   * - LP2
+     - The gate is hung on a net of the built tree and adds a pin load to it; the nearest leaf net can belong to the registers of another lane; the wire from the gate to the SRAM pin is about 3 um, not 1 um as the section said.
+     - minor
+     - None in the design, since the base layout's buffer took the same place and the same load. The section's wording was corrected.
+     - Sign-off's ``clocks`` check (clock slew and skew) and the clock report at SS, TT and FF on the final layout, set beside release 1.2's in the record *Low-power revision eukelade4_lp, release 1.3*.
+   * - LP3
+     - A gate whose enable is stuck at 1 clocks its SRAM on every cycle, as release 1.2 does. Every port keeps its function, so neither the locked testbench nor a mutant run can tell the two forms apart.
+     - minor
+     - None in the design. The function of the gate shows only in power.
+     - The goal ``power_mw`` at most 50.0 mW in the revision's sign-off configuration: a gate held open adds about 1.6 mW, and all eight about 13 mW. Listed as a weakness of the locked testbench in the record *Low-power revision eukelade4_lp, release 1.3*.
+   * - LP4
+     - The revision's tree stage changes a file that the builds of release 1.2 also read, so a released layout could change with it; and the section named the power figures of release 1.2 without the layout they came from.
+     - minor
+     - The change takes effect only where a clock gate drives an SRAM alone, which no released build has. The section names run E4-1 for the figures of release 1.2.
+     - Rebuild of ``eukelade``, ``eukelade4`` and ``eukelade4_eco`` from the revision's commit, whose final DEFs must equal run S16's checksums (record *Low-power revision eukelade4_lp, release 1.3*).
 
 Cases of the four-lane review that held: 68 ``smp_*`` pins take 2.2 um of each
 36.72 um band, the 136 ``cmp_*`` pins 17.4 um of the 48.96 um middle third, and
@@ -159,3 +191,21 @@ frozen and the patched four-lane RTL, with random samples, long low phases of
 scan-mode phases, gave the same value on every output in every cycle after the
 first edge, and the four-state reset simulation of the patched RTL passed. The
 review did not check the layout's change or the new register's setup slack.
+
+In the review of the low-power revision the following cases held. A stall
+sets ``advance`` to 0, which removes both terms of each SRAM's enable, so the
+gate passes no edge through the stall, and a read issued before the stall has
+its data captured at the edge after the read, whether the lane stalls or not,
+as before. After ``rst_n`` alone the look-ahead's issue and the write queue
+are reset, so the first edge that a gate passes is for the first write, unit
+0's word 0 of row 0 into SRAM 0, no earlier than the 31st edge after the
+release. ``hresetn`` alone touches no register of the SRAM path. In scan
+shift ``scan_en`` opens every gate and the SRAMs are clocked on every edge, as
+before; in capture a gate passes an edge only where the enable that the chains
+loaded is 1, and the SRAMs hold undefined contents after shift in both forms.
+IR drop at the SRAMs falls with the revision, since each SRAM's clock-pin
+current falls to the share of cycles that access it. The power arithmetic was
+redone: each SRAM takes an access in 0.2865 of the cycles of the workload, so
+the eight clock pins draw about 5.3 mW in place of 18.3 mW, a saving of about
+13.05 mW, which brings 58.85 mW to about 45.8 mW. The review did not check
+the layout, the tree builder's balance around the gates, or timing.

@@ -474,6 +474,71 @@ the derivative's scan chains hold 1,732 or 1,733 flops each on ``clk`` (chains
 the longest chain takes 1,733 cycles, 17.33 us, in shift.
 
 
+Low-power revision
+------------------
+
+Release 1.3 adds ``eukelade4_lp``, a revision of the four-lane block that
+takes the same slot as release 1.2's ``eukelade4`` (*Eukelade-RFC
+specification*, Low-power revision). Each SRAM is clocked through a clock gate
+of its own, enabled only in the cycles that access it, and the ready register
+of the ECO is part of its RTL. Figures below are from the revision's record
+run S19 on layout LP-4 unless another run is named.
+
+For the top nothing changes at the pins: the abstract
+``views/eukelade4_lp/eukelade4.lef`` is byte-identical to release 1.2's
+``views/eukelade4.lef`` (same outline, pins, pin order, obstructions and
+supply pins), and the GDS top cell, LEF macro and Liberty cell are still
+named ``eukelade4``. Clocks, modes, port budgets, drivers and loads, resets,
+configuration and scan rules are those of release 1.2, and every port shows
+the same value in every cycle. What changes:
+
+* Power: 45.69 mW in the workload against 58.85 mW, so the eight instances
+  of the transcoder draw about 105 mW less. The SRAM clock pins draw
+  5.03 mW against 18.30 mW.
+* Timing arcs: the Liberty views ``views/eukelade4_lp/eukelade4_{ss,tt,ff}.lib``
+  are new, since the layout inside is new. Arcs and port slacks differ from
+  release 1.2's by the new placement and tree; the top must read these views
+  for this revision, and release 1.2's views stay in ``views/`` for
+  ``eukelade4_eco``.
+* Static IR drop, SRAMs at 2 mW and ideal supplies at the M9 pins:
+  1.25% (8.7 mV) on VDD and 1.39% (9.7 mV) on VSS, below release 1.2's 1.89% and 2.26%, since the SRAMs draw less.
+
+==================  ======================================================  ===============================================
+view                file                                                    made by
+==================  ======================================================  ===============================================
+layout              ``build/pnr4_lp/final/eukelade4.gds``                   ``make pnr-final DESIGN=eukelade4_lp``
+abstract            ``build/pnr4_lp/views/eukelade4.lef``                   ``make pnr-views DESIGN=eukelade4_lp``
+timing, SS TT FF    ``build/pnr4_lp/views/eukelade4_{ss,tt,ff}.lib``        ``make pnr-views DESIGN=eukelade4_lp``
+parasitics          ``build/pnr4_lp/views/eukelade4_{ss,tt,ff}.spef``       ``make pnr-views DESIGN=eukelade4_lp``
+constraints         ``build/pnr4_lp/views/eukelade4.sdc``                   ``make pnr-views DESIGN=eukelade4_lp``
+netlist             ``build/pnr4_lp/views/eukelade4.v``                     ``make pnr-views DESIGN=eukelade4_lp``
+==================  ======================================================  ===============================================
+
+``make views DESIGN=eukelade4_lp`` copies the abstract and the three timing
+views into ``views/eukelade4_lp/``. Each timing view is written in a session
+with its corner alone, from the constraints without ``set_driving_cell``, as
+for release 1.2.
+
+Pins of the revision
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage copies every pin from release 1.2's abstract, and
+sign-off's frozen check holds ports, pins, pin order and outline to the
+released floorplan.
+
+.. include:: pin_table_eukelade4_lp.rst
+
+Clocks and sign-off figures of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight SRAM gates are ICGx3 cells beside their SRAMs' clock pins, outside
+the 2 um halo; the clock report counts latencies to register clock pins and
+leaves the gates and SRAMs aside, as before.
+
+.. include:: clock_table_eukelade4_lp.rst
+
+.. include:: signoff_figures_eukelade4_lp.rst
+
 Not checked
 -----------
 

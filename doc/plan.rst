@@ -1430,3 +1430,264 @@ equivalence checker proves the netlist equal to the patched RTL (run P4).
 Synthesis of ``eukelade4`` (run F4-1) gave 25,923 flip-flops, four fewer. In
 the netlist of run P4 the D input of each lane's ready register is a
 NOR2 of the D inputs of that lane's stall register and of ``rst[4i]``.
+
+
+Low-power revision
+------------------
+
+The low-power revision ``eukelade4_lp`` is the four-lane block with the ECO's
+ready register and a clock gate in front of each SRAM. It takes the slot of
+release 1.2 at the top: the same ports, pins, pin order and outline, the same
+cycle behaviour at every port, and the same names (GDS top cell, LEF macro and
+Liberty cell ``eukelade4``). The top carries eight instances, so every
+milliwatt of the block counts eight times there. The revision must draw at
+most 50.0 mW in the sustained workload, 15% under the 58.85 mW of release 1.2,
+and meet every limit of ``eukelade4`` with no loss of timing margin.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures power at the typical corner (TT, 0.7 V, 25 C) with the
+activity of the workload run on the final netlist, 22.6 us or about 19,200
+cycles of ``clk``. Each SRAM is counted at the specification's 2 mW on top of
+what its Liberty view gives. That view charges 1.345 pJ on each edge of the
+clock pin with no condition on ``ce_in``, so an SRAM that is clocked on every
+cycle draws 2.29 mW at its clock pin whether it is accessed or not.
+
+``make power-breakdown`` splits sign-off's figure by group: it reads the routed
+DEF with the libraries, TT parasitics, port constraints and workload activity
+of sign-off's power check, gives each instance its group, and times each
+register and SRAM a second time with every pin but its clock pin held, which
+gives the clock pin's share. The table below is the breakdown of release 1.2's
+layout E4-1, rebuilt at commit 4841f83 with the same checksum as in
+run S16, from the power check of run B7 (58.849 mW, the figure of S16). Its
+total equals sign-off's to 0.01%.
+
+.. include:: power_breakdown_e41.rst
+
+The SRAMs take 35.3 mW of 58.85 mW, and their clock pins alone 18.3 mW, more
+than the clock network and the registers together (15.7 mW). The register
+clock pins draw 6.0 mW, although 25,673 of the 25,927 registers sit behind one
+of the block's 462 clock gates: a gated one draws about a fifth of the clock
+pin power of a free one on average. The largest logic group is the beat FIFO's, 3.4 mW in
+15,410 cells, with a further 1.2 mW in the data pins of its 8,448 entry
+registers. Each entry loads once in about 580 cycles, but the D inputs of all
+sixteen entries of a lane follow the packer's beat bus, which changes with
+every code that the packer adds (0.29 toggles a bit and cycle in the
+workload), so the entries' input multiplexers and the repair buffers that
+spread the bus over the FIFO toggle at the packer's rate.
+
+Savings
+~~~~~~~
+
+Each SRAM takes an access in 0.2865 of the cycles of the workload: a lane
+reads 1,760 words and writes 1,760 words a CTU (22 words a unit and row in
+luma, 11 in chroma, rows 1 to 7 or 1 to 3 read and rows 0 to 6 or 0 to 2
+written) over two SRAMs in 6,144 cycles. An SRAM clocked only when it is
+enabled therefore draws 0.2865 of its clock pin power, and the eight save
+18.3 x 0.7135 = 13.05 mW. The candidates, ranked by their estimate from the
+breakdown of E4-1:
+
+==============================  ========================================  ========  ====================================  ===========  ========
+saving                          cause                                     estimate  cost                                  change       decision
+==============================  ========================================  ========  ====================================  ===========  ========
+SRAM clock gates                SRAM clock pins clocked every cycle,      13.05 mW  8 clock gates (ICGx3, 2.3 um2), one   RTL patch,   kept
+                                18.30 mW                                            gate delay on the SRAM clock, the     tree stage
+                                                                                    enable timed at the gate
+FIFO input isolation            the packer's beat bus toggles the         3.3 mW    the starting utilization of the       RTL patch    left
+                                inputs of all 16 entries, 4.57 mW                   frozen outline, 52.39%
+smaller clock leaf buffers      clock buffers, 2.02 mW internal and       0.4 mW    clock slew and skew at the port       tree stage   left
+                                2.90 mW in the clock pins they drive                registers
+fewer repair buffers            6,194 buffers from setup repair,          0.3 mW    setup slack of the loop paths         repair       left
+                                1.33 mW
+smaller cells where slack is    combinational logic, 6.86 mW              0.3 mW    setup slack                           repair       left
+large
+fewer hold buffers              1,598 delay cells, 0.16 mW                0.1 mW    hold slack at FF                      repair       left
+spare flops off the clock       82 spare flops and their gates, 0.08 mW   0.05 mW   the ECO's spare registers             spares       left
+gate as the SRAM clock driver   a buffer by each SRAM clock pin           0.05 mW   none                                  tree stage   kept
+==============================  ========================================  ========  ====================================  ===========  ========
+
+The FIFO estimate takes the bus to change only in the cycles that write a
+beat, 0.055 a bit and cycle against 0.29, and charges the AND gates' inputs
+with the packer's rate: 4.57 x (1 - 0.055 / 0.29) less about 0.4 mW for the
+gates. The kept savings change the RTL by a patch (SRAM clock gates below)
+and the tree stage where a clock gate drives an SRAM alone; every other stage
+and setting is that of release 1.2.
+
+The others were left. The FIFO isolation was built and measured (FIFO input
+isolation below): it saved 3.6 mW, but synthesis folded it into smaller
+entry logic, and in release 1.2's outline, which the slot freezes, the
+revision then starts global placement at 52.39% utilization, under the
+requirements' 53% and the floorplan check's band of 52.5% to 53.5%. It is
+kept as ``lowpower/left/fifo_input_isolation.patch``, which the build does
+not apply, for a block with an outline of its own. Smaller leaf buffers would save part of the buffers'
+internal power only, since the clock pins and wires that they drive stay, and
+the tree builder picks its leaves for the clock slew limit (the SRAM gate
+first reached it at 0.3201 ns against 0.32 in run S17) and for the skew that
+the port budgets rest on. Repair buffers, smaller cells and hold buffers
+would each save a few tenths of a milliwatt and pay with setup or hold
+slack, and the revision keeps release 1.2's timing margin. The spare flops
+are the ECO's resource in the same slot, and keeping them on the clock is what
+lets a later metal-only ECO use them as release 1.2's ECO did.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM's clock comes through a ``clock_gate`` of its own
+(``g_memory[m].memory_gate``), whose enable is the SRAM's own enable
+``memory_enable[m]`` and whose test enable is ``scan_en``. The SRAM keeps
+``ce_in`` on the same enable, so the gate removes only edges at which the SRAM
+would have done nothing. The enable is the OR of the look-ahead's read of that
+SRAM and the write queue's head write to it, both formed from registers of
+``clk`` in the cycle before the edge, and the gate's latch holds it through
+the high phase. Nothing else in the lane changes: the read data is still
+captured on the edge after each read, whether the lane stalls or not, and a
+stall drops the enable as it did before.
+
+==========================  ==============================================================
+case                        gated SRAM clock
+==========================  ==============================================================
+read or write               one edge, with ``ce_in`` = 1, as before
+no access                   no edge; before the change an edge with ``ce_in`` = 0
+lane stall                  no edge, since ``advance`` = 0 removes both terms of the enable
+core reset                  an edge only where the enable was 1, as before; the look-ahead's
+                            issue and the write queue are reset, so the first access after
+                            the release is the write of unit 0's word 0 of row 0 into SRAM 0
+AHB reset                   unchanged, the SRAM path has no ``hclk`` register
+scan shift                  an edge on every cycle (``scan_en`` = 1), as before
+capture (``scan_en`` = 0)   one edge where the enable that the chains loaded is 1
+==========================  ==============================================================
+
+The SRAM is on no scan chain, and its contents after scan shift are
+undefined in both forms.
+
+FIFO input isolation
+~~~~~~~~~~~~~~~~~~~~
+
+This saving was tried and left. Each lane's beat FIFO gives every entry a
+clock gate of its own, enabled in the cycle that writes the entry, and the
+entry's D input chooses between the packer's first and second beat. The
+patch ``lowpower/left/fifo_input_isolation.patch`` ANDs the first beat (with
+its unit and last bits) with ``first_valid`` and the second with
+``second_valid``. An entry loads only when its gate's enable ``take_first |
+take_second`` is 1, which implies the valid of the beat it takes, so every
+value that an entry loads is the one it loaded before; the locked bench
+passed 16 of 16 on the patched RTL, mutants 30 of 30 and 18 of 20, coverage
+100% of lines and branches. Synthesis folded the AND into each entry's input
+logic, so that the entries' D inputs hold at zero between writes while the
+bus still reaches every entry. Layout LP-3, with the patch, drew 42.35 mW
+against 45.97 mW for LP-1 without it (the FIFO's logic 3.41 to 0.36 mW, the
+register data pins 4.14 to 3.04 mW, the AND gates 0.55 mW), but its
+synthesized cell area fell from 15,309.9 to 15,115.3 um2, and the floorplan
+check of the CI run at commit bee7796 failed: 52.39% at the start of global
+placement against the band of 52.5% to 53.5%. The outline is release 1.2's
+and cannot grow or shrink with the revision, so the patch is left out of the
+build.
+
+Clock tree and hold at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM needs 50 ps of hold on its inputs at every corner. The base layout
+clocked each SRAM through a buffer beside its clock pin, hung on the register
+tree high enough that every SRAM input had 8 ps of hold slack before repair.
+The revision gives the gate that place, and the rule is the base's:
+
+1. Before the tree is built, the tree stage takes the gate's clock pin off the
+   clock net, so that the tree builder neither balances the gate nor builds a
+   tree behind it.
+2. Once the tree stands, the gate becomes an ICGx3, is placed just outside
+   the SRAM's 2 um halo, level with the SRAM's clock pin, and its clock pin
+   joins the net that feeds the leaf buffer nearest that pin. The smallest
+   gate left the SRAM clock pin at the 0.32 ns slew limit at SS (run S17).
+3. While an SRAM input has less than 8 ps of hold slack, the gate's clock pin
+   moves to the net one buffer higher. A level is kept only while the worst
+   setup slack over the SRAM's inputs and the gate's enable stays at or above
+   zero, both estimated from placement. Otherwise the gate goes back one level
+   and the climb ends.
+4. An input that still misses hold after the climb is mended by the hold
+   repair of the tree and route stages, with delay cells, as in the base
+   layout.
+
+Hold at the SRAM is thus met first by the time its clock arrives and only then
+by delay cells, and the gate drives only the SRAM's clock pin, over about 3
+um. The gate's clock pin adds one load to a net of the built tree, as the base
+layout's buffer did. The gate captures its enable at its own clock pin, one
+gate delay ahead of the SRAM's, and pays the clock gate's setup time in place
+of the SRAM's. The enable path is the one that reached ``ce_in`` before, and
+its setup slack at SS is given beside release 1.2's in Results.
+
+Every other clock gate of the block is placed by the placer beside the
+registers it clocks, as in the base layout, and the tree is built from the
+``clk`` pin to the gates and from the gates to the registers.
+
+Results
+~~~~~~~
+
+Layout LP-4 is the revision with the kept savings, and run S19 its sign-off
+with the record. The breakdown of LP-4, from S19's power check, by the same
+script as that of E4-1:
+
+.. include:: power_breakdown_eukelade4_lp.rst
+
+Against release 1.2, by group (mW, E4-1 from run B7, LP-4 from run S19):
+
+======================================  =======  =======  =======
+group                                      E4-1     LP-4   change
+======================================  =======  =======  =======
+SRAM clock pins                          18.299    5.027  -13.272
+SRAM accesses                             0.012    0.012   +0.000
+SRAM leakage                              1.031    1.031   +0.000
+SRAM, specification's figure             16.000   16.000   +0.000
+clock buffers                             4.930    4.983   +0.053
+clock gates                               0.690    0.721   +0.031
+register clock pins                       5.966    6.001   +0.035
+register data                             4.143    4.149   +0.006
+logic, lane look-ahead                    1.314    1.310   -0.004
+logic, lane loop                          1.240    1.237   -0.003
+logic, lane input/output                  0.132    0.123   -0.009
+logic, coder                              0.232    0.231   -0.001
+logic, packer                             0.395    0.392   -0.003
+logic, beat FIFO                          3.408    3.418   +0.010
+logic, merge                              0.112    0.124   +0.012
+logic, register file and configuration    0.002    0.002   +0.000
+logic, other                              0.025    0.033   +0.008
+hold buffers                              0.159    0.161   +0.002
+fanout copies                             0.570    0.550   -0.020
+port buffers                              0.103    0.102   -0.001
+spares                                    0.084    0.088   +0.004
+total                                    58.849   45.694  -13.155
+======================================  =======  =======  =======
+
+The SRAM gates saved 13.27 mW at the clock pins against the estimate of
+13.05 mW: their clock pins now draw 0.275 of release 1.2's figure, against the
+0.2865 of the estimate, whose access count covers whole CTUs only. The eight gates add 0.03 mW in the clock gates' row,
+and the new tree 0.05 mW in the clock buffers' row; every other group moved
+by 0.02 mW or less. The revision draws 45.69 mW, 13.16 mW or 22.4% less than
+release 1.2, and 4.31 mW under the goal of 50.0 mW. Layout LP-3, with the FIFO
+isolation as well, drew 42.35 mW.
+
+Timing keeps its margin. At the locked uncertainties the worst setup slack is
++17.2 ps at SS and the worst hold slack +7.3 ps at FF (release 1.2: +15.2 and
++5.6 ps), and both stand as goals in the configuration. The slack at the
+SRAMs, by ``make sram-slack`` on the final layouts (range over the eight
+SRAMs, ps):
+
+=====================================  ================  ================
+slack                                  E4-1              LP-4
+=====================================  ================  ================
+SS setup, ``ce_in``                    +169.8 to +275.7  +207.9 to +259.1
+SS setup, the gate's enable            n/a               +142.4 to +199.7
+SS hold, SRAM inputs                   +61.3 to +89.0    +75.3 to +112.8
+FF hold, SRAM inputs                   +6.7 to +21.6     +14.4 to +30.6
+FF hold, the gate's enable             n/a               +129.1 to +170.7
+=====================================  ================  ================
+
+The gate's enable keeps 142.4 ps of setup slack at SS, 27 ps less than the
+least ``ce_in`` slack of release 1.2, since it is timed at the gate. The
+gates climbed 0 to 3 levels above the leaf nearest their SRAM, against 0 to
+2 for release 1.2's buffers. The tree of ``clk`` has 2,511 buffers (2,153
+leaves) against 2,396 (2,140), and the final layout 1,440 hold buffers
+against 1,598 and 6,234 repair buffers against 6,194, counted by name in the
+final DEFs.
+
+.. include:: loop_slack_eukelade4_lp.rst
