@@ -62,6 +62,15 @@ S15      eukelade4 make signoff, clean, 0ee5b23   +15.2 (a)  0        +5.6 (a)  
 S16      eukelade  make signoff, clean, 7b5ca1f   +32.2 (a)  0        +8.3 (a)  0        0     59,599 (e) 11,760 (e) signoff_15.rst
 S16      eukelade4 make signoff, clean, 7b5ca1f   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_15.rst
 S16      eco       make signoff, clean, 7b5ca1f   +15.2 (a)  0        +5.6 (a)  0        0     80,904 (e) 15,715 (e) signoff_15.rst
+B7       eco       power check of E4-1 rebuilt    n/a        n/a      n/a       n/a      n/a   80,904 (e) n/a        lowpower.rst
+LP-1     lp        views, SRAM clock gates        +2.3 (c)   0        +4.2      0        0     81,004     15,781.5   lowpower.rst
+S17      lp        record run of LP-1, fails      +31.4 (a)  0        +7.8 (a)  0        0     81,004 (e) 15,781 (e) lowpower.rst
+LP-2     lp        views, FIFO input isolation    +5.8 (c)   0        +7.4      0        0     80,163     15,485.0   lowpower.rst
+LP-3     lp        views, ICGx3 at the SRAMs      +7.1 (c)   0        +7.3      0        0     80,621     15,525.8   lowpower.rst
+B8       lp        sign-off of LP-3, some checks  +31.9 (a)  0        +6.3 (a)  n/a      n/a   n/a        n/a        lowpower.rst
+S18      lp        record run of LP-3, stopped    n/a        n/a      n/a       n/a      n/a   n/a        n/a        lowpower.rst
+LP-4     lp        views, SRAM gates, ICGx3       +1.8 (c)   0        +6.4      0        0     80,883     15,716.8   lowpower.rst
+S19      lp        record run of LP-4, 7d16c78    +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -110,3 +119,12 @@ the release bars; S15 stopped before the ECO's layout, and S16 signed off all
 three configurations (record *One-call sign-off of release 1.2*). Runs Q1 and
 Q2 are the equivalence checker's own proofs of the ECO's final netlist, which
 were inconclusive. Design ``eco`` is ``eukelade4_eco``.
+
+Runs LP-1 to LP-4 are layouts of the low-power revision ``eukelade4_lp``
+(design ``lp``), LP-4 that of release 1.3, and S17 to S20 its sign-off runs
+from clean checkouts (S18 stopped); B7 is sign-off's power check alone on
+release 1.2's E4-1, rebuilt for the revision's power breakdown, and B8 four
+checks on LP-3 (record *Low-power revision
+eukelade4_lp, release 1.3*). Cells and area of the LP rows are counted in the
+final DEF without fill and taps, as sign-off counts them.
+

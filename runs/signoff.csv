@@ -44,3 +44,18 @@ eukelade4_eco,setup_slack_ns,0.015239
 eukelade4_eco,synth_cells,70059
 eukelade4_eco,timed_endpoints,106306
 eukelade4_eco,wire_length_um,585521
+eukelade4_lp,bench_cycles_per_ctu,6144
+eukelade4_lp,bench_latency_cycles,10
+eukelade4_lp,cell_area_um2,15716.8
+eukelade4_lp,core_area_um2,32804.8
+eukelade4_lp,die_area_um2,34422.8
+eukelade4_lp,excepted_endpoints,664
+eukelade4_lp,exceptions,20
+eukelade4_lp,hold_slack_ns,0.007288
+eukelade4_lp,max_delays_ns,1.176
+eukelade4_lp,period_ns,1.176
+eukelade4_lp,power_mw,45.6941
+eukelade4_lp,setup_slack_ns,0.017237
+eukelade4_lp,synth_cells,69874
+eukelade4_lp,timed_endpoints,106321
+eukelade4_lp,wire_length_um,588562
