@@ -44,7 +44,12 @@ scripts that the stages call):
    tools/pnr.mk                | 11 ++++-
    9 files changed, 292 insertions(+), 36 deletions(-)
 
-``flow/cts.tcl`` changes only where a clock gate drives an SRAM alone,
+The same comparison from bee7796 to 21dc74f, the commit of the release run
+S20, is empty, and release 1.2's sign-off configurations and limits
+(``signoff/eukelade.toml``, ``eukelade4.toml``, ``eukelade4_eco.toml`` and
+their ``.limits.toml``) and its views (the LEF and Liberty files directly in
+``views/``) are unchanged since 7b5ca1f. ``flow/cts.tcl`` changes only
+where a clock gate drives an SRAM alone,
 ``flow/floorplan.tcl`` only where ``PNR_PIN_ABSTRACT`` is set, and
 ``flow/settings.tcl`` adds the clock gate's pin names; no released build has
 either case, and the checksums show that none of their layouts changed. The
@@ -236,5 +241,8 @@ on the same 15 cores for the whole of it. The revision's stream
 stitched netlist and copies, the early sign-off run and the floorplan check)
 passed 8 of 8. The same call at bee7796, beside run S18, took 1,410 s and
 failed the revision's floorplan check (26 passed, 1 failed), which led to
-LP-4. No run of CI on an idle machine was made, so whether CI meets its
-20-minute aim alone was not measured.
+LP-4. A second call at 7d16c78, started when S19 had reached its rtl check,
+which runs on one core, and then its project checks, ended ``27 passed, 0
+failed`` with exit status 0 after 1,142 s (19.0 minutes). No run on an
+otherwise idle machine was made; the second figure is the closer to one,
+and within the 20-minute aim.

@@ -56,7 +56,9 @@ no layout, and counts at the specification's 2 mW.
 
 Closed: `eukelade`, `eukelade4` and `eukelade4_eco` passed under the release
 bars in run S16 (`runs/signoff_15.rst`), and their layouts rebuild with S16's
-checksums at the commit of release 1.3. `eukelade4_lp` passed with its record in run S19 from a clean checkout, at 45.69 mW against the goal of 50.0 mW (`runs/lowpower.rst`).
+checksums from release 1.3's files. `eukelade4_lp` passed with its record in
+run S19 from a clean checkout, at 45.69 mW against the goal of 50.0 mW
+(`runs/lowpower.rst`).
 
 Open or listed:
 
@@ -86,7 +88,8 @@ the early sign-off run and the floorplan check; for `eukelade4` the same
 without mutants and coverage; for `eukelade4_eco` the patched RTL's lock,
 design and bench checks; for `eukelade4_lp` its patched RTL, lock, design and
 bench checks, synthesis, placement, the proofs, the early run and the
-floorplan check. It ends with `N passed, N failed` (23.1 minutes beside a sign-off run, `runs/lowpower.rst`). CI leaves to
+floorplan check. It ends with `N passed, N failed`; two runs beside a
+sign-off run took 19.0 and 23.1 minutes (`runs/lowpower.rst`). CI leaves to
 `make signoff` the four-lane mutants and coverage, the clock trees, routing,
 the ECO, GDS, views, the whole sign-off runs and the checks on final layouts.
 
