@@ -156,9 +156,20 @@ with 0 changes, rebuilt 4 of 4, and the rtl check 7 of 7, with 3,611 of
 79,431 compare points on 20,000 random cycles.
 
 ``S20``: ``make signoff-design DESIGN=eukelade4_lp THREADS=8
-SIGNOFF_ARGS=--release`` in a fresh clone of the commit that adds S19's
-record, with an empty build folder, which compares its figures with that
-record.
+SIGNOFF_ARGS=--release`` in a fresh clone of 21dc74f, the commit that adds
+S19's record, with an empty build folder, which compares its figures with
+that record. The sign-off command printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS eukelade4_lp: 32 passed; not applicable: antenna, levels
+
+The faults check passed 14 of 14, the three planted only at a release
+included, frozen 4 of 4, goals 7 of 7 and the record check 17 of 17 against
+S19's row: setup +17.2 ps at SS, hold +7.3 ps at FF, 45.694 mW. When this
+record was written, the project's checks that ``make signoff-design`` runs
+after the verdict had passed the floorplan and placement checks, and the
+rest of that call was still running.
 
 Power before and after
 ----------------------

@@ -71,6 +71,7 @@ B8       lp        sign-off of LP-3, some checks  +31.9 (a)  0        +6.3 (a)  
 S18      lp        record run of LP-3, stopped    n/a        n/a      n/a       n/a      n/a   n/a        n/a        lowpower.rst
 LP-4     lp        views, SRAM gates, ICGx3       +1.8 (c)   0        +6.4      0        0     80,883     15,716.8   lowpower.rst
 S19      lp        record run of LP-4, 7d16c78    +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
+S20      lp        release run of LP-4, 21dc74f   +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.

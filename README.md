@@ -32,7 +32,7 @@ project's own checks that `make signoff` runs after the sign-off command.
 
 | Target | Specification | `eukelade` | `eukelade4_eco` | `eukelade4_lp` |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, release bars | PASS | PASS | PASS (S19) |
+| Sign-off verdict | SIGNOFF PASS, release bars | PASS | PASS | PASS (S19, S20) |
 | Setup, SS, 5% OCV, 35 ps uncertainty | 1,176 ps, slack >= 0 | +32.2 ps | +15.2 ps | +17.2 ps |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +8.3 / +20.9 ps | +5.6 / +12.1 ps | +7.3 / +7.6 ps |
 | Scan shift at 100 MHz, setup at SS | slack >= 0 | +1,016.7 ps | +1,000.4 ps | +1,001.8 ps |
@@ -57,8 +57,8 @@ no layout, and counts at the specification's 2 mW.
 Closed: `eukelade`, `eukelade4` and `eukelade4_eco` passed under the release
 bars in run S16 (`runs/signoff_15.rst`), and their layouts rebuild with S16's
 checksums from release 1.3's files. `eukelade4_lp` passed with its record in
-run S19 from a clean checkout, at 45.69 mW against the goal of 50.0 mW
-(`runs/lowpower.rst`).
+run S19 and under the release bars in run S20, each from a clean checkout, at
+45.69 mW against the goal of 50.0 mW (`runs/lowpower.rst`).
 
 Open or listed:
 
@@ -73,7 +73,7 @@ Open or listed:
 
 ## Releases
 
-- 1.3 (record run S19, release run S20): `eukelade4_lp`, views in
+- 1.3, commit 21dc74f (runs S19, S20): `eukelade4_lp`, views in
   `views/eukelade4_lp/`; release 1.2's views stay in `views/`.
 - 1.2, commit 7b5ca1f (run S16): spare cells in `eukelade4` and the ECO
   `eukelade4_eco`, whose views are the released views of `eukelade4`.
