@@ -25,6 +25,7 @@ include tools/backend.mk
 include tools/lec.mk
 include tools/checks.mk
 include docs.mk
+include patches/patches.mk
 include eco/eco.mk
 include lowpower/lowpower.mk
 
@@ -56,13 +57,13 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # testbench on the RTL, and its mutants
-bench:
+bench: $(RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/bench$(BUILD_TAG) -j $(THREADS)
 
-mutants:
+mutants: $(RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/mutants$(BUILD_TAG) -j $(THREADS)
 
-coverage:
+coverage: $(RTL_FILES)
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/coverage$(BUILD_TAG) -j $(THREADS)
 
 # constraints and taps on the placed design, or on the netlist before there is one

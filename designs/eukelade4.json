@@ -1,26 +1,26 @@
 {
   "top": "eukelade4",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/reset_tree.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/lane_input.sv",
-    "rtl/lane_lookahead.sv",
-    "rtl/lane_loop.sv",
-    "rtl/lane_front.sv",
-    "rtl/gr_coder.sv",
-    "rtl/beat_packer.sv",
-    "rtl/beat_fifo.sv",
-    "rtl/lane_back.sv",
-    "rtl/lane.sv",
-    "rtl/merge.sv",
-    "rtl/ahb_regfile.sv",
-    "rtl/cfg_sync.sv",
-    "rtl/status_sync.sv",
-    "rtl/eukelade.sv",
-    "rtl/eukelade4.sv"
+    "build/patched/rtl/sync_2ff.sv",
+    "build/patched/rtl/reset_sync.sv",
+    "build/patched/rtl/reset_tree.sv",
+    "build/patched/rtl/clock_gate.sv",
+    "build/patched/rtl/sram_256x32.sv",
+    "build/patched/rtl/lane_input.sv",
+    "build/patched/rtl/lane_lookahead.sv",
+    "build/patched/rtl/lane_loop.sv",
+    "build/patched/rtl/lane_front.sv",
+    "build/patched/rtl/gr_coder.sv",
+    "build/patched/rtl/beat_packer.sv",
+    "build/patched/rtl/beat_fifo.sv",
+    "build/patched/rtl/lane_back.sv",
+    "build/patched/rtl/lane.sv",
+    "build/patched/rtl/merge.sv",
+    "build/patched/rtl/ahb_regfile.sv",
+    "build/patched/rtl/cfg_sync.sv",
+    "build/patched/rtl/status_sync.sv",
+    "build/patched/rtl/eukelade.sv",
+    "build/patched/rtl/eukelade4.sv"
   ],
   "inc": [],
   "clocks": [

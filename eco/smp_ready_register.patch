@@ -9,15 +9,15 @@
 +  output logic         stall_next
  );
  
-   localparam int DEPTH = 16;
-@@ -66,13 +67,18 @@
-       write_pointer <= 4'd0;
-       read_pointer <= 4'd0;
+   // 17 entries hold the 17-beat end burst of four aligned lanes without a stall
+@@ -74,13 +75,18 @@
+       write_pointer <= 5'd0;
+       read_pointer <= 5'd0;
        count <= 5'd0;
 -      stall <= 1'b0;
      end else begin
-       write_pointer <= write_pointer + {2'd0, writes};
-       read_pointer <= read_pointer + {3'd0, pop};
+       write_pointer <= step(write_pointer, writes);
+       read_pointer <= step(read_pointer, {1'b0, pop});
        count <= count_next;
 -      stall <= (count_next > 5'(DEPTH - 2));
      end
@@ -51,7 +51,7 @@
    );
  
    // configuration transfer
-@@ -105,29 +107,30 @@
+@@ -109,31 +111,32 @@
  
    for (genvar i = 0; i < LANES; i++) begin : g_lane
      lane u_lane (
@@ -64,6 +64,8 @@
 -      .cfg_weights (cfg_weights),
 -      .cfg_bound   (cfg_bound),
 -      .cfg_number  (cfg_number),
+-      .probe       (probe),
+-      .number_used (number_used[i]),
 -      .smp_data    (smp_data[10*i +: 10]),
 -      .smp_unit    (smp_unit[3*i +: 3]),
 -      .smp_comp    (smp_comp[2*i +: 2]),
@@ -88,6 +90,8 @@
 +      .cfg_weights    (cfg_weights),
 +      .cfg_bound      (cfg_bound),
 +      .cfg_number     (cfg_number),
++      .probe          (probe),
++      .number_used    (number_used[i]),
 +      .smp_data       (smp_data[10*i +: 10]),
 +      .smp_unit       (smp_unit[3*i +: 3]),
 +      .smp_comp       (smp_comp[2*i +: 2]),
@@ -115,7 +119,7 @@
    input  logic         rst_coder,
    input  logic         rst_packer,
    input  logic         rst_fifo,
-@@ -25,6 +26,7 @@
+@@ -27,6 +28,7 @@
  );
  
    logic        stall;
@@ -123,7 +127,7 @@
    logic        tag_error;
    logic        code_valid;
    logic [10:0] code_index;
-@@ -37,6 +39,7 @@
+@@ -39,6 +41,7 @@
    lane_front u_front (
      .clk          (clk),
      .rst          (rst_front),
@@ -131,17 +135,17 @@
      .scan_en      (scan_en),
      .cfg_weights  (cfg_weights),
      .cfg_bound    (cfg_bound),
-@@ -57,7 +60,8 @@
-     .code_last    (code_last),
+@@ -61,7 +64,8 @@
      .code_ctu_end (code_ctu_end),
      .code_number  (code_number),
+     .number_used  (number_used),
 -    .stall        (stall)
 +    .stall        (stall),
 +    .stall_next   (stall_next)
    );
  
    lane_back u_back (
-@@ -75,6 +79,7 @@
+@@ -79,6 +83,7 @@
      .code_number  (code_number),
      .tag_error    (tag_error),
      .stall        (stall),
@@ -179,17 +183,17 @@
    input  logic         scan_en,
    input  logic [125:0] cfg_weights,
    input  logic [11:0]  cfg_bound,
-@@ -21,7 +22,8 @@
-   output logic         code_last,
+@@ -23,7 +24,8 @@
    output logic         code_ctu_end,
    output logic [7:0]   code_number,
+   output logic         number_used,
 -  input  logic         stall
 +  input  logic         stall,
 +  input  logic         stall_next
  );
  
    logic         advance;
-@@ -58,8 +60,10 @@
+@@ -60,8 +62,10 @@
    lane_input input_stage (
      .clk(clk),
      .rst(rst),
@@ -213,7 +217,7 @@
    input  logic [125:0] cfg_weights,
    input  logic [11:0]  cfg_bound,
    input  logic [7:0]   cfg_number,
-@@ -41,9 +43,15 @@
+@@ -43,9 +45,15 @@
    logic        last_position;
    logic [3:0]  bound;
  

@@ -1,17 +1,18 @@
 LOWPOWER_DIR = build/lowpower
-LOWPOWER_PATCHES = eco/smp_ready_register.patch $(sort $(wildcard lowpower/*.patch))
+LOWPOWER_PATCHES = $(PATCHES) eco/smp_ready_register.patch $(sort $(wildcard lowpower/*.patch))
 LOWPOWER_STAMP = $(LOWPOWER_DIR)/rtl.stamp
 LOWPOWER_DIGEST_FILE = $(LOWPOWER_DIR)/inputs.sha
 
 # The digest of the sources and patches is written while the makefile is read,
 # and only when it differs, so that a changed, added or removed file reruns the
 # patches whatever its time.
-LOWPOWER_DIGEST := $(shell sha1sum $(sort $(wildcard rtl/*.sv)) $(LOWPOWER_PATCHES) lowpower/lowpower.mk | sha1sum | cut -c1-40)
+LOWPOWER_DIGEST := $(shell sha1sum $(sort $(wildcard rtl/*.sv)) $(LOWPOWER_PATCHES) patches/patches.mk lowpower/lowpower.mk | sha1sum | cut -c1-40)
 $(shell mkdir -p $(LOWPOWER_DIR) && { echo '$(LOWPOWER_DIGEST)' | cmp -s - $(LOWPOWER_DIGEST_FILE) || echo '$(LOWPOWER_DIGEST)' > $(LOWPOWER_DIGEST_FILE); })
 
 lowpower-rtl: $(LOWPOWER_STAMP)
 
-# the ready register of the ECO first, then the revision's own patches, on a fresh copy
+# the patches of every configuration, the ready register of the ECO, then the
+# revision's own patches, on a fresh copy
 $(LOWPOWER_STAMP): $(LOWPOWER_DIGEST_FILE)
 	@rm -rf $(LOWPOWER_DIR)/rtl $(LOWPOWER_DIR)/work $@
 	@mkdir -p $(LOWPOWER_DIR)/work/rtl

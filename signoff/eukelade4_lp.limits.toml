@@ -84,6 +84,13 @@ top_supply_layer = "M9"
 figure = "bench_cycles_per_ctu"
 max = 6144
 
+# one CTU per lane every 6,144 cycles in every run whose senders never pause and
+# whose receiver holds cmp_ready at 1, lanes that end 17-beat bursts together
+# included
+[[goal]]
+figure = "bench_max_cycles_per_ctu"
+max = 6144
+
 # input to reconstructed output, fixed, at most 12 cycles
 [[goal]]
 figure = "bench_latency_cycles"
