@@ -24,14 +24,17 @@ module eukelade_tb;
   localparam int SWEEP_POINTS = 7;
   localparam int SWEEP_FIRST = 0;
   localparam int RESET_OFFSETS = 5;
-  // A stalled lane holds at least 15 beats (Eukelade-RFC specification, Stall and beat FIFO), and at most two of
+  localparam int STOP_SAMPLE = 700;
+  localparam int WRAP_APPLIES = 255;
+  localparam int TIMED_READS = 10;
+  // A stalled lane holds at least 16 beats (Eukelade-RFC specification, Stall and beat FIFO), and at most two of
   // them can have left for the merge's output buffer without reaching cmp_*. After ARB_TRUST
   // more transfers of its own the lane is no longer known to have beats waiting.
   localparam int ARB_TRUST = 10;
   localparam int ARB_NONE = 1000000;
   localparam int ARB_SHOWN = 12;
-  localparam int FIFO_ENTRIES = 16;
-  localparam int HELD_TURNS = 2;
+  localparam int FIFO_ENTRIES = 17;
+  localparam int HELD_TURNS = 3;
   localparam int HELD_SAMPLE = 4096;
   localparam int HELD_SETTLE = 4;
   localparam int HELD_QUIET = 30;
@@ -145,6 +148,7 @@ module eukelade_tb;
   bit inject_tags;
   bit reset_tags;
   bit hold_starts;
+  bit steady;
 
   // the lanes are identical, so lane i can code the case data of lane i + rotation, and the
   // held-burst part of the endburst run lets a lane code the data of another case lane
@@ -202,6 +206,9 @@ module eukelade_tb;
   int group_kind [MAX_GROUPS];
   real group_time [MAX_GROUPS];
   string group_label [MAX_GROUPS];
+  int group_read [MAX_GROUPS];
+  bit group_lost [MAX_GROUPS];
+  bit group_right [MAX_GROUPS][MAX_LANES];
   int group_count;
 
   // decoder input, one bit stream per unit
@@ -217,6 +224,7 @@ module eukelade_tb;
   int lane_ctu [MAX_LANES];
   int lane_pos [MAX_LANES];
   int lane_delay [MAX_LANES];
+  int sender_stop [MAX_LANES];
   int lane_group [MAX_LANES];
   bit lane_take_any [MAX_LANES];
   bit lane_restart [MAX_LANES];
@@ -225,6 +233,7 @@ module eukelade_tb;
   real active_change [MAX_LANES];
   int ctu_first_cycle [MAX_LANES];
   int cycles_per_ctu;
+  int steady_cycles_per_ctu;
   int lane_ctu_cycles_min [MAX_LANES];
   int lane_ctu_cycles_max [MAX_LANES];
   int lane_ctus_timed [MAX_LANES];
@@ -266,6 +275,30 @@ module eukelade_tb;
   bit refused_known;
   bit refused_value;
   real pending_free_after;
+  int pending_edges [TIMED_READS + 2];
+  int pending_timed;
+
+  // CONFIG after an AHB reset, which must name one of reset_numbers once PENDING has read 0
+  bit config_recovering;
+  bit [255:0] reset_numbers;
+  real reset_pending_time;
+  real reset_free_time;
+
+  // configuration numbers: where the core's next free number can rest, the candidates that each
+  // lane's active copy and ended CTU hold, and the ended candidates a lane let go at its last CTU end
+  bit [255:0] free_numbers;
+  bit [255:0] active_numbers [MAX_LANES];
+  bit [255:0] ended_numbers [MAX_LANES];
+  bit [255:0] freed_numbers [MAX_LANES];
+  real freed_time [MAX_LANES];
+
+  // firmware's table from the number CONFIG shows after each accepted APPLY to the values applied
+  config_t firmware_table [256];
+  bit firmware_known [256];
+  int named_number [MAX_LANES];
+  bit named_right [MAX_LANES];
+  config_t named_cfg [MAX_LANES];
+  config_t coded_cfg [MAX_LANES];
 
   // core reset state
 
@@ -441,6 +474,25 @@ module eukelade_tb;
 
   function automatic int next_number(int number);
     return number >= 255 ? 1 : number + 1;
+  endfunction
+
+  function automatic string number_list(bit [255:0] numbers);
+    string text;
+    int left;
+    text = "";
+    left = $countones(numbers);
+    for (int n = 0; n < 256; n++)
+      if (numbers[n]) begin
+        left--;
+        text = {text, text == "" ? "" : (left == 0 ? " or " : ", "), $sformatf("%0d", n)};
+      end
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic int only_number(bit [255:0] numbers);
+    if ($countones(numbers) != 1) return -1;
+    for (int n = 0; n < 256; n++) if (numbers[n]) return n;
+    return -1;
   endfunction
 
   int model_rec [8][8][64];
@@ -716,6 +768,8 @@ module eukelade_tb;
     end
     job_match[lane][slot][1] = core_cands > 1;
     next_job[lane]++;
+    active_numbers[lane] = '0;
+    for (int cand = 0; cand < core_cands; cand++) active_numbers[lane][core_num[cand]] = 1'b1;
   endfunction
 
   function automatic void job_mismatch(int lane, int slot, string what);
@@ -861,6 +915,7 @@ module eukelade_tb;
         fail($sformatf("lane %0d CTU %0d: trailer carries configuration number %0d, the data matched configuration number %0d",
                        lane, job_ctu[lane][slot], carried, job_num[lane][slot][cand]));
     end
+    if (matched) check_named(lane, slot, cand, carried);
     if (job_beat_ptr[lane][slot] != job_beats[lane][slot][cand] && !job_reported[lane][slot])
       fail($sformatf("lane %0d CTU %0d: trailer after %0d beats, expected %0d", lane, job_ctu[lane][slot],
                      job_beat_ptr[lane][slot], job_beats[lane][slot][cand]));
@@ -921,8 +976,29 @@ module eukelade_tb;
     if (job_group[lane][slot] >= 0) begin
       group_outcome[job_group[lane][slot]][lane] = matched ? cand : -1;
       group_number[job_group[lane][slot]][lane] = carried;
+      group_right[job_group[lane][slot]][lane] = matched && named_right[lane];
+      if (group_lost[job_group[lane][slot]] && matched && named_right[lane])
+        $display("AHB reset %0d took the CONFIG read of its APPLY: lane %0d trailer number %0d names the configuration that coded its CTU in firmware's table",
+                 job_group[lane][slot], lane, carried);
+      else if (group_lost[job_group[lane][slot]])
+        $display("AHB reset %0d took the CONFIG read of its APPLY: lane %0d trailer number %0d does not name the configuration that coded its CTU in firmware's table",
+                 job_group[lane][slot], lane, carried);
     end
   endtask
+
+  // firmware decodes every CTU with the entry of its trailer's number
+  function automatic void check_named(int lane, int slot, int cand, int carried);
+    named_number[lane] = carried;
+    named_cfg[lane] = firmware_table[carried];
+    coded_cfg[lane] = job_cfg[lane][slot][cand];
+    named_right[lane] = firmware_known[carried] && firmware_table[carried] == job_cfg[lane][slot][cand];
+    if (named_right[lane]) return;
+    if (!firmware_known[carried])
+      fail($sformatf("lane %0d CTU %0d: trailer number %0d is not in firmware's table", lane, job_ctu[lane][slot], carried));
+    else
+      fail($sformatf("lane %0d CTU %0d: trailer number %0d names %s in firmware's table, the CTU was coded with %s", lane,
+                     job_ctu[lane][slot], carried, config_text(firmware_table[carried]), config_text(job_cfg[lane][slot][cand])));
+  endfunction
 
   // core reset: everything in flight is dropped and each lane restarts its CTU
 
@@ -944,7 +1020,11 @@ module eukelade_tb;
       tag_count[i] = 0;
       stall_run[i] = 0;
       arb_since[i] = ARB_NONE;
+      active_numbers[i] = 256'd1;
+      ended_numbers[i] = 256'd1;
+      freed_numbers[i] = '0;
     end
+    free_numbers = 256'd2;
     if (arb_on && arb_len > arb_longest) arb_longest = arb_len;
     arb_on = 1'b0;
     order_last = -1;
@@ -1024,7 +1104,12 @@ module eukelade_tb;
       if (lane_ctus_timed[lane] == 0 || cycle - ctu_first_cycle[lane] + 1 < lane_ctu_cycles_min[lane])
         lane_ctu_cycles_min[lane] = cycle - ctu_first_cycle[lane] + 1;
       if (cycle - ctu_first_cycle[lane] + 1 > lane_ctu_cycles_max[lane]) lane_ctu_cycles_max[lane] = cycle - ctu_first_cycle[lane] + 1;
+      if (lane_ctu[lane] < held_from && cycle - ctu_first_cycle[lane] + 1 > steady_cycles_per_ctu)
+        steady_cycles_per_ctu = cycle - ctu_first_cycle[lane] + 1;
       lane_ctus_timed[lane]++;
+      freed_numbers[lane] = ended_numbers[lane];
+      freed_time[lane] = $realtime;
+      ended_numbers[lane] = active_numbers[lane];
       lane_pos[lane] = 0;
       lane_ctu[lane]++;
       in_ctu[lane] = 1'b0;
@@ -1037,8 +1122,8 @@ module eukelade_tb;
     end
   endfunction
 
-  // A stalled lane holds 15 or 16 beats. One beat released from 15 clears the stall, two are
-  // needed from 16, and then both FIFO pointers were on the entry the merge takes next, which
+  // A stalled lane holds 16 or 17 beats. One beat released from 16 clears the stall, two are
+  // needed from 17, and then both FIFO pointers were on the entry the merge takes next, which
   // is the lane's beat count since the core reset plus the two in the output buffer.
   function automatic bit held_ready();
     bit stalled;
@@ -1063,6 +1148,7 @@ module eukelade_tb;
 
   function automatic bit next_ready();
     if (held_step) return held_ready();
+    if (steady) return 1'b1;
     if (cmp_force_low) begin
       if (force_cycles > 0) force_cycles--;
       else cmp_force_low = 1'b0;
@@ -1224,7 +1310,8 @@ module eukelade_tb;
           if (core_phase == 2 || core_phase == 3) offer = lane_pos[i] == 0 && lane_restart[i] && $realtime >= lane_start_time[i];
           else if (core_phase == 4) begin
             if (lane_pos[i] == 0 && lane_delay[i] > 0) lane_delay[i]--;
-            if (lane_pos[i] != 0 || may_start(i)) offer = lane_restart[i] || bubble_percent == 0 || core_below(100) >= bubble_percent;
+            if ((lane_pos[i] != 0 || may_start(i)) && lane_pos[i] != sender_stop[i])
+              offer = lane_restart[i] || bubble_percent == 0 || steady || core_below(100) >= bubble_percent;
           end
         end
         if (offer) begin
@@ -1264,7 +1351,8 @@ module eukelade_tb;
           end
         end
 
-      // watchdog on progress
+      // watchdog on progress, quiet while a sender is stopped
+      for (int i = 0; i < lanes; i++) if (lane_pos[i] == sender_stop[i]) progress_cycle = cycle;
       if (lanes_go && core_phase == 4 && cycle - progress_cycle > 5000) begin
         report_state();
         stop_run("no sample, reconstruction or beat for 5000 cycles: a deadlock");
@@ -1275,7 +1363,7 @@ module eukelade_tb;
   // Merge arbitration. While every lane has beats waiting, the merge takes them in turn, one
   // beat a cycle (Eukelade-RFC interface, Compressed stream), so any LANES beats
   // in a row come from LANES different lanes and cmp_valid stays high. The bench knows that a
-  // lane has beats waiting from its stall: a stalled lane holds at least 15 beats. The first
+  // lane has beats waiting from its stall: a stalled lane holds at least 16 beats. The first
   // two beats after the condition starts can have been taken before it, from the output buffer.
   function automatic void arbitration_cycle();
     bit every;
@@ -1322,7 +1410,7 @@ module eukelade_tb;
   // The merge takes the first lane with a beat waiting, upwards from the lane after the one it
   // took last. A beat is taken only after the beat two before it has left the output buffer, so
   // a lane known to have beats waiting when that beat was transferred still has at least
-  // 15 - ARB_TRUST of them, and the search may not pass over it.
+  // 16 - ARB_TRUST of them, and the search may not pass over it.
   function automatic void search_order(int lane);
     int previous;
     bit [MAX_LANES-1:0] known;
@@ -1509,8 +1597,29 @@ module eukelade_tb;
           fail($sformatf("STATUS TAGERR lane %0d is 1 with no tag error since %0.1f ns", i, tag_clear[i]));
       end
     end
-    if (int'(data[31:24]) != config_number)
+    if (config_recovering) check_reset_config(data, when);
+    else if (int'(data[31:24]) != config_number)
       fail($sformatf("STATUS CONFIG reads %0d, expected %0d from the last accepted APPLY", data[31:24], config_number));
+  endfunction
+
+  // After an AHB reset CONFIG reads 0 up to the first cycle in which PENDING reads 0 and then
+  // the core's next number. A read that does not directly follow one with PENDING 1 can come
+  // after that first cycle, so it may show either.
+  function automatic void check_reset_config(logic [31:0] data, real when);
+    bit [255:0] allowed;
+    int shown;
+    shown = int'(data[31:24]);
+    allowed = 256'd1;
+    if (when > reset_free_time + 0.01) allowed = reset_numbers;
+    else if (!data[0] && when > reset_pending_time + 1.5 * hclk_period) allowed |= reset_numbers;
+    if (!allowed[shown])
+      fail($sformatf("STATUS %08h after an AHB reset, expected CONFIG %s", data, number_list(allowed)));
+    if (data[0]) reset_pending_time = when;
+    else if (reset_free_time > when) reset_free_time = when;
+    if (shown != 0 || when > reset_free_time + 0.01) begin
+      config_number = shown;
+      config_recovering = 1'b0;
+    end
   endfunction
 
   task automatic wait_not_pending(string what);
@@ -1540,9 +1649,67 @@ module eukelade_tb;
     repeat (3) @(negedge clk);
   endtask
 
-  // APPLY and a STATUS read in the next cycle, optionally followed by a staging write
-  // and a second APPLY while the first is pending
-  task automatic apply_now(bit refuse, logic [13:0] changed);
+  // an accepted APPLY takes the number at which the next free number rests
+  function automatic void take_number(int number, config_t applied);
+    if (number == 0 || !free_numbers[number])
+      fail($sformatf("STATUS CONFIG reads %0d after an accepted APPLY, expected %s", number, number_list(free_numbers)));
+    config_number = number;
+    free_numbers = '0;
+    free_numbers[number] = 1'b1;
+    firmware_table[number] = applied;
+    firmware_known[number] = 1'b1;
+  endfunction
+
+  // The copy of number given and the search for the next free number lie between the end of
+  // the APPLY data phase and PENDING = 0, so a lane that ended a CTU in that time may still
+  // hold its older number, and a lane with two candidates holds one of them.
+  function automatic void lane_numbers(output bit [255:0] used, output bit [255:0] maybe);
+    used = '0;
+    maybe = '0;
+    for (int i = 0; i < lanes; i++) begin
+      if ($countones(active_numbers[i]) == 1) used |= active_numbers[i];
+      else maybe |= active_numbers[i];
+      if ($countones(ended_numbers[i]) == 1) used |= ended_numbers[i];
+      else maybe |= ended_numbers[i];
+      if (freed_time[i] >= last_apply_end - 2.0 * clk_period) maybe |= freed_numbers[i];
+    end
+  endfunction
+
+  // The next free number moves only when the copy puts the number it rests on into use, so a
+  // request from before a core reset copied after the release leaves it at 1 unless it carries
+  // 1. Without sure the copy may not have happened.
+  function automatic void move_free_number(int given, bit sure);
+    bit [255:0] used;
+    bit [255:0] maybe;
+    bit [255:0] rest;
+    int number;
+    if (!free_numbers[given]) return;
+    lane_numbers(used, maybe);
+    if (sure) used[given] = 1'b1;
+    else maybe[given] = 1'b1;
+    maybe &= ~used;
+    rest = free_numbers;
+    rest[given] = !sure;
+    number = given;
+    for (int step = 0; step < 255; step++) begin
+      number = next_number(number);
+      if (used[number]) continue;
+      rest[number] = 1'b1;
+      if (!maybe[number]) break;
+    end
+    free_numbers = rest;
+  endfunction
+
+  // APPLY and a STATUS read in the next cycle, optionally followed by a staging write and a
+  // second APPLY while the first is pending. With timed, STATUS is read in every cycle after
+  // the APPLY, and counting the edge that ends the APPLY data phase as edge 0, read k shows
+  // the registers after edge k - 1.
+  task automatic apply_now(bit refuse, logic [13:0] changed, bit timed = 1'b0);
+    int edge_seen;
+    bit rated;
+    bit [255:0] used;
+    bit [255:0] maybe;
+    rated = clk_period > 1.175 && clk_period < 1.177 && hclk_period == 2.5;
     pending_free_after = 1.0e12;
     op_clear();
     op_add(1'b1, ADDR_APPLY, 32'h1 | (ahb_random() & 32'hffff_fffe));
@@ -1551,12 +1718,30 @@ module eukelade_tb;
       op_add(1'b1, ADDR_WEIGHT, {18'd0, changed});
       op_add(1'b1, ADDR_APPLY, 32'h1);
       op_add(1'b0, ADDR_STATUS, 32'h0);
+    end else if (timed) begin
+      for (int k = 0; k < TIMED_READS; k++) op_add(1'b0, ADDR_STATUS, 32'h0);
     end
     ahb_run();
     last_apply_end = op_time[0] + hclk_period;
-    config_number = next_number(config_number);
+    take_number(int'(op_rdata[1][31:24]), staging);
     check_status(op_rdata[1], op_time[1]);
     if (!op_rdata[1][0]) fail("PENDING not set in the cycle after APPLY");
+
+    // a copy after which the next free number passes over numbers in use can hold PENDING longer
+    lane_numbers(used, maybe);
+    if ((used | maybe) & (256'd1 << next_number(config_number))) rated = 1'b0;
+    if (timed && !refuse) begin
+      edge_seen = TIMED_READS + 1;
+      for (int k = TIMED_READS + 1; k >= 2; k--) begin
+        check_status(op_rdata[k], op_time[k]);
+        if (!op_rdata[k][0]) edge_seen = k - 1;
+      end
+      pending_edges[edge_seen]++;
+      pending_timed++;
+      if (rated && (edge_seen < 6 || edge_seen > 7))
+        fail($sformatf("PENDING reads 0 from hclk edge %0d after the end of the APPLY data phase, expected edge 6 or 7",
+                       edge_seen));
+    end
     if (refuse) begin
       staging.weight[0] = changed;
       refused_known = 1'b1;
@@ -1577,6 +1762,7 @@ module eukelade_tb;
       write_staging(decoy);
       apply_now(1'b0, '0);
       wait_not_pending("after the first of two APPLYs");
+      move_free_number(config_number, 1'b1);
     end
     write_staging(cfg);
     if (variant == 1) $display("%0.1f ns: APPLY of %s after a decoy", $realtime, config_name(cfg));
@@ -1584,6 +1770,7 @@ module eukelade_tb;
     else $display("%0.1f ns: APPLY of %s", $realtime, config_name(cfg));
     apply_now(variant == 2, ~cfg.weight[0]);
     wait_not_pending("after APPLY");
+    move_free_number(config_number, 1'b1);
     if (variant == 2) begin
       // only a one in bit 1 clears REFUSED
       ahb_write(ADDR_STATUS, 32'hfffd_fffd);
@@ -1601,15 +1788,18 @@ module eukelade_tb;
   // a run of accepted APPLYs of the staging registers, every fifth with a refused one after it
   task automatic apply_many(int count);
     int wrap_at;
+    int previous;
     lock_starts();
     core_cands = 0;
     wrap_at = -1;
     for (int k = 0; k < count; k++) begin
-      apply_now(k % 5 == 2, staging.weight[0]);
-      if (config_number >= 254 || (config_number == 1 && k > 0))
+      previous = config_number;
+      apply_now(k % 5 == 2, staging.weight[0], test_name == "registers");
+      if (config_number >= 254 || (config_number < previous && k > 0))
         $display("%0.1f ns: APPLY %0d of the run, CONFIG reads %0d", $realtime, k + 1, config_number);
-      if (config_number == 1 && k > 0) wrap_at = k;
+      if (config_number < previous && k > 0) wrap_at = k;
       wait_not_pending("in a run of APPLYs");
+      move_free_number(config_number, 1'b1);
       if (k % 5 == 2) ahb_write(ADDR_STATUS, 32'h0000_0002);
 
       // CONFIG is read-only
@@ -1622,7 +1812,7 @@ module eukelade_tb;
     core_num[0] = config_number;
     core_cands = 1;
     apply_lock = 1'b0;
-    if (count >= 255 && wrap_at < 0) fail($sformatf("%0d accepted APPLYs and CONFIG never went from 255 to 1", count));
+    if (count >= 255 && wrap_at < 0) fail($sformatf("%0d accepted APPLYs and CONFIG never wrapped from 255 to a lower number", count));
   endtask
 
   // A lane waiting at a CTU start gets its configuration applied. With early_apply, the next
@@ -1773,15 +1963,19 @@ module eukelade_tb;
 
   // Access n of the list has its data phase in hclk cycle n + 2 after hresetn rises. With no
   // request or acknowledge in flight (exact), PENDING must fall right after the seventh cycle.
+  // CONFIG then shows the number of one of the core's candidate configurations.
   task automatic check_after_reset(int first, bit apply_first, bit exact, string what);
     logic [31:0] data;
     real limit;
 
-    // the AHB reset returns CONFIG to 0
-    config_number = 0;
+    // CONFIG from 0 to the core's next number
+    config_recovering = 1'b1;
+    reset_numbers = '0;
+    for (int cand = 0; cand < core_cands; cand++) reset_numbers[core_num[cand]] = 1'b1;
+    reset_pending_time = op_time[first] + real'(GUARD_CYCLES - 2) * hclk_period;
+    reset_free_time = NEVER;
     for (int k = first; k <= first + 8; k++)
-      if (!op_write[k] && op_addr[k] == ADDR_STATUS && op_rdata[k][31:24] !== 8'h0)
-        fail($sformatf("%s: STATUS %08h in hclk cycle %0d, expected CONFIG 0", what, op_rdata[k], k - first + 2));
+      if (!op_write[k] && op_addr[k] == ADDR_STATUS) check_reset_config(op_rdata[k], op_time[k]);
     if (!apply_first) begin
       data = op_rdata[first];
       if (data[1:0] !== 2'b01 || data[31:16] !== 16'h0)
@@ -1814,6 +2008,11 @@ module eukelade_tb;
     while (data[0] === 1'b1 && $realtime < limit) ahb_read(ADDR_STATUS, data);
     if (data[0] !== 1'b0) fail($sformatf("%s: PENDING still set %0.1f ns after the release", what, $realtime - op_time[first]));
     pending_free_after = $realtime;
+
+    // firmware's CONFIG read once PENDING is 0
+    ahb_read(ADDR_STATUS, data);
+    if (config_recovering) fail($sformatf("%s: CONFIG not checked after PENDING read 0", what));
+    config_recovering = 1'b0;
     check_staging(what);
   endtask
 
@@ -1824,9 +2023,15 @@ module eukelade_tb;
     int first;
     int old_number;
     int new_number;
+    int last_read;
+    last_read = config_number;
     old_cfg = core_cfg[0];
     old_number = core_num[0];
-    new_number = next_number(config_number);
+    new_number = only_number(free_numbers);
+    if (new_number < 0) begin
+      fail($sformatf("AHB reset %0d: the next free number can rest at %s", group, number_list(free_numbers)));
+      for (int n = 255; n > 0; n--) if (free_numbers[n]) new_number = n;
+    end
     new_cfg = old_cfg;
     for (int n = 0; n < cfg_count && new_cfg == old_cfg; n++)
       if (cfg_table[(group + n) % cfg_count] != old_cfg) new_cfg = cfg_table[(group + n) % cfg_count];
@@ -1837,19 +2042,23 @@ module eukelade_tb;
     lock_starts();
     write_staging(new_cfg);
 
-    // offset counts hclk cycles from the end of the APPLY data phase to the first reset edge
+    // Offset counts hclk cycles from the end of the APPLY data phase to the first reset edge.
+    // Firmware reads CONFIG right after the APPLY, which needs a read that ends before the reset.
     pending_free_after = 1.0e12;
     core_cands = 0;
     op_clear();
     op_add(1'b1, ADDR_APPLY, 32'h1);
-    for (int k = 0; k < offset; k++) op_idle();
+    for (int k = 0; k < offset; k++)
+      if (k == 0 && offset >= 2) op_add(1'b0, ADDR_STATUS, 32'h0);
+      else op_idle();
     for (int k = 0; k < length; k++) begin
       op_add(1'b1, ADDR_WEIGHT + 12'(4 * (k % 9)), 32'h0000_3fff);
       op_reset[op_count - 1] = 1'b0;
     end
     first = add_after_reset(apply_first);
     ahb_run();
-    check_after_reset(first, apply_first, offset == 0, $sformatf("AHB reset %0d", group));
+    last_apply_end = op_time[0] + hclk_period;
+    if (offset >= 2) take_number(int'(op_rdata[1][31:24]), new_cfg);
     group_cfg[group][0] = old_cfg;
     group_cfg[group][1] = new_cfg;
     core_cfg[0] = old_cfg;
@@ -1857,6 +2066,23 @@ module eukelade_tb;
     core_num[0] = old_number;
     core_num[1] = new_number;
     core_cands = offset == 0 ? 1 : 2;
+    check_after_reset(first, apply_first, offset == 0, $sformatf("AHB reset %0d", group));
+    group_read[group] = config_number;
+    if (offset > 0 && config_number == new_number) move_free_number(new_number, 1'b1);
+
+    // With offset 1 the reset ignores the CONFIG read in the next cycle. A number other than
+    // the last one firmware read then names the configuration of the lost APPLY.
+    if (offset == 1) begin
+      group_lost[group] = 1'b1;
+      if (config_number != last_read && config_number != 0) begin
+        firmware_table[config_number] = new_cfg;
+        firmware_known[config_number] = 1'b1;
+        $display("AHB reset %0d took the CONFIG read of its APPLY: CONFIG reads %0d once PENDING is 0, not the %0d firmware had, so firmware enters the applied values under it",
+                 group, config_number, last_read);
+      end else
+        $display("AHB reset %0d took the CONFIG read of its APPLY: CONFIG reads %0d once PENDING is 0, firmware had %0d, so the APPLY did not reach the core",
+                 group, config_number, last_read);
+    end
     if (offset == 0) $display("AHB reset %0d: in the APPLY data phase, the next CTUs take the old configuration", group);
     else $display("AHB reset %0d: %0d hclk cycles after the APPLY data phase, the next CTUs take the old or the new one", group, offset);
     if (apply_first) $display("AHB reset %0d: a refused APPLY in the first cycle after the reset", group);
@@ -1882,6 +2108,52 @@ module eukelade_tb;
       waiting = 1'b0;
       for (int i = 0; i < lanes; i++) if (lane_take_any[i]) waiting = 1'b1;
     end while (waiting);
+  endtask
+
+  function automatic void report_named(int lane, string what);
+    $display("%s: lane %0d trailer number %0d names luma m %0d in firmware's table, its CTU was coded with luma m %0d", what,
+             lane, named_number[lane], named_cfg[lane].bound[0], coded_cfg[lane].bound[0]);
+    if (!named_right[lane])
+      fail($sformatf("%s: lane %0d trailer number %0d does not name the configuration that coded its CTU in firmware's table",
+                     what, lane, named_number[lane]));
+  endfunction
+
+  // Every lane codes CTU 0 with configuration A at one sample a cycle and cmp_ready at 1. The
+  // register file is reset in the middle of it and firmware then applies configuration B.
+  task automatic ahb_reset_in_ctu();
+    config_t first_cfg;
+    config_t second_cfg;
+    int first;
+    int first_number;
+    first_cfg = cfg_table[ctu_cfg[0][0]];
+    first_cfg.bound[0] = 4'd2;
+    second_cfg = first_cfg;
+    second_cfg.bound[0] = 4'd6;
+    for (int j = 0; j < 9; j++) second_cfg.weight[j] = first_cfg.weight[j] ^ 14'h0020;
+    steady = 1'b1;
+    apply_config(first_cfg, 0);
+    first_number = config_number;
+    for (int i = 0; i < lanes; i++) begin
+      lane_take_any[i] = 1'b1;
+      lane_start_time[i] = 0.0;
+    end
+    while (lane_pos[0] < STOP_SAMPLE) @(negedge hclk);
+
+    // hresetn low for two hclk cycles
+    op_clear();
+    for (int k = 0; k < 2; k++) begin
+      op_idle();
+      op_reset[op_count - 1] = 1'b0;
+    end
+    first = add_after_reset(1'b0);
+    ahb_run();
+    check_after_reset(first, 1'b0, 1'b1, "AHB reset in CTU 0");
+    apply_config(second_cfg, 0);
+    $display("AHB reset at sample %0d of lane 0: configuration A took number %0d before it, configuration B number %0d after it",
+             STOP_SAMPLE, first_number, config_number);
+    while (!(lanes_waiting(1) && outputs_done())) @(negedge hclk);
+    steady = 1'b0;
+    for (int i = 0; i < lanes; i++) report_named(i, "AHB reset in a CTU");
   endtask
 
   task automatic run_ahb_reset_test();
@@ -1945,17 +2217,19 @@ module eukelade_tb;
 
   // Lane i takes its first sample at the clk edge nearest shift + i cycles after the edge that
   // ends the APPLY data phase, so one of the sweep points puts the core's copy between lanes.
-  task automatic sweep_point(int point, int shift);
+  task automatic sweep_point(int point, int ctu, int shift);
     real apply_end;
     int group;
     apply_config(sweep_config(0), 0);
-    while (!lanes_waiting(point)) @(negedge hclk);
+    while (!lanes_waiting(ctu)) @(negedge hclk);
     write_staging(sweep_config(1));
     group = new_group(1, $sformatf("sweep point %0d, lane 0 starts %0d clk cycles after the APPLY", point, shift));
     group_cfg[group][0] = core_cfg[0];
     group_cfg[group][1] = staging;
     core_cfg[1] = staging;
-    core_num[1] = next_number(config_number);
+    core_num[1] = only_number(free_numbers);
+    if (core_num[1] < 0)
+      stop_run($sformatf("sweep point %0d: the next free number can rest at %s", point, number_list(free_numbers)));
     core_cands = 2;
 
     @(negedge hclk);
@@ -1967,8 +2241,9 @@ module eukelade_tb;
     end
     apply_now(1'b0, '0);
     if (last_apply_end > apply_end + 0.01 || last_apply_end < apply_end - 0.01) fail("the sweep APPLY did not end where the lanes were placed around it");
-    while (!lanes_started(point, 0)) @(negedge hclk);
+    while (!lanes_started(ctu, 0)) @(negedge hclk);
     wait_not_pending("after the sweep APPLY");
+    move_free_number(config_number, 1'b1);
     core_cfg[0] = staging;
     core_num[0] = config_number;
     core_cands = 1;
@@ -1987,7 +2262,6 @@ module eukelade_tb;
     lane_start_time[0] = 0.0;
     for (int i = 1; i < lanes; i++) lane_start_time[i] = NEVER;
     write_staging(cfg);
-    number = next_number(config_number);
     core_cands = 0;
 
     if (offset < 3) begin
@@ -2004,6 +2278,7 @@ module eukelade_tb;
       repeat (offset == 3 ? 1 : 8) @(negedge clk);
       apply_now(1'b0, '0);
     end
+    number = config_number;
     // the core's next configuration is the reset one or the applied one, for every CTU
     // that starts before the repeated APPLY is complete
     group = new_group(2, "");
@@ -2031,6 +2306,9 @@ module eukelade_tb;
     while (!lanes_started(ctu, 0)) @(negedge hclk);
     wait_not_pending("after the APPLY around the core reset");
 
+    // a request raised while the core is in reset is copied after the release
+    move_free_number(number, offset >= 3);
+
     // firmware repeats the APPLY, and every later CTU must carry the repeated number
     apply_config(cfg, 0);
     $display("%0.1f ns: APPLY repeated after the core reset, number %0d", $realtime, config_number);
@@ -2039,10 +2317,32 @@ module eukelade_tb;
     while (!(lanes_waiting(ctu + 2) && outputs_done())) @(negedge hclk);
   endtask
 
+  // Lane 0's sender stops in CTU 0 while WRAP_APPLIES more configurations are applied, so that the
+  // next free number comes round to the number of the CTU. The APPLYs after them, while lane 0
+  // ends the CTU, bring the numbers close to the wrap, so that the trailers carry every bit.
+  task automatic wrap_in_ctu();
+    int held_number;
+    apply_config(sweep_config(0), 0);
+    held_number = config_number;
+    sender_stop[0] = STOP_SAMPLE;
+    for (int i = 0; i < lanes; i++) lane_start_time[i] = 0.0;
+    while (!(lane_pos[0] == STOP_SAMPLE && lanes_started(0, 0))) @(negedge hclk);
+    write_staging(sweep_config(1));
+    apply_many(WRAP_APPLIES);
+    $display("wrap in a CTU: lane 0 stopped after %0d samples of CTU 0 with number %0d, %0d APPLYs went on to number %0d",
+             STOP_SAMPLE, held_number, WRAP_APPLIES, config_number);
+    sender_stop[0] = -1;
+    write_staging(sweep_config(0));
+    apply_many(243);
+    while (!(lanes_waiting(1) && outputs_done())) @(negedge hclk);
+    for (int i = 0; i < lanes; i++) report_named(i, "wrap in a CTU");
+  endtask
+
   task automatic run_numbers_test();
-    for (int point = 0; point < SWEEP_POINTS; point++) sweep_point(point, SWEEP_FIRST + point);
+    wrap_in_ctu();
+    for (int point = 0; point < SWEEP_POINTS; point++) sweep_point(point, 1 + point, SWEEP_FIRST + point);
     for (int offset = 0; offset < RESET_OFFSETS; offset++)
-      reset_offset(offset, SWEEP_POINTS + 2 * offset, sweep_config(offset % 2 == 0));
+      reset_offset(offset, 1 + SWEEP_POINTS + 2 * offset, sweep_config(offset % 2 == 0));
   endtask
 
   // Writes of ones to STATUS that are not taken (hsel 0, hready 0, IDLE, BUSY) clear nothing.
@@ -2108,17 +2408,15 @@ module eukelade_tb;
       $display("first APPLY after the AHB reset, CONFIG reads %0d", config_number);
     end
 
-    // numbers close to the wrap, so that the trailers carry every bit of the number
-    if (test_name == "numbers") begin
-      write_staging(sweep_config(0));
-      apply_many(244);
-    end
     resets_checked = core_resets;
     progress_cycle = cycle;
     reset_tags = test_name == "core_reset" && lanes >= 4;
     lanes_go = 1'b1;
 
-    if (test_name == "ahb_reset") run_ahb_reset_test();
+    if (test_name == "ahb_reset") begin
+      ahb_reset_in_ctu();
+      run_ahb_reset_test();
+    end
     if (test_name == "numbers") run_numbers_test();
     poll = 0;
     while (!traffic_done) begin
@@ -2406,6 +2704,10 @@ module eukelade_tb;
                          group_outcome[g][i], group_outcome[g][0]));
       if (group_outcome[g][0] == 0) $display("AHB reset %0d: the lanes coded with the old configuration", g);
       else $display("AHB reset %0d: the lanes coded with the new configuration", g);
+      for (int i = 0; i < lanes; i++)
+        if (group_outcome[g][i] >= 0 && group_number[g][i] != group_read[g])
+          fail($sformatf("after AHB reset %0d lane %0d trailer carries number %0d, CONFIG read %0d once PENDING was 0", g, i,
+                         group_number[g][i], group_read[g]));
     end
     stalls = 0;
     for (int i = 0; i < lanes; i++) begin
@@ -2414,24 +2716,25 @@ module eukelade_tb;
       stalls += stall_cycles[i];
     end
     if (test_name == "endburst") begin
-      for (int j = 0; j < held_from; j++) begin
-        int stalled;
-        stalled = 0;
+      // with cmp_ready at 1 a lane does not stall at its 17-beat end burst, alone or with all lanes
+      for (int j = 0; j < held_from; j++)
         for (int i = 0; i < lanes; i++) begin
           if (j < sync_from) $display("end of CTU %0d, lane %0d ending alone: %0d stall cycles", j, i, ctu_stalls[i][j]);
           else $display("end of CTU %0d, lane %0d ending with all lanes: %0d stall cycles", j, i, ctu_stalls[i][j]);
-          if (ctu_stalls[i][j] > 0) stalled++;
-          // a lane that ends its 17-beat burst alone does not stall (Eukelade-RFC specification, FIFO depth)
           if (j < sync_from && ctu_stalls[i][j] != 0)
             fail($sformatf("lane %0d stalled %0d cycles at the end of CTU %0d, which it ended alone", i, ctu_stalls[i][j], j));
-          // four lanes ending a 17-beat burst together peak at 15 entries, which stalls each lane
-          if (j >= sync_from && lanes == 4 && ctu_stalls[i][j] == 0)
-            fail($sformatf("lane %0d did not stall at the end of CTU %0d, which all four lanes ended together", i, j));
+          if (j >= sync_from && ctu_stalls[i][j] != 0)
+            fail($sformatf("lane %0d stalled %0d cycles at the end of CTU %0d, which all %0d lanes ended together", i,
+                           ctu_stalls[i][j], j, lanes));
         end
-        if (j >= sync_from && lanes >= 4 && stalled == 0) fail($sformatf("no lane stalled at the end of CTU %0d", j));
-      end
-      // with cmp_ready held at 1 nothing but the end burst stalls (Eukelade-RFC specification, FIFO depth: outside it four lanes
-      // need at most 0.84 beats a cycle), and a stall of a lane with 15 or 16 beats clears once
+      $display("CTUs 0 to %0d, no sender pause and cmp_ready at 1: longest CTU %0d cycles", held_from - 1, steady_cycles_per_ctu);
+      $display("FIGURE cycles_per_ctu %0d", steady_cycles_per_ctu);
+      if (steady_cycles_per_ctu != CTU_SAMPLES)
+        fail($sformatf("a CTU took %0d cycles with no sender pause and cmp_ready at 1, expected %0d", steady_cycles_per_ctu,
+                       CTU_SAMPLES));
+
+      // with cmp_ready held at 1 nothing stalls (Eukelade-RFC specification, FIFO depth: outside the end burst four lanes
+      // need at most 0.84 beats a cycle), and a stall of a lane with 16 or 17 beats clears once
       // the merge has taken one or two of them, at least one every LANES cycles
       for (int i = 0; i < lanes; i++) begin
         if (mid_ctu_stalls[i] != 0) fail($sformatf("lane %0d stalled %0d cycles away from a CTU end with cmp_ready at 1", i, mid_ctu_stalls[i]));
@@ -2441,8 +2744,8 @@ module eukelade_tb;
 
       // each entry of every beat FIFO held full with both pointers on it
       for (int i = 0; i < lanes; i++) begin
-        $display("lane %0d: beat FIFO held full %0d times in %0d held stall cycles, entries 15 to 0: %b", i, held_full[i],
-                 held_stalls[i], held_entries[i]);
+        $display("lane %0d: beat FIFO held full %0d times in %0d held stall cycles, entries %0d to 0: %b", i, held_full[i],
+                 held_stalls[i], FIFO_ENTRIES - 1, held_entries[i]);
         if (held_entries[i] != '1)
           fail($sformatf("lane %0d: beat FIFO never held full with both pointers on the entries marked 0 in %b", i,
                          held_entries[i]));
@@ -2478,6 +2781,16 @@ module eukelade_tb;
     end
     if ((test_name == "stall" || test_name == "stalls") && stalls == 0) fail("the stall run saw no stall");
     if (test_name == "numbers" && splits == 0) fail("no sweep point had lanes coding the same CTU with different configurations");
+    if (pending_timed > 0) begin
+      string text;
+      text = "";
+      for (int e = 0; e <= TIMED_READS; e++)
+        if (pending_edges[e] > 0) text = {text, $sformatf(", from edge %0d in %0d", e, pending_edges[e])};
+      if (pending_edges[TIMED_READS + 1] > 0)
+        text = {text, $sformatf(", later than edge %0d in %0d", TIMED_READS, pending_edges[TIMED_READS + 1])};
+      $display("PENDING after %0d APPLYs, counted in hclk edges from the one that ends the APPLY data phase: reads 0%s",
+               pending_timed, text);
+    end
     $display("%0d first samples held across a core reset release, %0d accepted at the first edge", held_expected, held_accepted);
     if (test_name == "core_reset" && (held_accepted != held_expected || held_expected < 3 * lanes))
       fail($sformatf("%0d of %0d lanes restarting after the %0d core resets took the held sample", held_accepted, 3 * lanes, 3));
@@ -2554,6 +2867,17 @@ module eukelade_tb;
     core_num[0] = 0;
     core_num[1] = 0;
     config_number = 0;
+    free_numbers = 256'd2;
+    config_recovering = 1'b0;
+    reset_numbers = 256'd1;
+    pending_timed = 0;
+    for (int e = 0; e < TIMED_READS + 2; e++) pending_edges[e] = 0;
+    for (int n = 0; n < 256; n++) begin
+      firmware_table[n] = '0;
+      firmware_known[n] = n == 0;
+    end
+    steady = 1'b0;
+    steady_cycles_per_ctu = 0;
     last_apply_end = 0.0;
     apply_lock = 1'b0;
     apply_block = 1'b0;
@@ -2567,6 +2891,8 @@ module eukelade_tb;
       group_kind[g] = 0;
       group_label[g] = "";
       group_time[g] = 0.0;
+      group_read[g] = -1;
+      group_lost[g] = 1'b0;
       for (int i = 0; i < MAX_LANES; i++) group_outcome[g][i] = -1;
     end
     for (int i = 0; i < MAX_LANES; i++) begin
@@ -2577,6 +2903,7 @@ module eukelade_tb;
       lane_pos[i] = 0;
       lane_source[i] = i;
       lane_delay[i] = 0;
+      sender_stop[i] = -1;
       lane_group[i] = -1;
       lane_take_any[i] = 1'b0;
       lane_restart[i] = 1'b0;
@@ -2610,6 +2937,14 @@ module eukelade_tb;
       tag_event[i] = -1.0e12;
       tag_clear[i] = 0.0;
       for (int u = 0; u < 8; u++) unit_fill[i][u] = 0;
+      active_numbers[i] = 256'd1;
+      ended_numbers[i] = 256'd1;
+      freed_numbers[i] = '0;
+      freed_time[i] = -1.0e12;
+      named_number[i] = -1;
+      named_right[i] = 1'b0;
+      named_cfg[i] = '0;
+      coded_cfg[i] = '0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2641,7 +2976,7 @@ module eukelade_tb;
       "endburst": begin case_name = "endburst"; bubble_percent = 0; ready_mode = 0; sync_from = 1; ctu_runs = 2; end
       "apply": begin case_name = "apply"; start_gap = 300; end
       "core_reset": begin case_name = "random"; ctu_runs = 3; end
-      "ahb_reset": begin case_name = "apply"; ctu_runs = 6; early_apply = 1'b0; end
+      "ahb_reset": begin case_name = "apply"; ctu_runs = 7; early_apply = 1'b0; end
       "bounds": begin case_name = "bounds"; rotation = 1; end
       "longest": case_name = "longest";
       "tagerr": case_name = "tagerr";
@@ -2654,7 +2989,7 @@ module eukelade_tb;
         early_apply = 1'b0;
         hold_starts = 1'b1;
         apply_block = 1'b1;
-        ctu_runs = SWEEP_POINTS + 2 * RESET_OFFSETS;
+        ctu_runs = 1 + SWEEP_POINTS + 2 * RESET_OFFSETS;
       end
       default: stop_run({"unknown test ", test_name});
     endcase
@@ -2675,7 +3010,7 @@ module eukelade_tb;
       for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = core_below(600);
     if (test_name == "endburst")
       for (int i = 0; i < MAX_LANES; i++) lane_delay[i] = 900 * i;
-    if (hold_starts)
+    if (hold_starts || test_name == "ahb_reset")
       for (int i = 0; i < MAX_LANES; i++) lane_start_time[i] = NEVER;
     bench_ready = 1'b1;
   end
