@@ -76,11 +76,12 @@ set next_configuration [get_cells {*u_cfg_sync.g_slice*value* *u_cfg_sync.cfg_nu
 set_max_delay -ignore_clock_latency 1176 -from $holding -to $next_configuration
 set_false_path -hold -from $holding -to $next_configuration
 
-# The core's next free configuration number rests while the handshake is idle,
-# and the register file takes it only at an accepted APPLY, with PENDING = 0.
-# One core period bounds the path, like the holding registers', and no hold check
-# applies.
-set free_number [get_cells {*u_cfg_sync.probe*}]
+# The core's next free configuration number and its next configuration's number
+# rest while the handshake is idle, and the register file takes them only with
+# PENDING = 0, at an accepted APPLY or when PENDING first falls after an AHB
+# reset. One core period bounds the path, like the holding registers', and no
+# hold check applies.
+set core_numbers [get_cells {*u_cfg_sync.probe* *u_cfg_sync.cfg_number*}]
 set taken_number [get_cells {*u_regfile.number* *u_regfile.hold_number*}]
-set_max_delay -ignore_clock_latency 1176 -from $free_number -to $taken_number
-set_false_path -hold -from $free_number -to $taken_number
+set_max_delay -ignore_clock_latency 1176 -from $core_numbers -to $taken_number
+set_false_path -hold -from $core_numbers -to $taken_number

@@ -60,6 +60,11 @@ scheme = "qualified"
 from = ["u_regfile.hold_weights", "u_regfile.hold_bound", "u_regfile.hold_number"]
 reason = "the holding registers stay still from APPLY until the acknowledge returns, and the core copies them only when the synchronized request is 1 and the acknowledge is 0"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.probe*", "u_cfg_sync.cfg_number*"]
+reason = "the core's next free configuration number and its next configuration's number rest while the handshake is idle, and the register file takes them only when PENDING is 0 (at an accepted APPLY, or when PENDING first falls after an AHB reset), an enable that needs the synchronized acknowledge at 0"
+
 # status
 [[crossing]]
 scheme = "synchroniser"
@@ -82,7 +87,7 @@ names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hwdata[14]", "hwdata[15]
 reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1] alone marks a transfer, and no writable field lies at these write data bits with three lanes"
 
 # Registers that the fan-out stage copies after scan stitching (its list
-# clones.txt for layout L4-3, by their RTL names). The rtl check pairs each kind
+# clones.txt for layout L5-2, by their RTL names). The rtl check pairs each kind
 # of copy alone but not every copy at once, and leaves readers of an unpaired
 # copy unpaired as well (runs I0 to I19). Listed here, what they feed rests on
 # the check's random runs, and the equivalence checker proves the final netlist
@@ -99,12 +104,12 @@ registers = [
   "g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
   "g_lane[0].u_lane.u_back.u_packer.trailer_valid",
   "g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
-  "g_lane[0].u_lane.u_front.lookahead.queue_head[3]",
+  "g_lane[0].u_lane.u_front.lookahead.pack_unit[2]",
   "g_lane[0].u_lane.u_front.lookahead.read_pending",
   "g_lane[0].u_lane.u_front.lookahead.read_select",
   "g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
   "g_lane[0].u_lane.u_front.lookahead.stage2_first_column",
-  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -114,8 +119,7 @@ registers = [
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[7]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[9]",
-  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
-  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -125,8 +129,8 @@ registers = [
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[0]",
-  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -136,6 +140,7 @@ registers = [
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "g_lane[1].u_lane.u_back.u_coder.halve_3",
   "g_lane[1].u_lane.u_back.u_fifo.stall",
   "g_lane[1].u_lane.u_back.u_packer.full_1",
@@ -146,12 +151,13 @@ registers = [
   "g_lane[1].u_lane.u_back.u_packer.octet_1[4]",
   "g_lane[1].u_lane.u_back.u_packer.trailer_valid",
   "g_lane[1].u_lane.u_front.lookahead.pack_slot[1]",
+  "g_lane[1].u_lane.u_front.lookahead.pack_unit[0]",
+  "g_lane[1].u_lane.u_front.lookahead.pack_unit[1]",
   "g_lane[1].u_lane.u_front.lookahead.pack_unit[2]",
-  "g_lane[1].u_lane.u_front.lookahead.queue_head[3]",
   "g_lane[1].u_lane.u_front.lookahead.read_pending",
   "g_lane[1].u_lane.u_front.lookahead.read_select",
   "g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
-  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -161,8 +167,8 @@ registers = [
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[7]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
-  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -172,8 +178,8 @@ registers = [
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
+  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[0]",
-  "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -193,11 +199,11 @@ registers = [
   "g_lane[2].u_lane.u_back.u_packer.octet_1[4]",
   "g_lane[2].u_lane.u_back.u_packer.trailer_valid",
   "g_lane[2].u_lane.u_front.lookahead.pack_slot[1]",
+  "g_lane[2].u_lane.u_front.lookahead.pack_unit[2]",
   "g_lane[2].u_lane.u_front.lookahead.read_pending",
   "g_lane[2].u_lane.u_front.lookahead.read_select",
   "g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
-  "g_lane[2].u_lane.u_front.lookahead.stage2_first_column",
-  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[0]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -207,6 +213,7 @@ registers = [
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[7]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[9]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[10]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -216,7 +223,8 @@ registers = [
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[7]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
-  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[0]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -226,22 +234,27 @@ registers = [
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "u_cfg_sync.probe[3]",
   "u_merge.skid_valid",
   "u_reset_tree.branch",
   "u_reset_tree.rst[0]",
+  "u_reset_tree.rst[2]",
+  "u_reset_tree.rst[3]",
+  "u_reset_tree.rst[4]",
+  "u_reset_tree.rst[6]",
+  "u_reset_tree.rst[7]",
+  "u_reset_tree.rst[8]",
   "u_reset_tree.rst[10]",
+  "u_reset_tree.rst[11]",
   "u_reset_tree.rst[13]",
   "u_reset_tree.rst[14]",
   "u_reset_tree.rst[15]",
   "u_reset_tree.rst[16]",
   "u_reset_tree.rst[17]",
   "u_reset_tree.rst[18]",
-  "u_reset_tree.rst[2]",
-  "u_reset_tree.rst[4]",
-  "u_reset_tree.rst[6]",
-  "u_reset_tree.rst[8]",
 ]
-reason = "the layout's fan-out stage copies these registers after scan stitching, to keep every register within 24 sinks; the rtl check does not pair all 265 copies at once (runs I6 to I19), and the equivalence checker proves the final netlist equal to the stitched one and that one equal to the RTL"
+reason = "the layout's fan-out stage copies these registers after scan stitching, to keep every register within 24 sinks; the rtl check does not pair every copy at once (runs I6 to I19), and the equivalence checker proves the final netlist equal to the stitched one and that one equal to the RTL"
 
 [files]
 synth = "build/synth/eukelade.v"

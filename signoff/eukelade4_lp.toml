@@ -60,6 +60,11 @@ scheme = "qualified"
 from = ["u_core.u_regfile.hold_weights", "u_core.u_regfile.hold_bound", "u_core.u_regfile.hold_number"]
 reason = "the holding registers stay still from APPLY until the acknowledge returns, and the core copies them only when the synchronized request is 1 and the acknowledge is 0"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_sync.probe*", "u_core.u_cfg_sync.cfg_number*"]
+reason = "the core's next free configuration number and its next configuration's number rest while the handshake is idle, and the register file takes them only when PENDING is 0 (at an accepted APPLY, or when PENDING first falls after an AHB reset), an enable that needs the synchronized acknowledge at 0"
+
 # status
 [[crossing]]
 scheme = "synchroniser"
@@ -83,7 +88,7 @@ reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1]
 
 # Registers that the fan-out stage copies after scan stitching, by their RTL
 # names, as scripts/retimed_list.py writes them from the copy list clones.txt of
-# the revision's layout LP-4; check-retimed fails when the two differ. The rtl check pairs each
+# the revision's layout LP-8; check-retimed fails when the two differ. The rtl check pairs each
 # kind of copy alone but not every copy at once, and leaves readers of an
 # unpaired copy unpaired as well (runs I0 to I19 on the three-lane block).
 # Listed here, what they feed rests on the check's random runs, and the
@@ -101,11 +106,11 @@ registers = [
   "u_core.g_lane[0].u_lane.u_back.u_packer.octet_1[4]",
   "u_core.g_lane[0].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[0].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[0].u_lane.u_front.lookahead.stage2_first_column",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -113,8 +118,10 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[5]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[6]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[7]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -125,6 +132,7 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[8]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[9]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_north_west[10]",
+  "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[0]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[1]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[2]",
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[3]",
@@ -137,6 +145,8 @@ registers = [
   "u_core.g_lane[0].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.g_lane[1].u_lane.u_back.u_coder.halve_3",
   "u_core.g_lane[1].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[1].u_lane.u_back.u_fifo.write_pointer[2]",
+  "u_core.g_lane[1].u_lane.u_back.u_fifo.write_pointer[3]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.full_1",
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[0]",
   "u_core.g_lane[1].u_lane.u_back.u_packer.octet_1[1]",
@@ -149,7 +159,7 @@ registers = [
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[1].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage1_first_column",
-  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[0]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage2_first_column",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[3]",
@@ -160,6 +170,7 @@ registers = [
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north[10]",
+  "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -183,6 +194,8 @@ registers = [
   "u_core.g_lane[1].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.g_lane[2].u_lane.u_back.u_coder.halve_3",
   "u_core.g_lane[2].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[2].u_lane.u_back.u_fifo.write_pointer[2]",
+  "u_core.g_lane[2].u_lane.u_back.u_fifo.write_pointer[3]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.full_1",
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[0]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[1]",
@@ -191,10 +204,14 @@ registers = [
   "u_core.g_lane[2].u_lane.u_back.u_packer.octet_1[4]",
   "u_core.g_lane[2].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[2].u_lane.u_front.lookahead.pack_slot[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.pack_unit[0]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[2].u_lane.u_front.lookahead.read_select",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage1_first_column",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[1]",
+  "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[2]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[3]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[4]",
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_north[5]",
@@ -225,6 +242,8 @@ registers = [
   "u_core.g_lane[2].u_lane.u_front.lookahead.stage3_delta_west[10]",
   "u_core.g_lane[3].u_lane.u_back.u_coder.halve_3",
   "u_core.g_lane[3].u_lane.u_back.u_fifo.stall",
+  "u_core.g_lane[3].u_lane.u_back.u_fifo.write_pointer[2]",
+  "u_core.g_lane[3].u_lane.u_back.u_fifo.write_pointer[3]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.full_1",
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[0]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[1]",
@@ -233,8 +252,6 @@ registers = [
   "u_core.g_lane[3].u_lane.u_back.u_packer.octet_1[4]",
   "u_core.g_lane[3].u_lane.u_back.u_packer.trailer_valid",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_slot[1]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[0]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.pack_unit[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.read_pending",
   "u_core.g_lane[3].u_lane.u_front.lookahead.read_select",
@@ -250,7 +267,6 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[9]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north[10]",
-  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[0]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[1]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[2]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_north_west[3]",
@@ -271,16 +287,29 @@ registers = [
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[7]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[8]",
   "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[9]",
+  "u_core.g_lane[3].u_lane.u_front.lookahead.stage3_delta_west[10]",
+  "u_core.u_cfg_sync.probe[0]",
+  "u_core.u_cfg_sync.probe[1]",
+  "u_core.u_cfg_sync.probe[2]",
+  "u_core.u_cfg_sync.probe[3]",
+  "u_core.u_cfg_sync.probe[4]",
+  "u_core.u_cfg_sync.probe[5]",
+  "u_core.u_cfg_sync.probe[6]",
+  "u_core.u_cfg_sync.probe[7]",
   "u_core.u_merge.skid_valid",
   "u_core.u_reset_tree.branch",
   "u_core.u_reset_tree.rst[0]",
   "u_core.u_reset_tree.rst[2]",
+  "u_core.u_reset_tree.rst[3]",
   "u_core.u_reset_tree.rst[4]",
   "u_core.u_reset_tree.rst[6]",
+  "u_core.u_reset_tree.rst[7]",
   "u_core.u_reset_tree.rst[8]",
   "u_core.u_reset_tree.rst[10]",
+  "u_core.u_reset_tree.rst[11]",
   "u_core.u_reset_tree.rst[12]",
   "u_core.u_reset_tree.rst[14]",
+  "u_core.u_reset_tree.rst[15]",
   "u_core.u_reset_tree.rst[17]",
   "u_core.u_reset_tree.rst[18]",
   "u_core.u_reset_tree.rst[19]",
