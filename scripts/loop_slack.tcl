@@ -38,7 +38,12 @@ if {$loop_lane ni $lanes} {
 set stages {}
 foreach cell [all_registers -cells -edge_triggered] {
   set name [get_full_name $cell]
-  if {![regexp $lane_pattern $name -> lane] || ![regexp $loop_pattern $name -> stage]} {
+  if {![regexp $lane_pattern $name -> lane]} {
+    continue
+  }
+  if {[regexp $loop_west_pattern $name]} {
+    set stage 8
+  } elseif {![regexp $loop_pattern $name -> stage]} {
     continue
   }
   set data [sta::find_pin $name/D]

@@ -9,7 +9,7 @@ from pathlib import Path
 SRAM_WIDTH = 8.36
 SRAM_HEIGHT = 42.0
 SRAM_PIN_HEIGHT = 21.0
-LOOP_REGISTER = re.compile(r"g_lane\[(\d+)\]\..*loop[./]stage[1-8]_")
+LOOP_REGISTER = re.compile(r"g_lane\[(\d+)\]\..*loop[./](stage[1-8]_|g_west)")
 
 
 def edge_distance(point, edge):
