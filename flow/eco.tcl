@@ -12,8 +12,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # At the top, flat timing reads hold inside a block 4 to 6 ps worse than the
-# block alone, so ends within 6 ps of a hold miss count as failing too.
-set eco_setup_margin 0
+# block alone, so ends within 6 ps of a hold miss count as failing too. The
+# low-power revision must keep release 1.2's +15.2 ps of setup slack at SS, and
+# its ECO stage repairs setup to 20 ps (runs LP-6b and LP-8).
+set eco_setup_margin [expr {$config eq "eukelade4_lp" ? 20 : 0}]
 set eco_hold_margin 6
 
 # failing ends on the routed wires, both corners

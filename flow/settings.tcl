@@ -1,5 +1,6 @@
 # floorplan
 set top [expr {[info exists ::env(PNR_TOP)] ? $::env(PNR_TOP) : "eukelade"}]
+set config [expr {[info exists ::env(PNR_CONFIG)] ? $::env(PNR_CONFIG) : $top}]
 set target_utilization 0.53
 set aspect_ratio 1.5
 
@@ -35,7 +36,10 @@ set sram_pattern {memory[^0-9]*([0-9]+)}
 # derivative tables lane 1, whose loop stage registers stand farthest from
 # their SRAM pair (sram_nets.py --loop, placed DEF of F4-3).
 set loop_lane [dict get {eukelade 0 eukelade4 1} $top]
+# Stage 8 holds the stage8_* output registers and the units' W registers
+# (g_west), which recon loads and the W select of the next cycle reads.
 set loop_pattern {loop[./]stage([1-8])_}
+set loop_west_pattern {loop[./]g_west}
 
 # routing layers and the reserved M7 tracks
 set signal_layers M2-M7
@@ -75,7 +79,13 @@ set scan_exclude {*reset_sync*}
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
 # placement
-set place_density 0.62
+# The 17-entry beat FIFOs put 528 more flops beside the merge, where the
+# derivative's global routes crossed the capacity of a few gcells at 0.62 (runs
+# F5-3 and LP-5). Small netlist changes move that crowding, so each four-lane
+# configuration takes the highest density that routed: 0.60 for eukelade4 (run
+# F5-4) and 0.58 for the low-power revision, which crossed 18 gcells at 0.60
+# (runs LP-7 and LP-8).
+set place_density [expr {$config eq "eukelade4_lp" ? 0.58 : $top eq "eukelade4" ? 0.60 : 0.62}]
 
 # Four lanes bring four beat FIFOs and their packers to the merge in the middle
 # of the east side, where placement by wire length and timing alone left an M4
