@@ -13,7 +13,7 @@ PNR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 PNR_LIBS ?= $(SLOW_LIBS)
 
-PNR_ENV = PNR_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEFS="$(PNR_LEFS)" PNR_LIBS="$(PNR_LIBS)" PNR_SDC=$(PNR_SDC)
+PNR_ENV = PNR_TOP=$(TOP) PNR_CONFIG=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) PNR_LEFS="$(PNR_LEFS)" PNR_LIBS="$(PNR_LIBS)" PNR_SDC=$(PNR_SDC)
 PNR_FLOW = flow/settings.tcl flow/setup.tcl tools/pnr.mk
 
 # one stage: script, input database, output database
@@ -25,12 +25,10 @@ define pnr_stage
   || { tail -30 $(PNR_DIR)/logs/$(notdir $(basename $(3))).log; rm -f $(3); exit 1; }
 endef
 
-# The low-power revision takes release 1.2's slot: its pins are copied from the
-# released abstract of eukelade4.
-ifeq ($(DESIGN),eukelade4_lp)
-PNR_PIN_ABSTRACT = views/eukelade4.lef
+# Every configuration keeps the slot of its released macro: its pins are copied
+# from the released abstract, eukelade4's for the low-power revision.
+PNR_PIN_ABSTRACT = views/$(TOP).lef
 PNR_ENV += PNR_PIN_ABSTRACT=$(PNR_PIN_ABSTRACT)
-endif
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_FLOW) $(PNR_SOURCE) $(PNR_PIN_ABSTRACT) $(if $(PNR_PIN_ABSTRACT),flow/pins_from_abstract.tcl)
 	$(call pnr_stage,flow/floorplan.tcl,$(PNR_SOURCE),$@)
