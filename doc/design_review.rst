@@ -118,12 +118,12 @@ the power breakdown of release 1.2 and left, was not part of it.
    * - DR13
      - Four lanes end a 17-beat burst in the same cycle. A beat written into a FIFO at an edge can be taken only from the next cycle, so the merge takes 8 beats in the nine cycles, two from each lane. Every lane peaks at 15 entries and stalls, for 1, 2, 3 and 4 cycles, and the lane served last stalls before its trailer. The section said that one lane is served three times and only the other three stall after their trailers, and the FIFO depth estimate gave 3 to 6 cycles.
      - minor
-     - The derivative's section and FIFO depth give the count above. The depth of 16 entries and the stall rule are kept, since every stall is bounded and loses nothing.
-     - ``endburst`` run of the four-lane bench, which codes three CTUs and fails unless every lane stalls where all four end a burst together, no lane stalls where it ends alone, and no stall exceeds 10 cycles. It measured 2, 3, 4 and 1 stall cycles in lanes 0 to 3 at the first shared end and one cycle in each lane at the second.
+     - The derivative's section and FIFO depth give the count above. The beat FIFO has 17 entries, the least depth that holds the 15-entry peak under the stall rule, so no lane stalls while ``cmp_ready`` is 1.
+     - ``endburst`` run of both benches, which fails if a lane stalls where all lanes end a 17-beat burst together with ``cmp_ready`` at 1, and prints its longest CTU in that part as ``FIGURE cycles_per_ctu``, which sign-off holds to 6,144 as ``bench_max_cycles_per_ctu``.
    * - DR14
      - The 14% margin over 8K60 holds for 7680 x 4320 samples (13.9%), but the three-lane text counts the last CTU row of a frame as a whole row. 120 x 68 CTUs x 6,144 x 60 = 3.01 Gsamples/s gives 13.0%, and the end-burst stall of DR13 takes a further 0.1%.
      - minor
-     - The section gives both margins and the cost of the stall.
+     - The section gives both margins. With the 17-entry FIFO of DR13 the end burst costs no cycle.
      - ``workload`` run of the four-lane bench, which fails unless each of the four lanes takes exactly 6,144 cycles for each of its three CTUs.
    * - DR15
      - The reset tree's branch register drives 16 lane leaves and 8 shared ones at four lanes, 25 sinks with its scan input, so it is copied in the first pass and not only in the second as the three-lane text says. ``scan_en``, a port, has no distribution in the section, and the rtl check's list of copied registers held the three-lane layout's 151 registers, without lane 3 and without the ``u_core.`` prefix, so the derivative's copies would be left unpaired.

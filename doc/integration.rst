@@ -154,8 +154,9 @@ clock      port    ``func``    ``shift``    domain
 ``hclk``   hclk    2.5 ns      10 ns        AHB-Lite register file
 =========  ======  ==========  ===========  ==========================
 
-The clocks are asynchronous in both modes, and the top needs no relation
-between them. The setup uncertainty is 35 ps and the hold uncertainty 8 ps, with
+The clocks are asynchronous in both modes and need no phase relation, but the
+``clk`` period must not exceed the ``hclk`` period, so that the guard after an
+AHB reset outlasts a transfer from before it. The setup uncertainty is 35 ps and the hold uncertainty 8 ps, with
 5% on-chip variation (10% on the SRAM). Each clock has its own tree inside the
 block, from its pin to the clock gates and from the gates to the registers.
 
@@ -258,9 +259,11 @@ domain runs (*Eukelade-RFC interface*, Resets).
 * ``hresetn`` resets the register file. It is sampled at every rising edge of
   ``hclk`` and acts synchronously.
 
-At power-on both resets must be asserted, with both clocks running. PENDING,
-ACTIVE and TAGERR are defined only after the core reset has acted and two
-``hclk`` cycles have passed it through the synchronizers.
+At power-on both resets must be asserted, with both clocks running, and they
+can be released in either order. PENDING, ACTIVE and TAGERR are defined only
+after the core reset has acted and two ``hclk`` cycles have passed it through
+the synchronizers. TAGERR can read 1 after power-on. Firmware clears it, by
+writing 1 to its bits, before it relies on it.
 
 Firmware then brings up each instance as follows (*Eukelade-RFC interface*,
 Configuration transfer and Configuration numbers).
@@ -269,12 +272,18 @@ Configuration transfer and Configuration numbers).
    ``hclk`` cycles after ``hresetn`` rises.
 2. Write the nine weights and the three error bounds.
 3. Write 1 to APPLY. With PENDING = 0 the staging registers are copied and
-   take the next configuration number, which CONFIG (STATUS[31:24]) shows.
-   With PENDING = 1 the APPLY is refused and sets REFUSED.
-4. Wait until PENDING = 0 again, about 11 ``hclk`` cycles later. Keep a table
-   from the number in CONFIG to the values applied, because the trailer of
-   every CTU carries the number of the configuration that coded it.
-5. Send samples. Each lane takes the new configuration at the first sample of
+   take the core's next free configuration number, which CONFIG
+   (STATUS[31:24]) shows. With PENDING = 1 the APPLY is refused and sets
+   REFUSED.
+4. Read CONFIG and enter the values applied under its number in a table,
+   because the trailer of every CTU carries the number of the configuration
+   that coded it. The entry stays until CONFIG shows the number again. The
+   core gives a number again only when no CTU that carries it is inside the
+   block.
+5. Wait until PENDING = 0 again. At the rated clocks it reads 0 from the sixth
+   or seventh ``hclk`` edge after the edge that ends the APPLY's data phase,
+   unless the next free number passes over numbers in use.
+6. Send samples. Each lane takes the new configuration at the first sample of
    its next CTU.
 
 A reset of one domain alone has the following effects (*Eukelade-RFC
@@ -285,19 +294,23 @@ reset          effect
 =============  ==================================================================================
 core alone     Drops every sample and beat in flight, so a CTU in progress ends without its
                trailer. Returns every lane to the start of a CTU, and the core's configuration to
-               the reset configuration (number 0, lossless). Sets TAGERR for every lane whose
-               tag error count was not zero. Leaves the register file untouched. An APPLY in
-               progress can be lost or take effect after the release.
-AHB alone      Returns REFUSED, TAGERR, CONFIG and the staging registers to 0, so the next APPLY
-               is number 1 again, and holds PENDING at 1 for seven ``hclk`` cycles. The core keeps
-               coding with its configuration. An APPLY in progress ends with the old or the new
-               configuration, never a mix.
+               the reset configuration (number 0, lossless), and the next free number to 1.
+               Sets TAGERR for every lane whose tag error count was not zero. Leaves the
+               register file untouched. An APPLY in progress can be lost or take effect after
+               the release.
+AHB alone      Returns REFUSED, TAGERR, CONFIG and the staging registers to 0, and holds PENDING
+               at 1 for seven ``hclk`` cycles. The core keeps coding with its configuration and
+               keeps its next free number, so the next APPLY takes a number that no CTU inside
+               the block carries. An APPLY in progress ends with the old or the new
+               configuration, never a mix. From the cycle after PENDING first reads 0, CONFIG
+               shows the number of the core's next configuration, so firmware that lost a
+               CONFIG read to the reset reads it there.
 =============  ==================================================================================
 
 Firmware must therefore repeat APPLY after every core reset and wait for
-PENDING = 0 before samples are sent. After an AHB reset, numbers start again at
-1, so firmware applies a configuration and waits for PENDING = 0 before it
-relies on the numbers again.
+PENDING = 0 before samples are sent. A stream receiver that is not reset with
+the core drops each lane's beats after that lane's last trailer when the core is
+reset, because nothing at the stream port marks the cut.
 
 
 Scan

@@ -195,9 +195,16 @@ after the one it took last and wrapping from lane L-1 to lane 0. After the core
 reset the search starts at lane 0. With all lanes waiting, the beats leave in
 the lane order 0, 1, ..., L-1, 0, and so on.
 
-A lane stalls, and its ``smp_ready`` falls, when its beat FIFO cannot take more
-beats because ``cmp_ready`` has been low. The stall ends when two entries are
-free again. A stall never loses or repeats a sample or a beat.
+The merge drives ``cmp_*`` from a register and holds one more beat behind it.
+It takes a beat from a lane only in a cycle in which that second entry is
+empty, so while ``cmp_ready`` is low it takes one more beat and then stops. The
+search order applies when a beat is taken.
+
+A lane stalls, and its ``smp_ready`` falls, when its 17-entry beat FIFO would
+have fewer than two free entries in the next cycle. The stall ends when two
+entries are free again. With ``cmp_ready`` held at 1, three or four lanes do
+not stall, also when they all end a CTU with a 17-beat burst in the same
+cycle. A stall never loses or repeats a sample or a beat.
 
 
 AHB-Lite slave
@@ -254,7 +261,7 @@ bits   name     access  reset       meaning
 1      REFUSED  W1C     0           an APPLY was refused
 8+i    ACTIVE   RO      not reset   lane i is inside a CTU, synchronized to ``hclk``
 16+i   TAGERR   W1C     0           lane i has reported a tag error
-31:24  CONFIG   RO      0           number of the last accepted APPLY
+31:24  CONFIG   RO      0           number of the last accepted APPLY, after an AHB reset of the core's next configuration (see Configuration numbers)
 =====  =======  ======  ==========  ==================================================
 
 PENDING is 1 in the first seven ``hclk`` cycles after ``hresetn`` rises, and
@@ -284,7 +291,10 @@ The core takes the holding registers as its next configuration. Each lane
 loads the next configuration into its active copy at the edge at which it
 accepts the first sample of a CTU, and that sample is already coded with it. A
 CTU is always coded with one whole configuration. PENDING returns to 0 after
-the four-phase handshake, about 11 ``hclk`` cycles after APPLY.
+the four-phase handshake. At the rated clocks it reads 0 from the sixth or
+seventh ``hclk`` edge after the edge that ends the APPLY's data phase. A copy
+after which the next free number passes over numbers in use can hold the
+acknowledge, and so PENDING, for up to 2L + 1 more ``clk`` cycles.
 
 The reset configuration of the core has all weights 0 and every m 0, which
 codes losslessly.
@@ -294,16 +304,32 @@ Configuration numbers
 
 Every configuration that the core can code with has an 8-bit number. The reset
 configuration is number 0. Each accepted APPLY gives the configuration it
-copies the next number, 1 after an AHB reset, counting up to 255 and then
-continuing at 1, so 0 never names an applied configuration. CONFIG in STATUS
-shows the number of the last accepted APPLY from the edge that ends the APPLY's
-data phase. A refused APPLY takes no number.
+copies the core's next free number, and CONFIG in STATUS shows that number
+from the edge that ends the APPLY's data phase. A refused APPLY takes no
+number.
+
+A number is in use while the core's next configuration holds it, while a lane
+codes a CTU with it, and after that CTU ends until the lane ends its next CTU,
+which is after the trailer has left at ``cmp_data``. The next free number is
+1 after a core reset, and an AHB reset leaves it. When a copy into the next
+configuration puts it into use, it counts up, continuing at 1 after 255, to the
+first number that is not in use. Numbers are therefore given in the order 1,
+2, 3 and so on, and a number is passed over only while a CTU that carries it is
+still inside the block. At most 2L + 1 numbers are in use, so the next APPLY
+always finds one.
 
 The number travels with the configuration through the holding registers, the
 core's next configuration and each lane's active copy, and the trailer of every
 CTU carries the number of the configuration that coded it. A decoder therefore
-takes the weights and bounds of a CTU from its trailer's number, and firmware
-keeps a table from the numbers it reads in CONFIG to the values it applied.
+takes the weights and bounds of a CTU from its trailer's number. Firmware reads
+CONFIG after each accepted APPLY and enters the values it applied under that
+number in its table, where they stay until CONFIG shows the number again for
+another APPLY. An AHB reset can take the CONFIG read that follows an APPLY, so
+after an AHB reset CONFIG shows the number of the core's next configuration
+(see AHB reset). A number there other than 0 and the last one firmware read
+names the configuration of that APPLY. No CTU that carries a number is inside the block when the
+number is given again, so every trailer names the configuration that coded its
+CTU, whatever APPLYs, AHB resets or pauses of the senders came between.
 Firmware can match a CTU to its APPLY without knowing when the lane started
 the CTU or how long the synchronizers took.
 
@@ -350,11 +376,15 @@ A core reset alone:
 * drops every sample in flight, including samples accepted at the first two
   edges after ``rst_n`` falls, and returns every lane to the start of a CTU,
 * drops every beat not yet transferred, including one that ``cmp_valid`` was
-  holding, so the stream of each CTU in progress ends without its trailer,
+  holding, so the stream of each CTU in progress ends without its trailer.
+  Nothing at the stream port marks the cut, so a receiver that is not reset
+  with the core drops each lane's beats after that lane's last trailer when
+  the core is reset,
 * returns the core's next configuration and every lane's active copy to the
-  reset configuration, number 0,
+  reset configuration, number 0, and the next free number to 1,
 * returns each lane's tag error count to zero, which sets TAGERR[i] for every
-  lane whose count was not zero,
+  lane whose count was not zero. A tag error of a sample that the reset drops,
+  or of one accepted just before the reset acts, may or may not set TAGERR,
 * leaves the register file untouched. AHB accesses continue normally.
 
 An APPLY in progress at a core reset can be lost or can take effect after the
@@ -366,7 +396,12 @@ reach the register file while the core is held in reset. Otherwise the request
 is still 1 at the release, and the core copies the holding registers again a
 few ``clk`` cycles after it. A CTU that starts at once is then coded with the
 reset configuration and the following CTUs with the applied one. Every trailer
-shows which of the two coded its CTU.
+shows which of the two coded its CTU. An APPLY accepted in the cycle in which
+the reset returns the next free number to 1 can take a mix of the old and the
+new value. No number is in use after the reset, so the mix is free, and it is
+never 0. In the same way, a core reset in the cycle in which CONFIG takes the
+core's next configuration number after an AHB reset can leave a mix of that
+number and 0 in CONFIG, which firmware's repeated APPLY replaces.
 
 Firmware must therefore repeat APPLY after every core reset and see PENDING
 return to 0 before samples are sent. CTUs that start after that are coded with
@@ -378,7 +413,11 @@ AHB reset
 ``hresetn`` is sampled at every rising edge of ``hclk``. An AHB reset alone:
 
 * returns REFUSED, TAGERR, CONFIG and the staging registers to 0 and drops
-  the request, so the next accepted APPLY is number 1 again,
+  the request. CONFIG reads 0 until the cycle after PENDING first reads 0
+  after the reset, and from then the number of the core's next configuration,
+  until the next accepted APPLY,
+* leaves the core's next free number, so the next accepted APPLY takes a
+  number that no CTU inside the block carries,
 * sets PENDING for the first seven ``hclk`` cycles after ``hresetn`` rises,
 * keeps the holding registers, which have no reset,
 * ignores every access whose address phase or data phase ends at an edge at
@@ -397,10 +436,14 @@ core's synchronizer, and an APPLY in the first cycles after the reset would
 change the holding registers while the core copies them. The same holds after
 the power-on reset.
 
-At power-on both ``rst_n`` and ``hresetn`` must be asserted. The acknowledge
-and status synchronizers in ``hclk`` have no reset, so PENDING, ACTIVE and
-TAGERR are defined only once the core reset has acted and the synchronizers
-have passed its values (two ``hclk`` cycles).
+At power-on both ``rst_n`` and ``hresetn`` must be asserted, and they can be
+released in either order. The acknowledge and status synchronizers in ``hclk``
+have no reset, so PENDING, ACTIVE and TAGERR are defined only once the core
+reset has acted and the synchronizers have passed its values (two ``hclk``
+cycles). The tag error counts have no reset until the core reset acts, so when
+``hresetn`` rises first, the core reset's return of the counts to zero sets
+TAGERR for lanes with no tag error. TAGERR can read 1 after power-on. Firmware
+clears it, by writing 1 to its bits, before it relies on it.
 
 Scan
 ~~~~
@@ -434,10 +477,12 @@ Requests that meet
      - Lost if the core copied before its reset asserted and the register file saw the acknowledge, before or during the reset. Otherwise copied again after the release. The trailers show which configuration coded each CTU. Firmware repeats APPLY after the reset and waits for PENDING = 0 before samples are sent.
    * - copy into the next configuration while lanes are about to start CTUs
      - Each lane takes the configuration that is next at the edge of its own CTU start, so lanes can code CTUs of the same frame position with different configurations. Each trailer carries the number of its own CTU's configuration.
-   * - 255 accepted APPLYs since an AHB reset
-     - The 256th accepted APPLY is number 1 again, so a decoder's table holds at most 255 numbered configurations and the reset configuration.
-   * - APPLY after an AHB reset while the core codes with a configuration numbered before it
-     - The new APPLY is number 1 again, so two configurations can share a number across an AHB reset. Firmware that resets the register file applies a configuration and waits for PENDING = 0 before it relies on the numbers again.
+   * - 255 or more accepted APPLYs while a lane's CTU is in progress
+     - The next free number wraps from 255 to 1 and passes over the CTU's number until the lane has ended its next CTU, so the trailer's number still names the configuration that coded the CTU. A decoder's table holds at most 255 numbered configurations and the reset configuration.
+   * - APPLY after an AHB reset while lanes code CTUs with configurations numbered before it
+     - The AHB reset leaves the core's next free number, so the APPLY takes a number that none of those CTUs carries.
+   * - AHB reset between an accepted APPLY and firmware's read of CONFIG
+     - The transfer may or may not reach the core. Firmware waits for PENDING = 0 and reads CONFIG in a later access. It shows the number of the core's next configuration. A number other than 0 and the last one firmware read is that of the APPLY, whose values firmware enters under it. Otherwise the APPLY did not reach the core, or a core reset has since returned it to the reset configuration.
    * - copy into the next configuration at the edge of a lane's CTU start
      - The lane loads the previous next configuration and takes the new one at its following CTU.
    * - STATUS write-1-to-clear against a new tag error in the same cycle

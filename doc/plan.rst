@@ -252,7 +252,7 @@ loop 1 to 8   W select, prediction, quantizer, reconstruction (eight stages)
 output        ``rec_data`` and ``rec_valid`` registers, SRAM write packer
 coder         per-unit A and C, k, codeword (five stages)
 packer        per-unit fill, stream length and beat assembly, trailer (three stages)
-beat FIFO     16 entries, stall register
+beat FIFO     17 entries, stall register
 merge         shared, round-robin, two-entry output buffer driving ``cmp_*``
 ============  ====================================================================
 
@@ -451,7 +451,7 @@ nothing and the last row of a component writes nothing.
 Stall and beat FIFO
 -------------------
 
-Every lane has a beat FIFO of 16 entries of 132 bits (data, unit and last). It
+Every lane has a beat FIFO of 17 entries of 132 bits (data, unit and last). It
 accepts up to two beats a cycle (a full beat and then the partial beat of the
 same unit) and gives one. The lane's stall register is set when the FIFO would
 have fewer than two free entries in the next cycle, and cleared otherwise.
@@ -481,26 +481,21 @@ count whose merge can carry the longest stream, four lanes ending in the same
 cycle with ``cmp_ready`` = 1. The round-robin merge then takes at least one beat
 from each lane every four cycles, two in the nine cycles of the burst.
 
-* The usual 9-beat burst peaks at 9 - 2 = 7 entries. The stall rule allows 14
-  entries without a stall, which leaves 7 entries for beats already waiting,
-  and the sustained workload does not stall. A depth of 9 would be the least
-  that holds this burst.
-* The 17-beat burst peaks at 15 entries, one more than the stall rule allows.
-  It stalls each lane for 1 to 4 cycles at the CTU end (by a cycle-by-cycle
-  count in which the merge takes a beat from the cycle after it is written,
-  see Four-lane derivative). A depth of 17 would remove this stall,
-  and the specification accepts it instead, because the 17-beat burst needs
-  every unit's buffer above 101 bits at the CTU end.
+* The usual 9-beat burst peaks at 9 - 2 = 7 entries, and a depth of 9 would
+  be the least that holds it.
+* The 17-beat burst, which needs every unit's buffer above 101 bits at the CTU
+  end, peaks at 15 entries (by a cycle-by-cycle count in which the merge takes
+  a beat from the cycle after it is written, see Four-lane derivative). The
+  stall rule allows the depth less two entries without a stall, so 17 is the
+  least depth that holds this burst, and the depth of the FIFO.
 
 At three lanes the merge takes a beat from each lane every three cycles. Of
 three aligned lanes, two get three beats taken during the burst and one gets
 two, so the 17-beat burst peaks at 14 entries in two lanes and at 15 in the
-third, which stalls for about one cycle after the trailer. The ``endburst``
-bench run of sign-off run S5 measures it: with the three lanes ending a
-17-beat burst together, lane 2 stalls for one cycle and lanes 0 and 1 not at
-all, and a lane that ends its burst alone does not stall. The usual burst
-peaks at 7 entries at most, and the workload run keeps 6,144 cycles a CTU
-(run S5).
+third, which the depth of 17 also holds. The ``endburst`` bench run ends
+17-beat bursts in every lane together, with ``cmp_ready`` at 1 and senders that
+never pause, and prints its longest CTU as ``FIGURE cycles_per_ctu``, which
+sign-off holds to 6,144 as ``bench_max_cycles_per_ctu``.
 
 Outside the end burst a lane produces at most 27/128 beats a cycle, 0.21, so
 three lanes need at most 0.63 beats a cycle from the merge and four lanes
@@ -524,7 +519,8 @@ core is a four-phase handshake.
    holding registers into its next configuration and sets the acknowledge.
 3. The acknowledge crosses to ``hclk`` through a two-flop synchronizer. When
    it reads 1, the request drops.
-4. When the synchronized request reads 0, the core clears the acknowledge.
+4. When the synchronized request reads 0 and the next free number rests (see
+   Configuration numbers), the core clears the acknowledge.
 
 PENDING is 1 while the request or the synchronized acknowledge is 1, and also
 in the first seven ``hclk`` cycles after ``hresetn`` rises. The holding
@@ -555,9 +551,15 @@ after ``hresetn`` rises and refuses APPLY during that time.
 The guard outlasts every transfer from before the reset. After the reset edge
 the synchronized request falls within three ``clk`` edges, the acknowledge one
 edge later (4.7 ns after the reset edge) and the synchronized acknowledge
-within three more ``hclk`` edges, about 12 ns after the reset edge in all. The
-first APPLY that can be accepted after the shortest reset takes effect eight
-``hclk`` edges (20 ns) after the reset edge. After the seven cycles PENDING
+within three more ``hclk`` edges, about 12 ns after the reset edge in all.
+Counted in periods, the copy comes within four ``clk`` periods of the reset
+edge and the synchronized acknowledge within three ``hclk`` periods of the
+copy, which the seven cycles of the guard cover as long as the ``clk`` period
+does not exceed the ``hclk`` period. An acknowledge that is still 1 at the end
+of the guard, because the next free number has not yet rested, has reached
+``hclk`` by then, so PENDING = 0 after the guard also means a resting number.
+The first APPLY that can be accepted after the shortest reset takes effect
+eight ``hclk`` edges (20 ns) after the reset edge. After the seven cycles PENDING
 again follows the request and the synchronized acknowledge. The same holds
 after the power-on reset, which asserts ``hresetn``.
 
@@ -580,11 +582,35 @@ with APPLY in traffic two lanes can code CTUs of the same frame position with
 different configurations. A decoder must know which. Every configuration
 therefore carries an 8-bit number, which the trailer of each CTU reports.
 
-The register file keeps the number of the last accepted APPLY in CONFIG
-(STATUS[31:24]). An accepted APPLY loads the next number into CONFIG and, with
-the weights and bounds, into the holding registers. The count starts at 0 after
-an AHB reset and runs 1 to 255, then continues at 1, so that 0 stays the reset
-configuration's number. The core copies the number with the rest of the
+A number can be given to a new configuration only when no CTU that carries it
+is still inside the block, or the decoder takes the wrong configuration for
+that CTU. The register file sees no lane, and an AHB reset clears it while the
+lanes go on coding, so the core keeps the numbers. It holds the next free
+number in eight registers on the acknowledge's reset leaf, 1 after a core
+reset. Each lane compares it with its active number and with the number kept
+for its last trailer, and the core compares it with the next configuration's
+number. While any of them is equal, the next free number steps up by one a
+``clk`` cycle, from 255 to 1 and never to 0. A number is added to those in use
+only by a copy into the next configuration, so the next free number moves only
+after a copy that gives it, and the acknowledge stays 1 until it rests. At most
+2L + 1 numbers are in use, so it rests within 2L + 2 edges of the copy, which
+the handshake outlasts unless it passes over more than about five.
+
+An accepted APPLY loads the next free number into CONFIG (STATUS[31:24]) and,
+with the weights and bounds, into the holding registers. The number crosses
+from ``clk`` without a synchronizer, because it rests whenever PENDING = 0,
+which an accepted APPLY needs, and one core period bounds its path, as it
+bounds the holding registers'. A core reset in the cycle of the APPLY can move
+it to 1 and leave a mix of the two values. No number is in use after the
+reset, so the mix is free, and the register file takes a 0 as 1 to keep 0 for
+the reset configuration.
+
+An AHB reset can come between an accepted APPLY and firmware's read of CONFIG,
+while the transfer still reaches the core. When PENDING first falls after an
+AHB reset, the register file therefore loads CONFIG from the core's next
+configuration number, which rests then as the next free number does, over the
+same bounded path. Firmware reads there the number of an APPLY whose CONFIG
+read the reset took. The core copies the number with the rest of the
 configuration into a ninth register group of the next configuration, which
 has the acknowledge's reset leaf. A lane loads it into its active copy with the
 weights and bounds.
@@ -594,9 +620,14 @@ previous one, while that CTU's trailer is built only at the seventeenth edge
 after its last sample (see Pipeline). The lane input therefore copies the active number into a register of
 its own when it accepts the last sample of a CTU, and the packer builds the
 trailer from that register. The register changes again only at the last
-sample of the next CTU, 6,144 accepted samples later, long after the trailer.
-The number takes 24 registers in the register file and the next
-configuration, and 16 in each lane.
+sample of the next CTU, 6,144 accepted samples later. Every sample takes at
+least one bit and the units hold less than 155 bits each, so by then the next
+CTU has sent at least 34 full beats behind the trailer, more than the FIFO and
+the merge hold, and the trailer has left at ``cmp_data``. The register is
+reset with the lane front, so that the comparison with the next free number
+never meets an unknown value. The numbers take 32 registers in the register
+file and the core (CONFIG, the holding registers, the next configuration and
+the next free number) and 16 in each lane.
 
 Status transport
 ~~~~~~~~~~~~~~~~
@@ -719,9 +750,9 @@ samples are sent.
 ``hresetn`` resets the register file. It is released synchronously to
 ``hclk`` and acts as a synchronous reset. An AHB reset alone returns the
 staging registers, REFUSED, TAGERR, CONFIG and the request to their reset
-values, so the next APPLY is number 1 again. The holding registers keep their
-contents, and the core keeps coding with its
-configuration. A request pending at the AHB reset may or may not reach the
+values, and CONFIG takes the core's next configuration number when PENDING
+first falls after the reset. The holding registers keep their contents, and
+the core keeps coding with its configuration and keeps its next free number. A request pending at the AHB reset may or may not reach the
 core, which then codes with the old or the new configuration, never a mix.
 PENDING reads 1 for seven ``hclk`` cycles after ``hresetn`` rises, and then
 while the request or the synchronized acknowledge is 1. APPLY is refused while
@@ -1123,8 +1154,7 @@ The derivative ``eukelade4`` is the four-lane arrangement that the transcoder
 needs for 8K60 4:2:0. Four lanes at 850 MHz code 3.4 Gsamples/s. An 8K60
 sequence needs 7680 x 4320 x 1.5 x 60 = 2.99 Gsamples/s, a margin of 13.9%, and
 if the last CTU row is coded as a whole row, 120 x 68 x 6,144 x 60 = 3.01
-Gsamples/s and a margin of 13.0%. The end-burst stall below costs at most 4
-cycles a CTU, which leaves about 12.9%. It is built from the same RTL at the RTL freeze
+Gsamples/s and a margin of 13.0%. It is built from the same RTL at the RTL freeze
 (db8016c) with ``LANES`` = 4. Its top module ``eukelade4`` (rtl/eukelade4.sv)
 holds only the instance ``u_core`` of ``eukelade`` with that parameter, so
 every register of the derivative has the prefix ``u_core.``. It is released
@@ -1172,14 +1202,8 @@ Outside the end burst four lanes need at most 0.84 beats a cycle against the
 merge's one. A beat written into a FIFO at an edge can be taken from the next
 cycle on. When four lanes end a 17-beat burst together, the merge takes 8
 beats in the nine cycles of the burst, two from each lane, so every lane peaks
-at 15 entries, one more than the stall rule allows, and stalls. The stalls
-last 1, 2, 3 and 4 cycles in the order in which the merge serves the lanes,
-and the lane served last stalls before its trailer, which then arrives one
-cycle late. The ``endburst`` run of sign-off run S9 measured 2, 3, 4 and 1
-stall cycles in lanes 0 to 3 where the four lanes ended a burst together, and
-none where a lane ended alone. The usual 9-beat burst peaks at 7 entries at
-most and never stalls. The depth of 16 entries was derived for this case (see
-FIFO depth), so the beat FIFO is unchanged.
+at 15 entries, which the 17-entry FIFO holds without a stall (see FIFO depth).
+The usual 9-beat burst peaks at 7 entries at most.
 
 Floorplan
 ~~~~~~~~~
