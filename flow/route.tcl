@@ -17,7 +17,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # capacity in reserve than the layers above.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.2
+set_global_routing_layer_adjustment M4 $horizontal_reserve
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M6 $horizontal_reserve
+set_global_routing_layer_adjustment M7 0.2
 set congestion_file $::env(PNR_DIR)/reports/8_route_congestion.rpt
 file delete $congestion_file
 global_route -congestion_report_file $congestion_file -guide_file $::env(PNR_DIR)/8_route.guide -verbose

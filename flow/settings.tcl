@@ -42,6 +42,7 @@ set loop_pattern {loop[./]stage([1-8])_}
 set loop_west_pattern {loop[./]g_west}
 
 # routing layers and the reserved M7 tracks
+set horizontal_reserve [expr {$config eq "eukelade4" ? 0.15 : 0.2}]
 set signal_layers M2-M7
 set clock_layers M4-M7
 set reserved_layer M7
@@ -86,6 +87,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # F5-4) and 0.58 for the low-power revision, which crossed 18 gcells at 0.60
 # (runs LP-7 and LP-8).
 set place_density [expr {$config eq "eukelade4_lp" ? 0.58 : $top eq "eukelade4" ? 0.60 : 0.62}]
+# With its pins from the released abstract, eukelade4 crossed 16 gcells at 0.60
+# and 6 at 0.58 (runs F5-5 and F5-6), all over the four FIFOs beside the merge.
+# Padding each FIFO cell by a site on both sides in global placement left one
+# or two (F5-7 to F5-11), and 0.15 of reserve on the horizontal M4 and M6 none
+# (F5-14). The revision keeps its own placement (LP-8).
+set fifo_padding [expr {$config eq "eukelade4" ? 1 : 0}]
 
 # Four lanes bring four beat FIFOs and their packers to the merge in the middle
 # of the east side, where placement by wire length and timing alone left an M4
