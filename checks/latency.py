@@ -36,7 +36,10 @@ def build_and_run(out, threads, design_file):
 
 
 def verilate(sources, defines, out, threads):
+    # The bench's large procedures take the C++ compiler over half an hour at
+    # the default -Os in one piece; split and unoptimized they build in minutes.
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(threads), "--top-module", "eukelade_tb",
+               "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Mdir", str(out / "obj")] + ["+define+" + name for name in defines] + sources
     with open(out / "verilator.log", "w") as log:
         return subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
