@@ -87,7 +87,7 @@ names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize", "hwdata[14]", "hwdata[15]
 reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1] alone marks a transfer, and no writable field lies at these write data bits with three lanes"
 
 # Registers that the fan-out stage copies after scan stitching (its list
-# clones.txt for layout L5-2, by their RTL names). The rtl check pairs each kind
+# clones.txt for layout L5-3, by their RTL names). The rtl check pairs each kind
 # of copy alone but not every copy at once, and leaves readers of an unpaired
 # copy unpaired as well (runs I0 to I19). Listed here, what they feed rests on
 # the check's random runs, and the equivalence checker proves the final netlist
