@@ -72,6 +72,15 @@ S18      lp        record run of LP-3, stopped    n/a        n/a      n/a       
 LP-4     lp        views, SRAM gates, ICGx3       +1.8 (c)   0        +6.4      0        0     80,883     15,716.8   lowpower.rst
 S19      lp        record run of LP-4, 7d16c78    +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
 S20      lp        release run of LP-4, 21dc74f   +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
+L5-1     eukelade  views, patched RTL             +11.9 (c)  0        +6.2      0        0     n/a        n/a        release_1_4.rst
+L5-3     eukelade  views, pins from the abstract  +11.9 (c)  0        +6.2      0        0     61,664 (e) 12,041 (e) release_1_4.rst
+S21      eukelade  record run of L5-3, b23aeae    +30.8 (a)  0        +5.7 (a)  0        0     61,664 (e) 12,041 (e) release_1_4.rst
+F5-5     eukelade4 global route, pins of 1.2      n/a        n/a      n/a       16 edges n/a   n/a        n/a        release_1_4.rst
+F5-14    eukelade4 views, FIFO padding, M4/M6     +11.7 (c)  0        +7.3      0        0     83,340 (e) 16,114 (e) release_1_4.rst
+E5-1     eukelade4 ECO of smp_ready on F5-14      n/a        n/a      n/a       0        0     83,340 (g) 16,114 (e) release_1_4.rst
+S22      eco       record run of E5-1, 1.4 tree   +28.7 (a)  0        +3.9 (a)  0        0     83,340 (e) 16,114 (e) release_1_4.rst
+LP-7     lp        global route, CONFIG fix       n/a        n/a      n/a       18 edges n/a   n/a        n/a        release_1_4.rst
+LP-8     lp        views, density 0.58            +3.1 (c)   0        +7.3      0        0     n/a        n/a        release_1_4.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.

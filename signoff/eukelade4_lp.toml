@@ -88,7 +88,7 @@ reason = "every access is a word, so haddr[1:0] and hsize are ignored, htrans[1]
 
 # Registers that the fan-out stage copies after scan stitching, by their RTL
 # names, as scripts/retimed_list.py writes them from the copy list clones.txt of
-# the revision's layout LP-8; check-retimed fails when the two differ. The rtl check pairs each
+# the revision's layout LP-9; check-retimed fails when the two differ. The rtl check pairs each
 # kind of copy alone but not every copy at once, and leaves readers of an
 # unpaired copy unpaired as well (runs I0 to I19 on the three-lane block).
 # Listed here, what they feed rests on the check's random runs, and the

@@ -1,0 +1,176 @@
+Configuration numbers, end-burst throughput and stage 8, release 1.4
+====================================================================
+
+Release 1.4 mends three faults that every build of release 1.3 had, and lays
+out ``eukelade``, ``eukelade4`` with its ECO ``eukelade4_eco``, and
+``eukelade4_lp`` again. The frozen RTL is unchanged. Every build takes it
+through the patches in ``patches/`` (``make patched-rtl``), and the ECO and the
+revision apply their own patches after those.
+
+Faults and fixes
+----------------
+
+======================================  ==================================================  ==========================================
+fault                                   cause                                               fix
+======================================  ==================================================  ==========================================
+a trailer's number named another        the register file counted the numbers, from 1 again  the core keeps the next free number, which
+configuration in firmware's table       after an AHB reset and from 255 to 1, while CTUs     passes over every number that the next
+after an AHB reset in mid-traffic, or   that carried them were still in flight               configuration or a lane still holds
+after 255 APPLYs while a sender paused                                                       (``configuration_numbers.patch``)
+a lane's number firmware never learned  an AHB reset in the cycle after an APPLY takes the   CONFIG takes the core's next configuration
+                                        CONFIG read, while the transfer still reaches the    number when PENDING first falls after an
+                                        core                                                 AHB reset (same patch)
+6,145 to 6,148 cycles a CTU where       16-entry beat FIFO with the stall at fewer than two  17 entries (``beat_fifo_depth.patch``)
+three or four lanes end 17-beat         free entries, against a 15-entry peak
+bursts together with ``cmp_ready`` at 1
+stage 8 of the loop table and bound     ``loop_pattern`` and ``loop_balance.sdc`` matched    both take ``g_west[u].value`` as stage 8
+left out the W registers                only ``stage8_*``
+======================================  ==================================================  ==========================================
+
+The second fault was found by the testbench while its checks of the first were
+written. The throughput check is the locked goal ``bench_max_cycles_per_ctu``:
+the ``endburst`` run prints its longest CTU where every lane ends 17-beat
+bursts together, with senders that never pause and ``cmp_ready`` at 1.
+
+Testbench checks against release 1.3's RTL
+-------------------------------------------
+
+Each new check was run on the frozen RTL of release 1.3 (a work tree of commit
+4b084d9 with the new testbench), where it fails, and on the patched RTL, where
+all twelve runs pass at three and four lanes (bench 15.4 s and 18.6 s of
+simulation). On release 1.3's RTL, three lanes:
+
+.. code-block:: text
+
+   ahb_reset: AHB reset at sample 700 of lane 0: configuration A took number 1 before it, configuration B number 1 after it
+   ahb_reset: BENCH ERROR 7767.870 ns: AHB reset in a CTU: lane 0 trailer number 1 does not name the configuration that coded its CTU in firmware's table
+   ahb_reset: BENCH ERROR 30640.680 ns: lane 2 CTU 3: trailer number 2 names weights -1024 5120 1024 8191 -4096 0 1000 2000 -3000 bounds 4 6 3 in firmware's table, the CTU was coded with weights 4096 4096 0 2048 2048 4096 6144 2048 0 bounds 0 0 0
+   numbers:   wrap in a CTU: lane 0 stopped after 700 samples of CTU 0 with number 1, 255 APPLYs went on to number 1
+   numbers:   BENCH ERROR 14567.870 ns: wrap in a CTU: lane 0 trailer number 1 does not name the configuration that coded its CTU in firmware's table
+   endburst:  BENCH ERROR 84950.370 ns: lane 2 stalled 1 cycles at the end of CTU 1, which all 3 lanes ended together
+
+At four lanes the ``endburst`` run of release 1.3 stalls the lanes 2, 3, 4 and
+1 cycles and prints ``FIGURE cycles_per_ctu 6148``. On the patched RTL the same
+checks print, among others:
+
+.. code-block:: text
+
+   AHB reset at sample 700 of lane 0: configuration A took number 1 before it, configuration B number 2 after it
+   wrap in a CTU: lane 0 stopped after 700 samples of CTU 0 with number 1, 255 APPLYs went on to number 2
+   AHB reset 1 took the CONFIG read of its APPLY: CONFIG reads 5 once PENDING is 0, not the 4 firmware had, so firmware enters the applied values under it
+   FIGURE cycles_per_ctu 6144
+
+The ``registers`` run measured PENDING on 205 APPLYs: it first reads 0 at the
+sixth ``hclk`` edge after the edge that ends the APPLY's data phase in 50 and
+at the seventh in 155, at three and four lanes, on both RTLs.
+
+Layouts
+-------
+
+The 17-entry FIFOs add 396 flops at three lanes and 528 at four. Every layout
+below uses 8 threads. From L5-3, F5-5 and LP-7 on, every configuration copies
+its pins from its released abstract (``views/eukelade.lef``,
+``views/eukelade4.lef``), since the flow's own pin placement moved 331 of 346
+pins at three lanes and 304 of 374 at four, which would have changed the
+macros' slots in chip integration.
+
+=======  =========  ===================================================  ==============================  ================
+run      design     change                                               global route                    slack, SS / FF
+=======  =========  ===================================================  ==============================  ================
+L5-1     eukelade   first patched RTL                                    0 gcells over                   see below (a)
+L5-2     eukelade   CONFIG after an AHB reset                            0                               flow +17.8 / +7.3
+L5-3     eukelade   pins from the abstract                               0                               S21
+F5-1     eukelade4  first patched RTL, density 0.62, aim 0.8             0                               flow +2.6 / +6.7
+F5-2     eukelade4  aim 0.75                                             setup -114.9 ps, stopped        n/a
+F5-3     eukelade4  CONFIG after an AHB reset, density 0.62              6 gcells, stopped               n/a
+F5-4     eukelade4  density 0.60                                         0                               +28.7 / +7.0 (b)
+F5-5     eukelade4  pins from the abstract                               16 gcells, stopped              n/a
+F5-6     eukelade4  density 0.58                                         6, stopped                      n/a
+F5-7     eukelade4  0.60, each FIFO cell padded by a site a side         1, stopped                      n/a
+F5-8     eukelade4  0.62, padded                                         2, stopped                      n/a
+F5-9     eukelade4  0.58, padded                                         1, stopped                      n/a
+F5-10    eukelade4  0.60, padded by two sites                            2, stopped                      n/a
+F5-11    eukelade4  0.60, padded, density cap 0.70 in placement          1, stopped                      n/a
+F5-12    eukelade4  0.60, density cap 0.70 alone                         18, stopped                     n/a
+F5-13    eukelade4  0.60, FIFO and packer cells padded                   11, stopped                     n/a
+F5-14    eukelade4  0.60, FIFO padded, reserve 0.15 on M4 and M6         0                               +28.7 / +3.6 (b)
+LP-5     lp         first patched RTL, density 0.62                      5, stopped                      n/a
+LP-5a    lp         aim 0.75                                             1, stopped                      n/a
+LP-5b    lp         reserve 0.15 on M4 to M7                             5, stopped                      n/a
+LP-6     lp         density 0.60                                         0                               +7.7 / +6.2 (b)
+LP-6b    lp         and the ECO stage repairs setup to 20 ps             0                               +11.9 / +6.4 (b)
+LP-6c    lp         and the global-route repair to 20 ps                 0                               +13.4 / +2.3 (b)
+LP-6d    lp         density 0.62, merge cells padded                     1, stopped                      n/a
+LP-7     lp         CONFIG after an AHB reset, density 0.60              18, stopped                     n/a
+LP-8     lp         density 0.58, ECO stage to 20 ps                     0                               +19.4 / +7.2 (b)
+=======  =========  ===================================================  ==============================  ================
+
+(a) sign-off's checks but the function group, bench, goals and faults passed
+on L5-1 (19 of 19, the rtl check in 1,802 s); it was replaced by L5-2 for the
+CONFIG fix. (b) sign-off's slack check alone, on the layout in a copy of the
+project. "gcells" counts the gcell edges over their adjusted capacity, on
+which the route stage stops before detailed routing.
+
+The crossings sit over the four beat FIFOs beside the merge, whose cells come
+from all four lanes there. Small netlist changes move them: the same settings
+that routed F5-1 and LP-6 crossed 6 and 18 gcells after the CONFIG fix. Each
+four-lane configuration therefore keeps the settings that routed it:
+``eukelade4`` places at 0.60 with each FIFO cell padded by one site on both
+sides and routes with 0.15 of reserve on the horizontal M4 and M6 (F5-14), and
+``eukelade4_lp`` places at 0.58 with its ECO stage repairing setup to 20 ps
+(LP-8), so that the revision keeps release 1.2's +15.2 ps of setup slack that
+its configuration holds it to. ``eukelade`` is unchanged at 0.62.
+
+The outlines stay as frozen with the RTL. Utilization at the start of global
+placement is 54.11% (L5-3), 54.02% (F5-14) and 54.00% (LP-8), above the band of
+52.5% to 53.5%. At three lanes 53% would need a die of about 26,730 um2, and
+the specification's die area of at most 26,350 um2 allows none that reaches
+53.5%. Each configuration's figure stands in ``signoff/pending``.
+
+Sign-off runs
+-------------
+
+Each configuration had one whole run, ``make signoff-design DESIGN=NAME
+THREADS=8 SIGNOFF_RECORD=NAME`` in the working tree at the commit given, which
+records its figures in ``runs/signoff.csv``. The sign-off command refuses
+``--release`` together with ``--record`` ("CI and releases compare figures
+with the record; write it in a run of your own"), so these are not runs under
+the release bars, and the faults planted only at a release were not planted.
+
+.. code-block:: text
+
+   S21 (b23aeae):  SIGNOFF PASS eukelade: 30 passed; not applicable: frozen, antenna, levels, record
+   S22 (46d3354):  SIGNOFF PASS eukelade4_eco: 31 passed; not applicable: antenna, levels, record
+
+===========================  ===================  ===================
+figure                       S21 ``eukelade``     S22 ``eukelade4_eco``
+===========================  ===================  ===================
+setup, SS                    +30.8 ps             +28.7 ps
+hold, FF / SS                +5.7 / +18.4 ps      +3.9 / +9.9 ps
+scan shift setup, SS         +882.9 ps            +872.0 ps
+placed cells                 61,664               83,340
+power in the workload        44.08 mW             59.34 mW
+static IR drop, VDD / VSS    2.14% / 2.42%        1.90% / 2.26%
+bench_max_cycles_per_ctu     6,144                6,144
+mutants, control mutants     30 of 30, 20 of 20   30 of 30, 18 of 20
+lines, branches              555, 224 of 224      557, 224 of 224
+rtl check                    1,808 s              2,261 s
+faults                       9 of 9               8 of 8
+===========================  ===================  ===================
+
+Against release 1.2 (run S16) setup rose from +32.2 to +30.8 ps at three lanes
+and from +15.2 to +28.7 ps in the ECO, and hold at FF fell from +8.3 to +5.7
+ps and from +5.6 to +3.9 ps. The scan shift figure is now the path from the
+core's next free number into the register file, bounded at one core period in
+every mode. S22's frozen check found 0 cells added, moved, resized or removed
+and 28 nets rerouted against the base F5-14.
+
+The project's checks passed in both, apart from the latency check, whose build
+of the testbench was stopped after 40 minutes at the compiler's default
+optimization (commit c91e9d2 builds it split and unoptimized); run again after
+that commit on the same layouts, it passed for both (10 cycles, limit 12). In
+S21 a first call with ``--release --record`` ended at once with the refusal
+above, but went on into the project's checks beside the second call, and was
+stopped. The routed loop tables hold 107 stage-8 registers a lane: worst 737.9
+ps and widest spread 46.4 ps (``eukelade``), worst 743.6 ps and spread 16.9 ps
+(``eukelade4_eco``).
