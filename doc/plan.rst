@@ -1017,24 +1017,28 @@ synthesis, bound, ideal clock      764.5       44.4
 routed, bound (run L3-1)           733.4       32.8
 =================================  ==========  ===========
 
-The routed table of run L3-1 was timed on the extracted layout with the
-functional constraints:
+The routed table of lane 0 in run S21 was timed on the extracted layout with
+the functional constraints. Stage 8 holds the ``stage8_*`` output registers
+and the eight units' W registers (``g_west[u].value``), which ``recon`` loads
+and the next W select reads, so that the register closing the recursion is
+tabled and bounded with its stage:
 
 =====  =========  ==========
 stage  registers  slack (ps)
 =====  =========  ==========
-1      236        748.2
-2      74         734.7
-3      30         739.9
-4      49         733.4
-5      129        735.1
-6      32         738.7
-7      42         744.1
-8      27         766.2
+1      236        762.7
+2      74         741.0
+3      30         758.8
+4      49         746.3
+5      129        742.9
+6      32         749.4
+7      42         749.1
+8      107        767.3
 =====  =========  ==========
 
-Every stage is positive and the spread is 32.8 ps, within the specification's
-150 ps. Lanes 1 and 2 have the same RTL but were not tabled.
+Every stage is positive and the spread is 26.4 ps in lane 0 and at most 46.4
+ps in the three lanes, within the specification's 150 ps (the generated
+*Loop stage slack* table of each configuration).
 
 Registers and cells
 ~~~~~~~~~~~~~~~~~~~
@@ -1055,8 +1059,8 @@ output and write packer                 200        ``rec_data``, ``code_*``, pen
 write queue                             370        9 entries of 39 bits, pointers
 coder                                   400        A and C per unit, five stages
 packer                                  1,450      127-bit buffer, counts, lengths, beats
-beat FIFO                               2,130      16 x 132, pointers, stall
-lane total                              6,290
+beat FIFO                               2,260      17 x 132, pointers, stall
+lane total                              6,420
 ======================================  =========  ======================================
 
 The merge, the register file, the synchronizers and the reset tree were
@@ -1234,17 +1238,20 @@ lane's band and 5.28 um of the next. Each row ends near x = 64 um, within the
 west third of the core (74.4 um). The SRAM pairs of lanes 1 and 2 stand in
 the neighbouring outer band.
 
-Four lanes bring four beat FIFOs (2,144 cells each), their packers and the
+Four lanes bring four beat FIFOs (17 entries, 2,244 flops each), their packers and the
 merge together in the middle of the east side. Placed like the three-lane
 block, that region left one M4 gcell edge over its adjusted capacity at global
 routing (run F4-1), so the derivative's global placement also works from a
 routing estimate and makes room where the estimated routes exceed 0.8 of the
 capacity. The tightest gcell then reaches 93%, and no edge is over its
-capacity (run F4-3).
+capacity (run F4-3). With 17-entry FIFOs and the pins of the released
+abstract, ``eukelade4`` places at a density of 0.60 with each FIFO cell padded
+by a site on both sides and routes with 0.15 of reserve on M4 and M6 (run
+F5-14), and ``eukelade4_lp`` places at 0.58 (run LP-9).
 
 The loop check judges the stages of every lane, and the loop stage table of
-the derivative gives lane 1 stage by stage. Its 619 loop stage registers
-stand 55.9 um on average and 75.3 um at worst from the pin edge of their SRAM
+the derivative gives lane 1 stage by stage. Its loop stage registers (619
+without the W registers) stand 55.9 um on average and 75.3 um at worst from the pin edge of their SRAM
 pair, against 40.6 to 48.3 um and 60.5 to 67.8 um in the other lanes (placed
 layout of run F4-3, ``scripts/sram_nets.py --loop``). Lane 2's nets on SRAM
 pins are the longest at placement (21.5 um on average against 17.5 to 21.0
