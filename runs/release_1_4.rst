@@ -103,6 +103,7 @@ LP-6c    lp         and the global-route repair to 20 ps                 0      
 LP-6d    lp         density 0.62, merge cells padded                     1, stopped                      n/a
 LP-7     lp         CONFIG after an AHB reset, density 0.60              18, stopped                     n/a
 LP-8     lp         density 0.58, ECO stage to 20 ps                     0                               +19.4 / +7.2 (b)
+LP-9     lp         setup repair after the fan-out stage without remap   0                               +21.2 / +7.3 (b)
 =======  =========  ===================================================  ==============================  ================
 
 (a) sign-off's checks but the function group, bench, goals and faults passed
@@ -119,10 +120,11 @@ four-lane configuration therefore keeps the settings that routed it:
 sides and routes with 0.15 of reserve on the horizontal M4 and M6 (F5-14), and
 ``eukelade4_lp`` places at 0.58 with its ECO stage repairing setup to 20 ps
 (LP-8), so that the revision keeps release 1.2's +15.2 ps of setup slack that
-its configuration holds it to. ``eukelade`` is unchanged at 0.62.
+its configuration holds it to, and its setup repair after the fan-out stage
+rebuilds no cones of logic (LP-9, below). ``eukelade`` is unchanged at 0.62.
 
 The outlines stay as frozen with the RTL. Utilization at the start of global
-placement is 54.11% (L5-3), 54.02% (F5-14) and 54.00% (LP-8), above the band of
+placement is 54.11% (L5-3), 54.02% (F5-14) and 54.00% (LP-9), above the band of
 52.5% to 53.5%. At three lanes 53% would need a die of about 26,730 um2, and
 the specification's die area of at most 26,350 um2 allows none that reaches
 53.5%. Each configuration's figure stands in ``signoff/pending``.
@@ -141,6 +143,9 @@ the release bars, and the faults planted only at a release were not planted.
 
    S21 (b23aeae):  SIGNOFF PASS eukelade: 30 passed; not applicable: frozen, antenna, levels, record
    S22 (46d3354):  SIGNOFF PASS eukelade4_eco: 31 passed; not applicable: antenna, levels, record
+   S23 (46d3354):  SIGNOFF FAIL eukelade4_lp (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
+   S24 (00fcfbe):  SIGNOFF PASS eukelade4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   S25 (08ad7d5):  SIGNOFF PASS eukelade4_lp: 31 passed; not applicable: antenna, levels, record
 
 ===========================  ===================  ===================
 figure                       S21 ``eukelade``     S22 ``eukelade4_eco``
@@ -174,3 +179,53 @@ above, but went on into the project's checks beside the second call, and was
 stopped. The routed loop tables hold 107 stage-8 registers a lane: worst 737.9
 ps and widest spread 46.4 ps (``eukelade``), worst 743.6 ps and spread 16.9 ps
 (``eukelade4_eco``).
+
+S23, the record run of LP-8, failed one check. The planted fault
+``fanout_unclone`` needs the fan-out check to pass on a clean copy, and on
+LP-8's final layout it did not::
+
+   fanout:   25  u_core.g_lane[0].u_lane.u_back.u_fifo.write_pointer[2]$_SDFF_PP0_/QN
+   fanout FAIL: 1 register outputs drive more than 24 sinks, the worst 25, in build/pnr4_lp/final/eukelade4.def
+
+The 25th sink (``remap13816``, an OR3 behind an inverter) is not in the
+placed netlist after the fan-out stage (24 sinks in ``5_clone.def``) and is in
+the one after the setup repair that follows it (``6_1_repair.def``): the
+repair rebuilt a cone of logic. Without gate cloning the repair still added it
+(a trial); without rebuilding cones (``-skip_remap``, the revision alone) it
+did not, and LP-9 passed the fan-out check at every stage after it, with
+sign-off's slack check at +21.2 ps of setup and +7.3 ps of hold. The other
+configurations' final layouts passed the fan-out check in their runs (24 sinks
+at most). S23's other figures were those of LP-8: setup +19.4 ps, hold +7.2
+ps, frozen 4 of 4 against ``eukelade4``'s floorplan.
+
+S25 judged LP-9: setup +21.2 ps at SS, hold +7.3 ps at FF and +6.0 ps at SS
+(the revision's goals +15.2 and +5.6 ps), 46.37 mW in the workload against the
+goal of 50.0 mW and 22% under S22's 59.34 mW, IR drop 1.25% and 1.39%, 83,240
+placed cells, frozen 4 of 4 against ``eukelade4``'s floorplan, mutants 30 of
+30 and 18 of 20, faults 11 of 11, and the project's checks all passed (fan-out
+24 sinks at most, SLVT 5.24%, routed loop table worst 731.7 ps and spread 24.2
+ps).
+
+S24 judged ``eukelade4``, the ECO's base F5-14: setup +28.7 ps at SS, hold
++3.6 ps at FF and +7.6 ps at SS, 83,340 placed cells, 59.33 mW, IR drop 1.90%
+and 2.26%, mutants 30 of 30 and 18 of 20, faults 10 of 10.
+
+Rebuild and CI
+--------------
+
+A fresh clone of commit bb2f005 with an empty build folder ran ``make synth
+pnr-final DESIGN=NAME THREADS=4`` for the four configurations in turn. Their
+final DEFs have the checksums of the layouts that the sign-off runs judged
+(MD5):
+
+==================  ====================================  =====
+design              final DEF                             run
+==================  ====================================  =====
+``eukelade``        680da09b0c9f39c6545711ddb420234d      S21
+``eukelade4``       460ef42ff535743b1155f50c61ef15af      S24
+``eukelade4_eco``   cbc88a628d922cdbbeef39a848fcd885      S22
+``eukelade4_lp``    9635796ef076974779586a9036e565ba      S25
+==================  ====================================  =====
+
+``.ci/run`` in a fresh clone of commit 00fcfbe, with an empty HOME, ended
+``27 passed, 0 failed`` with exit status 0 after 15.8 minutes, beside run S23.

@@ -72,7 +72,7 @@ S18      lp        record run of LP-3, stopped    n/a        n/a      n/a       
 LP-4     lp        views, SRAM gates, ICGx3       +1.8 (c)   0        +6.4      0        0     80,883     15,716.8   lowpower.rst
 S19      lp        record run of LP-4, 7d16c78    +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
 S20      lp        release run of LP-4, 21dc74f   +17.2 (a)  0        +7.3 (a)  0        0     80,883 (e) 15,717 (e) lowpower.rst
-L5-1     eukelade  views, patched RTL             +11.9 (c)  0        +6.2      0        0     n/a        n/a        release_1_4.rst
+L5-1     eukelade  views, patched RTL             +7.5 (c)   0        +7.8      0        0     n/a        n/a        release_1_4.rst
 L5-3     eukelade  views, pins from the abstract  +11.9 (c)  0        +6.2      0        0     61,664 (e) 12,041 (e) release_1_4.rst
 S21      eukelade  record run of L5-3, b23aeae    +30.8 (a)  0        +5.7 (a)  0        0     61,664 (e) 12,041 (e) release_1_4.rst
 F5-5     eukelade4 global route, pins of 1.2      n/a        n/a      n/a       16 edges n/a   n/a        n/a        release_1_4.rst
@@ -80,7 +80,11 @@ F5-14    eukelade4 views, FIFO padding, M4/M6     +11.7 (c)  0        +7.3      
 E5-1     eukelade4 ECO of smp_ready on F5-14      n/a        n/a      n/a       0        0     83,340 (g) 16,114 (e) release_1_4.rst
 S22      eco       record run of E5-1, 1.4 tree   +28.7 (a)  0        +3.9 (a)  0        0     83,340 (e) 16,114 (e) release_1_4.rst
 LP-7     lp        global route, CONFIG fix       n/a        n/a      n/a       18 edges n/a   n/a        n/a        release_1_4.rst
-LP-8     lp        views, density 0.58            +3.1 (c)   0        +7.3      0        0     n/a        n/a        release_1_4.rst
+LP-8     lp        views, density 0.58            +3.1 (c)   0        +7.3      0        0     n/a        16,226 (e) release_1_4.rst
+S23      lp        record run of LP-8, fails      +19.4 (a)  0        +7.2 (a)  0        0     n/a        16,226 (e) release_1_4.rst
+S24      eukelade4 record run of F5-14, 00fcfbe   +28.7 (a)  0        +3.6 (a)  0        0     83,340 (e) 16,114 (e) release_1_4.rst
+LP-9     lp        views, repair without remap    +5.5 (c)   0        +7.5      0        0     83,240 (e) 16,173 (e) release_1_4.rst
+S25      lp        record run of LP-9, 08ad7d5    +21.2 (a)  0        +6.0 (a)  0        0     83,240 (e) 16,173 (e) release_1_4.rst
 ======== ========= ============================== ========== ======== ========= ======== ===== ========== ========== ======================
 
 (a) sign-off timing on the extracted layout, each corner in a session of its own.
@@ -129,6 +133,11 @@ the release bars; S15 stopped before the ECO's layout, and S16 signed off all
 three configurations (record *One-call sign-off of release 1.2*). Runs Q1 and
 Q2 are the equivalence checker's own proofs of the ECO's final netlist, which
 were inconclusive. Design ``eco`` is ``eukelade4_eco``.
+
+Runs L5, F5, E5 and LP-5 onwards are those of release 1.4 (record
+*Configuration numbers, end-burst throughput and stage 8, release 1.4*), which
+also gives the layout trials judged at global route. L5-1 was judged by
+sign-off's checks but the function group, bench, goals and faults.
 
 Runs LP-1 to LP-4 are layouts of the low-power revision ``eukelade4_lp``
 (design ``lp``), LP-4 that of release 1.3, and S17 to S20 its sign-off runs

@@ -46,16 +46,16 @@ eukelade4_eco,timed_endpoints,108570
 eukelade4_eco,wire_length_um,636744
 eukelade4_lp,bench_cycles_per_ctu,6144
 eukelade4_lp,bench_latency_cycles,10
-eukelade4_lp,cell_area_um2,16226
+eukelade4_lp,cell_area_um2,16173.4
 eukelade4_lp,core_area_um2,32804.8
 eukelade4_lp,die_area_um2,34422.8
 eukelade4_lp,excepted_endpoints,728
 eukelade4_lp,exceptions,24
-eukelade4_lp,hold_slack_ns,0.007211
+eukelade4_lp,hold_slack_ns,0.006009
 eukelade4_lp,max_delays_ns,1.176
 eukelade4_lp,period_ns,1.176
-eukelade4_lp,power_mw,46.4302
-eukelade4_lp,setup_slack_ns,0.019406
+eukelade4_lp,power_mw,46.3696
+eukelade4_lp,setup_slack_ns,0.021175
 eukelade4_lp,synth_cells,71525
 eukelade4_lp,timed_endpoints,108636
-eukelade4_lp,wire_length_um,675805
+eukelade4_lp,wire_length_um,672956
