@@ -10,22 +10,25 @@ revision apply their own patches after those.
 Faults and fixes
 ----------------
 
-======================================  ==================================================  ==========================================
-fault                                   cause                                               fix
-======================================  ==================================================  ==========================================
-a trailer's number named another        the register file counted the numbers, from 1 again  the core keeps the next free number, which
-configuration in firmware's table       after an AHB reset and from 255 to 1, while CTUs     passes over every number that the next
-after an AHB reset in mid-traffic, or   that carried them were still in flight               configuration or a lane still holds
-after 255 APPLYs while a sender paused                                                       (``configuration_numbers.patch``)
-a lane's number firmware never learned  an AHB reset in the cycle after an APPLY takes the   CONFIG takes the core's next configuration
-                                        CONFIG read, while the transfer still reaches the    number when PENDING first falls after an
-                                        core                                                 AHB reset (same patch)
-6,145 to 6,148 cycles a CTU where       16-entry beat FIFO with the stall at fewer than two  17 entries (``beat_fifo_depth.patch``)
-three or four lanes end 17-beat         free entries, against a 15-entry peak
-bursts together with ``cmp_ready`` at 1
-stage 8 of the loop table and bound     ``loop_pattern`` and ``loop_balance.sdc`` matched    both take ``g_west[u].value`` as stage 8
-left out the W registers                only ``stage8_*``
-======================================  ==================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - fault
+     - cause
+     - fix
+   * - a trailer's number named another configuration in firmware's table after an AHB reset in mid-traffic, or after 255 APPLYs while a sender paused
+     - the register file counted the numbers, from 1 again after an AHB reset and from 255 to 1, while CTUs that carried them were still in flight
+     - the core keeps the next free number, which passes over every number that the next configuration or a lane still holds (``configuration_numbers.patch``)
+   * - a lane's number that firmware never learned
+     - an AHB reset in the cycle after an APPLY takes the CONFIG read, while the transfer still reaches the core
+     - CONFIG takes the core's next configuration number when PENDING first falls after an AHB reset (same patch)
+   * - 6,145 to 6,148 cycles a CTU where three or four lanes end 17-beat bursts together with ``cmp_ready`` at 1
+     - 16-entry beat FIFO with the stall at fewer than two free entries, against a 15-entry peak
+     - 17 entries (``beat_fifo_depth.patch``)
+   * - stage 8 of the loop table and bound left out the W registers
+     - ``loop_pattern`` and ``loop_balance.sdc`` matched only ``stage8_*``
+     - both take ``g_west[u].value`` as stage 8
 
 The second fault was found by the testbench while its checks of the first were
 written. The throughput check is the locked goal ``bench_max_cycles_per_ctu``:
