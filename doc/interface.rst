@@ -327,9 +327,10 @@ number in its table, where they stay until CONFIG shows the number again for
 another APPLY. An AHB reset can take the CONFIG read that follows an APPLY, so
 after an AHB reset CONFIG shows the number of the core's next configuration
 (see AHB reset). A number there other than 0 and the last one firmware read
-names the configuration of that APPLY. No CTU that carries a number is inside the block when the
-number is given again, so every trailer names the configuration that coded its
-CTU, whatever APPLYs, AHB resets or pauses of the senders came between.
+names the configuration of that APPLY. No CTU that carries a number is inside
+the block when the number is given again, so every trailer names the
+configuration that coded its CTU, whatever APPLYs, AHB resets or pauses of the
+senders came between.
 Firmware can match a CTU to its APPLY without knowing when the lane started
 the CTU or how long the synchronizers took.
 
