@@ -231,4 +231,7 @@ design              final DEF                             run
 ==================  ====================================  =====
 
 ``.ci/run`` in a fresh clone of commit 00fcfbe, with an empty HOME, ended
-``27 passed, 0 failed`` with exit status 0 after 15.8 minutes, beside run S23.
+``27 passed, 0 failed`` with exit status 0 after 15.8 minutes, beside run S23,
+and in a fresh clone of commit b53f513, with nothing else running, after 13.1
+minutes. Each floorplan check there printed its configuration's utilization
+as OPEN, a miss that ``signoff/pending`` lists.

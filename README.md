@@ -110,8 +110,8 @@ without mutants and coverage; for `eukelade4_eco` the patched RTL's lock,
 design and bench checks; for `eukelade4_lp` its patched RTL, lock, design and
 bench checks, synthesis, placement, the proofs, the early run and the
 floorplan check. It ends with `N passed, N failed`. A clean clone of commit
-00fcfbe passed 27 of 27 in 15.8 minutes, with an empty HOME, beside sign-off
-run S23 (`runs/release_1_4.rst`). CI leaves to `make signoff` the four-lane
+b53f513 passed 27 of 27 in 13.1 minutes, with an empty HOME and no other run
+on the machine (`runs/release_1_4.rst`). CI leaves to `make signoff` the four-lane
 mutants and coverage, the clock trees, routing, the ECO, GDS, views, the whole
 sign-off runs and the checks on final layouts.
 
