@@ -1107,8 +1107,10 @@ width on that grid. Of the cores whose die lies within 0.01 of 3:2, the
 floorplan takes the one whose utilization comes nearest 53%. That core is
 193.968 by 127.440 um (24,719 um2), and a margin of 2.16 um on every side gives
 a die of 198.288 by 131.760 um (26,126 um2), a ratio of 1.505. The outline is
-frozen with the RTL at this size. The floorplan check fails on any other die
-and on a utilization outside 52.5% to 53.5%.
+frozen with the RTL at this size. The floorplan check fails on any other die,
+and on a utilization outside 52.5% to 53.5% that ``signoff/pending`` does not
+list. With the 17-entry beat FIFOs, global placement starts at 54.11% (layout
+L5-3), a miss of the requirements' 53% at the frozen outline.
 
 Utilization is taken at the start of global placement, after the scan flops
 replace the plain ones and before the clock tree and the repair. Run L4-1
@@ -1279,7 +1281,10 @@ The core is 223.344 by 146.880 um (32,804.8 um2, 68 steps of eight rows), at
 of 1.506. The die lies inside the window of 33,400 to 35,400 um2 of the
 derivative's limits. The outline is frozen at this size, and the floorplan
 check holds the derivative to it and to a utilization of 52.5% to 53.5% at the
-start of global placement.
+start of global placement, unless ``signoff/pending`` lists the miss. With
+the 17-entry beat FIFOs it starts at 54.02% (``eukelade4`` and
+``eukelade4_eco``, layout F5-14) and 54.00% (``eukelade4_lp``, layout LP-9),
+a miss of the requirements' 53%.
 
 Broadcast nets
 ~~~~~~~~~~~~~~

@@ -63,7 +63,8 @@ registers in loop stage 8 (`runs/release_1_4.rst`). Each configuration passed
 one whole sign-off run with its record (S21, S22, S24, S25) and the project's
 checks, and a fresh clone rebuilds the four final layouts with those runs'
 checksums. In S21 and S22 the latency check was run again after its build was
-mended.
+mended. No configuration is signed off while the utilization misses stay
+listed.
 
 Open or listed:
 
